@@ -1,0 +1,143 @@
+=============
+Design review
+=============
+
+The first plan of the chip was reviewed before any design work by reviewers who had not written it and
+who had only the customer's specification and the plan. Each finding came with a concrete case that
+fails, and the plan was changed before the RTL was written. A second reading of the plan later added
+cases S1 to S5. The table gives the case, the fix and the test or run that covers it. Bench runs are
+named by their plusargs (for example ``test=hull``), model cases by their folder under ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Melkman's algorithm needs a simple polyline. A trace that starts on a four-pixel top row gives a
+       flat first triangle and a hull area of 0 for a 31 x 24 ellipse, and a one-pixel spur makes the
+       trace double back and drop two hull vertices.
+     - serious
+     - The hull runs on the row-extreme polygon, and the deque starts from the extreme points of the
+       leading collinear run.
+     - case ``hull_cases``, bench ``test=hull``, model tests
+   * - R2
+     - After reset or BIST the background macros hold random or March data, so most of the first mask
+       is set and frames are dropped for dozens of frames.
+     - serious
+     - The first frame after any pipeline reset loads the background unchanged and gives an empty mask.
+     - frame 0 of every case (trailer only), bench ``test=bist``; gate-level runs from random and
+       all-ones starts (sign-off ``gatesim``)
+   * - R3
+     - With tile address ``row * 32 + column`` the tracer window wraps at the image edge and joins a
+       cell at ``x = 255`` with one at ``x = 0``; a 200 x 48 region reads stale tiles.
+     - serious
+     - The buffer carries the received width and line count; pixels outside read as background, no
+       tile outside the image is fetched, and edge tiles are masked.
+     - cases ``edges`` and ``small_region``, bench ``test=regions``
+   * - R4
+     - Eight noise pixels take every object slot, and the cell below them is never reported.
+     - serious
+     - Objects under ``MIN_AREA`` are discarded before they take a slot, the scan stops when the table
+       is full, and each frame ends with a trailer carrying the overflow flag and the drop count.
+     - case ``specks``, bench ``test=specks``
+   * - R5
+     - An ascending BIST element over 512 addresses reads word 0 again at address 256 and fails the
+       256-word macros on a good die.
+     - minor
+     - The collars of ``mask0`` and ``mask1`` hold ``A_BIST_MEN`` low above address 255.
+     - bench ``test=bist`` on RTL; the same run on the final netlist (sign-off ``gatesim``)
+   * - R6
+     - A shifted 0 reaching a reset synchronizer resets the core in the middle of a shift, and a divided
+       clock from a scanned register only gives edges on rising scan data.
+     - serious
+     - In ``test_mode`` every internal reset comes from the ``rst_n`` pad; ``host_if`` runs on
+       ``core_clk`` with a phase enable, and ``host_clk`` is only an output.
+     - shift simulation through every chain on the final netlist (not yet written; open)
+   * - R7
+     - A BIST start during subtraction meets a background access next to the ``A_BIST_EN`` change,
+       and afterwards the host receives March data and the background holds stripes.
+     - serious
+     - A start holds the data path in reset and forces ``A_MEN`` low first; ``A_BIST_EN`` changes two
+       cycles away from any access; the data path stays in reset until ``rst_n``.
+     - bench ``test=bist_midframe``; the no-access rule is an assertion in the BIST controller
+   * - R8
+     - ``A_WEN`` stuck at 0 on ``bg0`` passes every scan test and a full BIST through the BIST ports.
+     - serious
+     - The BIST ends with a pass through every macro's functional port.
+     - bench ``test=bist``, and a planted ``A_WEN`` fault on ``bg0`` that must fail it (sign-off
+       ``faults``)
+   * - R9
+     - A reset after two of a word's four transfers shifts every later word by two transfers, with
+       nothing on the bus to recover from.
+     - serious
+     - ``host_valid`` falls inside a word only at a reset, stays low for four ``host_clk`` cycles after
+       it, and bit 63 marks the first word of a record.
+     - bench ``test=resets`` and ``test=host_stall``
+   * - R10
+     - Tracer register, buffer mux register, pin register, macro, capture register and return register
+       make six edges, not four, for a mask word.
+     - serious
+     - The wrapper pin registers are the tracer's request registers and the ping-pong select is a
+       mux around them, so a word is usable three cycles after its request is registered.
+     - assertion on request-to-use latency in the tracer, run by every bench run; placed timing of
+       the path
+   * - R11
+     - The IR-drop limit would be checked at dense-frame power (about 30 mW) while full-parallel BIST
+       draws about 80 mW, which would give about 5.3% against a grid sized for 1.6%.
+     - serious
+     - The sign-off power and IR run uses the BIST workload in the ``bist`` mode, and both workloads'
+       power is measured.
+     - sign-off ``power`` and ``ir`` on ``test=bist`` (not yet run; open)
+   * - R12
+     - TDO changes on the falling edge, so only 5 ns of the 20 ns budget remain, and a path through a
+       clock tree misses it at 3 pF.
+     - serious
+     - The TDO register is clocked by one inverter from the ``tap_tck`` pad, beside the ``tap_tdo`` pad,
+       and the interface specification states the board load.
+     - sign-off timing of ``tap_tdo`` in every mode (not yet run; open)
+   * - R13
+     - The SRAM inputs need about 1 ns of hold at the slow corner against 0.4 ns from a register on the
+       same leaf, which takes over 1,000 delay cells.
+     - minor
+     - Each macro's clock pin is tapped about 0.8 ns ahead of its wrapper registers.
+     - sign-off hold at both corners and the hold-buffer count in the run record (not yet run; open)
+   * - S1
+     - With bounding-box exclusion, a cell lying inside a thin diagonal object's box gets no record,
+       and a ring whose left edge lies in another box is traced from its hole and reported as an
+       object.
+     - serious
+     - There is no bounding-box exclusion. Each traced object is cleared from the mask with its holes,
+       and the scan goes on.
+     - case ``overlap``, bench ``test=hull``
+   * - S2
+     - A reset during a mid-word stall followed by a new word makes the host take the new word's first
+       transfer as the old word's third.
+     - serious
+     - A word's four transfers always go out in consecutive ``host_clk`` cycles, and the chip pauses
+       only between words; after ``host_ready`` falls at most 8 transfers follow.
+     - bench ``test=host_stall`` and ``test=resets``
+   * - S3
+     - Discarded specks are found again from every row they cover; 60 specks of 10 x 10 pixels cost
+       about 27,000 cycles against a budget of 21,808.
+     - serious
+     - Discarded objects are cleared from the mask like accepted ones, so each is traced once.
+     - case ``specks`` (a frame of 60 such specks), bench ``test=specks`` with the frame-cycle register
+   * - S4
+     - An asynchronous reset clears the ``host_clk`` toggle register mid-pulse and sends a runt clock
+       pulse with data changing at the host's edge.
+     - serious
+     - ``host_if`` is reset synchronously from a synchronizer without asynchronous clear, stops
+       ``host_clk`` only after a full high phase, and changes data only at rising ``host_clk`` edges.
+     - assertions at the host pins in every bench run; bench ``test=resets``
+   * - S5
+     - A one-pixel tail or a one-row streak defeats the deque start: the tail's end is lost (hull area
+       66.5 instead of 98) and a streak never starts the deque.
+     - serious
+     - The deque starts from the two extreme points of the leading run, and an all-collinear input
+       gives a two-point hull with a finished record.
+     - case ``hull_cases``, bench ``test=hull``, model tests

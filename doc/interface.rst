@@ -1,0 +1,401 @@
+=======================================
+Kirkconnel-RTDC interface specification
+=======================================
+
+This is what a board designer, a host programmer or a test engineer sees of Kirkconnel-RTDC: its
+pins, its SPI registers, its TAP, the records it sends and the rules for each port. Timing figures are
+at the pins.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low, at least 4 ``core_clk`` cycles
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in operation
+   * - ``test_mode``
+     - in
+     -
+     - scan test mode, 0 in operation
+   * - ``cam_clk``
+     - in
+     -
+     - camera pixel clock, at most 60 MHz
+   * - ``cam_data[15:0]``
+     - in
+     - ``cam_clk``
+     - two pixels: ``[7:0]`` at even ``x``, ``[15:8]`` at ``x + 1``; scan inputs ``[7:0]`` in test mode
+   * - ``cam_fval``, ``cam_lval``, ``cam_dval``
+     - in
+     - ``cam_clk``
+     - frame valid, line valid, data valid
+   * - ``host_clk``
+     - out
+     -
+     - forwarded host clock, ``core_clk`` / 2 (60 MHz)
+   * - ``host_data[15:0]``
+     - out
+     - ``host_clk``
+     - record data, 16 bits a transfer; scan outputs ``[7:0]`` in test mode
+   * - ``host_valid``
+     - out
+     - ``host_clk``
+     - the transfer on ``host_data`` is valid
+   * - ``host_ready``
+     - in
+     - async
+     - the host can take transfers
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - async
+     - SPI slave, mode 0, ``spi_sclk`` at most 10 MHz
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI read data, driven at all times
+   * - ``tap_tck``
+     - in
+     -
+     - test clock, at most 20 MHz
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - ``tap_tck``
+     - sampled on the rising edge
+   * - ``tap_tdo``
+     - out
+     - ``tap_tck``
+     - changes on the falling edge; low outside Shift-IR and Shift-DR
+   * - ``tap_trst_n``
+     - in
+     - async
+     - TAP reset, active low
+
+The signal pads are sg13g2_IOPadIn and sg13g2_IOPadOut16mA cells. The core takes 1.2 V on six VDD and
+six VSS pads, and the pads take 3.3 V on four IOVDD and four IOVSS pads.
+
+Pin timing
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Budget
+   * - camera inputs
+     - ``cam_clk`` rising, at the pins
+     - input delay 1 ns minimum, 7 ns maximum: data change no earlier than 1 ns and settle no later
+       than 7 ns after the edge
+   * - ``host_data``, ``host_valid``
+     - ``host_clk`` rising, at the pins
+     - output delay 7.5 ns: the host has the rest of the 16.67 ns period for setup
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - ``tap_tck``
+     - 20 ns
+   * - scan inputs and outputs
+     - ``core_clk`` at 25 MHz in test
+     - 16 ns
+
+``tap_tdo`` leaves the chip 5 ns after the falling ``tap_tck`` edge at most, which the constraints hold
+for a board load of 1 pF.
+
+Camera port
+===========
+
+A pixel pair is taken at each rising ``cam_clk`` edge at which ``cam_fval``, ``cam_lval`` and
+``cam_dval`` are all high. A frame starts with the first pair after ``cam_fval`` rises and ends when it
+falls; a line starts with the first pair after ``cam_lval`` rises. Lines are sent top to bottom, pixels
+left to right.
+
+The length of the first line sets the region width ``W`` (at most 256 pixels), and the number of lines
+sets ``H`` (at most 64). Pixels past column 255 and lines past the 64th are ignored. Every line should
+have ``W`` pixels; a shorter one is padded with background.
+
+At 60 MHz a full 256 x 64 frame takes 8,192 pixel clocks. Frames may follow each other at up to 4,000
+frames per second, that is one frame start every 250 us. The camera port never back-pressures the
+camera: a frame that arrives while the chip still owns both mask buffers is dropped and counted.
+
+While ``rst_n`` is low or ``CTRL.camera_reset`` is set, the camera port accepts nothing. A frame that is
+in flight when either is asserted is lost; after ``camera_reset`` it is counted in ``DROP_COUNT`` and in
+the next trailer.
+
+Host port
+=========
+
+Every ``host_clk`` cycle in which ``host_valid`` is high carries one 16-bit transfer. The host samples
+``host_data`` and ``host_valid`` on the rising edge of ``host_clk``. Four transfers make one 64-bit
+queue word, most significant part first: ``[63:48]``, ``[47:32]``, ``[31:16]``, ``[15:0]``.
+
+The four transfers of a word always come in four consecutive ``host_clk`` cycles. The chip starts a
+word only when it sees ``host_ready`` high, through a two-flop synchronizer, so ``host_valid`` falls
+only between words. After ``host_ready`` falls at the pin, at most 8 more transfers (the current word
+and one more) can follow, so the host must have room for two words when it lowers ``host_ready``.
+
+After any reset of the chip, and when a BIST starts, ``host_clk`` stops low after a complete high phase,
+and ``host_valid`` is low at every later rising edge until at least four ``host_clk`` cycles after the
+reset ends. A host that sees ``host_valid`` fall after one, two or three transfers of a word therefore
+drops that partial word and waits for a word with bit 63 set, the start of a record.
+
+Records
+=======
+
+Each frame that the chip processes produces one record per accepted object, in object order, followed
+by one trailer word. Bit 63 of a queue word is set only on the first word of a record or on a trailer.
+
+Object record: three header words, then ``ceil(L / 21)`` chain-code words (none for a long object).
+
+.. list-table:: Word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1, first word of a record
+   * - 62
+     - 0, object record
+   * - 61:46
+     - frame number
+   * - 45:42
+     - object index in the frame, from 0
+   * - 41:34
+     - track number
+   * - 33
+     - 1 if the track starts in this frame
+   * - 32
+     - 1 if the contour is longer than 512 moves (no chain codes, hull figures 0)
+   * - 31:20
+     - contour length ``L`` in moves, saturating at 4095
+   * - 19:5
+     - area in pixels
+   * - 4:0
+     - 0
+
+.. list-table:: Word 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 0
+   * - 62:51
+     - centroid ``x``, in 1/16 pixel
+   * - 50:41
+     - centroid ``y``, in 1/16 pixel
+   * - 40:33
+     - leftmost column
+   * - 32:25
+     - rightmost column
+   * - 24:19
+     - top row
+   * - 18:13
+     - bottom row
+   * - 12:0
+     - 0
+
+.. list-table:: Word 2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 0
+   * - 62:47
+     - twice the convex hull area, in pixels
+   * - 46:33
+     - hull perimeter, in 1/16 pixel
+   * - 32:17
+     - deformation ``1 - 2 * sqrt(pi * hull area) / hull perimeter``, in 1/65536
+   * - 16:0
+     - 0
+
+A chain-code word holds 21 codes of 3 bits, the first in bits ``[2:0]``; bit 63 is 0 and unused codes
+are 0. Code ``k`` of the record is the move from contour point ``k`` to point ``k + 1``, and the last
+code returns to the start point, which is the object's first pixel in tile order. The codes are
+Freeman directions with ``y`` growing downwards: 0 east, 1 north-east, 2 north, 3 north-west, 4 west,
+5 south-west, 6 south, 7 south-east. The walk goes clockwise on the image.
+
+.. list-table:: Trailer word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1
+   * - 62
+     - 1, trailer
+   * - 61:46
+     - frame number
+   * - 45:42
+     - number of objects in the frame
+   * - 41
+     - overflow: the object table was full and an object was left untraced
+   * - 40:33
+     - frames dropped since the previous trailer, saturating at 255
+   * - 32:0
+     - 0
+
+Frame numbers count every frame start after reset, from 0, including dropped frames. The first frame
+after a reset or a BIST only loads the background, so its only record is its trailer with no objects.
+
+The area, centroid and hull are taken over the object with its holes filled row by row. Objects
+smaller than ``MIN_AREA`` pixels are left out and do not count. An object lying between another
+object's leftmost and rightmost pixels on the same rows is taken as part of it.
+
+SPI registers
+=============
+
+A transfer starts when ``spi_cs_n`` falls and carries a command byte and 16 data bits, most significant
+bit first. ``spi_mosi`` is sampled on the rising edge of ``spi_sclk`` and ``spi_miso`` changes after the
+falling edge (mode 0). The command byte is ``{read, address[6:0]}``, with read = 1 for a read. In a read,
+``spi_miso`` carries the register during the 16 data bits; at other times it is 0. A write takes effect
+when the 24th bit is taken; a transfer ended early writes nothing. ``spi_cs_n`` must stay high for at
+least 4 ``core_clk`` cycles between transfers. While ``rst_n`` is low, transfers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 10 52
+
+   * - Addr
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4B43
+     -
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0001
+     - [0] ``enable``: frames are processed; [1] ``camera_reset``: holds the camera path in reset
+   * - 0x02
+     - ``THRESHOLD``
+     - RW
+     - 0x0014
+     - [7:0] a pixel is foreground when it differs from the background by more than this
+   * - 0x03
+     - ``MIN_AREA``
+     - RW
+     - 0x0010
+     - [14:0] smallest object area, in pixels, that gets a record
+   * - 0x04
+     - ``LINK_DISTANCE``
+     - RW
+     - 0x0010
+     - [7:0] largest centroid movement, in pixels, that continues a track
+   * - 0x05
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000
+     - [0] pixel FIFO overflowed (write 1 to clear); [1] BIST done; [2] BIST passed on all ten macros;
+       [3] background loaded since the last reset
+   * - 0x06
+     - ``FRAME_COUNT``
+     - RO
+     - 0x0000
+     - trailers queued since reset, wrapping
+   * - 0x07
+     - ``DROP_COUNT``
+     - RO
+     - 0x0000
+     - frames dropped since reset, saturating
+   * - 0x08
+     - ``FRAME_CYCLES``
+     - RO
+     - 0x0000
+     - core cycles of the last frame from its last mask write to its trailer being queued
+   * - 0x09
+     - ``MAX_FRAME_CYCLES``
+     - RO
+     - 0x0000
+     - the largest ``FRAME_CYCLES`` since reset
+   * - 0x0A
+     - ``BIST_RESULT``
+     - RO
+     - 0x0000
+     - [9:0] pass bits of ``bg0``, ``bg1``, ``bg2``, ``bg3``, ``mask0``, ``mask1``, ``contour0``,
+       ``contour1``, ``deque``, ``event``; [15] done
+
+Other addresses read 0 and ignore writes. A frame uses the settings in force when it starts:
+``THRESHOLD`` and ``enable`` at its first pixel, ``MIN_AREA`` when the tracer takes its mask, and
+``LINK_DISTANCE`` at its first object. A write during a frame therefore takes effect at the next frame,
+and the order of a write and a frame start in the same cycle is free. Frames that arrive while
+``enable`` is 0 are ignored and not counted as dropped.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001 and resets to
+IDCODE. The chip has no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x1
+     - ``IDCODE``
+     - 32 bits, 0x14B43001: version 1, part 0x4B43, manufacturer field 0
+   * - 0x8
+     - ``BIST_START``
+     - 1 bit, captures 0; an Update-DR with 1 starts the BIST
+   * - 0x9
+     - ``BIST_STATUS``
+     - 12 bits, captured at Capture-DR: [0] done, [1] running, [11:2] pass bits in the order of
+       ``BIST_RESULT``
+   * - 0xF and all others
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+Data shift out least significant bit first. A BIST takes about 36,900 ``core_clk`` cycles, at most
+40,000. The chip holds its data path in reset from the start of a BIST until the next ``rst_n``, so a
+test sequence is: start the BIST, poll ``BIST_STATUS`` until done, read the pass bits, then pulse
+``rst_n``. A second ``BIST_START`` while a BIST runs is ignored. ``tap_trst_n`` does not stop a BIST, and
+the results stay readable until ``rst_n``.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - SPI write during a frame
+     - The register changes at once; the frame in progress keeps the value it sampled, as above.
+   * - BIST start in the middle of a frame
+     - The data path is held in reset at once, the frame is lost with no trailer, ``host_valid`` falls
+       as after a reset, no test data reaches the host, and the next frame after ``rst_n`` only loads
+       the background.
+   * - Host stalls until the event queue is full
+     - No new record is started; the tracer waits, both mask buffers fill, and later frames are
+       dropped and counted until the host drains the queue. No record is cut or lost.
+   * - Mask buffer swap while the tracer is busy
+     - The front end fills the other buffer; the tracer takes buffers in the order they were filled.
+       With both full, the next frame is dropped.
+   * - ``camera_reset`` and ``rst_n`` together
+     - ``rst_n`` wins; ``camera_reset`` returns to 0 with the other settings.
+   * - ``tap_trst_n`` during a BIST
+     - The BIST runs on; its status is read after the TAP is set up again.
+   * - ``host_ready`` falling inside a word
+     - The word finishes; at most one further word follows.

@@ -1,0 +1,574 @@
+=====================================
+Kirkconnel-RTDC design specification
+=====================================
+
+Kirkconnel-RTDC is the image analyzer of a real-time deformability cytometer. Cells flow through a
+narrow channel past a camera, and the chip finds each cell in every frame, traces its outline and
+reports its size, position, convex hull and deformation to a host, together with the cell's track
+across frames. It is built in IHP SG13G2 with a 120 MHz core clock, about 33,000 standard cells, ten
+single-port SRAM macros and a ring of 72 pads.
+
+The signals, registers and record formats that a user sees are in the interface specification. This
+document describes how the chip works inside, how it is clocked, reset and tested, and how it is laid
+out. The project's review table lists the faults found in the first plan and what covers each one.
+
+Overview
+========
+
+A frame of up to 256 x 64 eight-bit pixels arrives from a Camera Link deserializer, two pixels per
+pixel clock, at up to 4,000 frames per second. Every frame passes through these units, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - Unit
+     - Clock
+     - Job
+     - Memories
+   * - ``cam_if``
+     - ``cam_clk``
+     - registers the camera bus at the pads, packs pixel pairs with line and frame markers
+     -
+   * - ``pixel_fifo``
+     - both
+     - 16-word asynchronous FIFO of flip-flops with Gray-coded pointers
+     -
+   * - ``frontend``
+     - core
+     - subtracts the background, thresholds the difference into mask tiles, updates the background
+       by an approximate median
+     - ``bg0`` to ``bg3``
+   * - ``mask_buf``
+     - core
+     - ping-pong ownership of the two mask buffers
+     - ``mask0``, ``mask1``
+   * - ``tracer``
+     - core
+     - finds start pixels, walks each outer boundary one pixel a cycle, clears the traced object
+     - ``contour0``, ``contour1``
+   * - ``moments``
+     - core
+     - row extremes, area, centroid and bounding box of the traced object
+     -
+   * - ``hull``
+     - core
+     - chain codes, row-extreme polygon, Melkman's algorithm, hull area, perimeter and deformation
+     - ``deque``
+   * - ``linker``
+     - core
+     - matches objects to the previous frame's tracks by centroid distance
+     -
+   * - ``event_queue``
+     - core
+     - assembles records and queues them for the host
+     - ``event``
+   * - ``host_if``
+     - core
+     - sends 64-bit queue words as four 16-bit transfers with a forwarded 60 MHz clock
+     -
+   * - ``spi_regs``
+     - core
+     - SPI slave with the settings and status registers
+     -
+   * - ``mbist``
+     - core
+     - March C- with word backgrounds on all ten macros, a compare collar at each macro
+     -
+   * - ``tap``
+     - ``tap_tck``
+     - IEEE 1149.1 TAP: IDCODE, BYPASS, BIST start and status
+     -
+
+Every unit has registered outputs at its boundary, because units sit up to 3 mm apart along the core.
+Units pass objects in order over valid/ready channels. A channel transfers a token when both valid and
+ready are high at a rising clock edge.
+
+``MAX_OBJECTS`` sets the number of objects traced per frame and the size of the track table. It is a
+package parameter (``kirkconnel_pkg``), planned at 8 and allowed from 4 to 12. The runs record says
+which value the first synthesis led to.
+
+Front end
+=========
+
+The camera interface registers ``cam_data``, ``cam_fval``, ``cam_lval`` and ``cam_dval`` at every
+``cam_clk`` edge. A pixel pair is a cycle with all three valid signals high, and ``cam_data[7:0]`` is
+the left pixel. Each pair goes into the FIFO with a two-bit kind: a plain pair, the first pair of a
+line, the first pair of a frame, or an end-of-frame word written when ``cam_fval`` falls.
+
+The front end reads one FIFO word a core cycle at most, so it drains the FIFO faster than a 60 MHz
+camera fills it. Each group of eight pixels of a line shares one background word, eight pixels wide.
+Image row ``y`` lives in ``bg[y/16]`` at address ``(y mod 16) * 32 + x/8``. The front end reads the
+word when the group starts and writes it back once all four pairs are in, so each macro sees at most
+two accesses in four cycles.
+
+For a pixel ``p`` and its background ``b``, the mask bit is ``|p - b| > threshold`` and the new
+background is ``b + 1`` if ``p > b``, ``b - 1`` if ``p < b``, and ``b`` otherwise. This is the usual
+approximate running median. In the first frame after any reset of the pipeline (which includes every
+BIST run) the background macros hold power-up or test data, so the front end loads each pixel into the
+background unchanged and writes an empty mask. The threshold is sampled at the start of each frame.
+
+The region width ``W`` is the length of the first line, at most 256 pixels, and ``H`` is the number of
+lines, at most 64. Pixels past column 255 and lines past the 64th are ignored. A line shorter than
+``W`` is padded with background. The mask is stored as 8 x 8 pixel tiles, one tile per 64-bit word at
+address ``(y/8) * 32 + x/8``, with pixel ``(x, y)`` in bit ``(y mod 8) * 8 + (x mod 8)``. The front end
+writes one tile row of eight pixels per write with a bit mask, one write every four cycles.
+
+At the start of a frame the front end claims a free mask buffer. If both are still owned by the
+tracer, the frame is dropped: nothing is written, the background is not updated, and the drop is
+counted in the next frame trailer and in the ``DROP_COUNT`` register. At the end of the frame the
+buffer passes to the tracer with ``W``, ``H``, the frame number and the drop count.
+
+Tracer
+======
+
+The tracer works on one mask buffer at a time. It scans the mask for a start pixel, traces the outer
+boundary of the object there, measures it, clears it from the mask, and resumes the scan. Clearing
+each object after its trace means that every foreground pixel the scan finds belongs to an object not
+yet traced, so no bounding-box exclusion is needed.
+
+Scan
+----
+
+The scan reads each tile once, in tile order: tile rows 0 to 7, tile columns 0 to 31 in each, and the
+pixels of a tile row-major. The first set pixel is the start pixel ``s``. Pixels at ``x >= W`` or
+``y >= H`` read as background, and the tracer never fetches a tile outside columns 0 to 31 and rows
+0 to 7. Because the pixels west, north-west and north of ``s`` come earlier in tile order, they are
+background. The one north-east of it need not be.
+
+When ``MAX_OBJECTS`` objects have been accepted in the frame, finding another start pixel sets the
+trailer's overflow flag and ends the scan.
+
+Boundary walk
+-------------
+
+The walk uses Moore-neighbour tracing with Freeman direction codes in image coordinates (``y`` grows
+downwards):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Step (dx, dy)
+     - (+1, 0)
+     - (+1, -1)
+     - (0, -1)
+     - (-1, -1)
+     - (-1, 0)
+     - (-1, +1)
+     - (0, +1)
+     - (+1, +1)
+
+At a pixel entered by a move in direction ``d``, the search starts at ``k0 = d + 2`` for even ``d`` and
+``k0 = d + 3`` for odd ``d`` (modulo 8), and tries ``k0 - 1``, ``k0 - 2`` and so on to ``k0 - 7``. The
+first foreground neighbour is the next pixel. At ``s`` the walk starts as if ``d = 2``, so the first
+neighbour tried is the north-west one. The walk ends when it stands on ``s`` again, has made at least
+one move, and the direction it has just found equals its first move; that move is not taken. A single
+pixel has no foreground neighbour and gives a walk of ``L = 0`` moves. For example, a 2 x 2 square
+starting at its top-left pixel gives the moves 0, 6, 4, 2 and ``L = 4``.
+
+The tracer keeps the 3 x 3 tiles around the current pixel (24 x 24 pixels) in registers and makes one
+move per cycle from them. When the pixel enters a new tile, the window is re-centred and the missing
+tile column or row is requested at once. The mask wrappers' pin registers are the tracer's request
+registers, so a word is in the window three cycles after its request is registered. The pixel needs
+at least seven moves to reach a tile that was just requested, so the walk stalls only on a tile
+change that reverses at once, or at the start of an object while the window fills.
+
+Points and moments
+------------------
+
+The walk visits the points ``p0 = s`` to ``p(L-1)``. Point ``k`` is written to the contour buffer at
+address ``k`` while ``k < 512``. An object with ``L > 512`` is long: its contour is not kept, and its
+record carries no chain codes and no hull figures.
+
+The moment unit records, for every row that the walk touches, the leftmost and rightmost visited
+pixel ``xmin[y]`` and ``xmax[y]``. The object is taken to fill each row between these extremes:
+
+* area = sum over rows of ``xmax[y] - xmin[y] + 1``
+* ``cx = floor(16 * sum_x / area)`` and ``cy = floor(16 * sum_y / area)``, in 1/16 pixel, where the
+  sums run over the same filled row spans
+
+For a convex cell this is its pixel count, and it includes the cell's holes, which is what the
+cytometer wants.
+
+Clearing and acceptance
+-----------------------
+
+After the walk, the tracer writes zeros over every row span ``xmin[y]`` to ``xmax[y]`` with masked
+tile writes, so the object and its holes leave the mask. A second object lying inside the row span of
+the first, in a concavity on the same rows, is cleared with it. We accept this because cells in the
+channel do not nest, and the reference model does exactly the same.
+
+An object whose area is below ``MIN_AREA`` is then discarded: it takes no slot and gets no record, but
+it has been cleared, so it is not found again. This keeps specks and debris from filling the object
+table or the frame. Other objects are accepted in the order they are found and numbered from 0. When
+the scan ends, the tracer sends a trailer token and releases the mask buffer.
+
+Hull engine
+===========
+
+For each accepted object the hull engine opens a record in the event queue and reads the contour
+once. During that pass it sends the chain code of every move, ``p(k)`` to ``p(k+1)`` and finally
+``p(L-1)`` back to ``p0``, and gathers ``xmin[y]`` and ``xmax[y]`` again. A raw trace is not a simple
+polyline (it starts on a straight run and doubles back over one-pixel spurs), so Melkman's algorithm
+runs on the row-extreme polygon instead: the left extremes from the top row down, then the right
+extremes from the bottom row up, at most 128 points. This polygon is simple and has the same convex
+hull as the object.
+
+The deque lives in the ``deque`` macro. It starts from the two extreme points of the polygon's
+leading collinear run, so a flat top row or a one-pixel tail does not lose hull vertices, and repeated
+points are dropped. The result is the strictly convex hull, with no three vertices collinear. From its
+vertices:
+
+* ``A2`` is twice the hull area, ``|sum(x(i) * y(i+1) - x(i+1) * y(i))|``
+* each edge length is ``isqrt(256 * (dx^2 + dy^2))`` in 1/16 pixel, where ``isqrt`` is the integer
+  square root rounded down, and the perimeter ``P`` is their sum
+* ``S = isqrt(A2 * 102944)``, with ``102944 = round(pi/2 * 2^16)``, is ``256 * sqrt(pi * area)``
+* the deformation is ``D = 65536 - floor(S * 8192 / P)``, clamped to 0 to 65535, in 1/65536
+
+``D`` is ``1 - c`` for the circularity ``c = 2 * sqrt(pi * area) / perimeter``, so a disc gives 0.
+A hull of one point gives ``A2 = P = D = 0``. A hull of two points (every point collinear, a streak)
+gives ``A2 = 0``, ``P`` twice the segment length and ``D = 65535``, and the record is finished
+normally.
+
+Linker and records
+==================
+
+The linker keeps the centroids and track numbers of the previous frame's objects. Each new object,
+in index order, takes the nearest previous entry not yet claimed in this frame, if its squared
+distance in 1/16 pixel is at most ``(16 * LINK_DISTANCE)^2``. Ties go to the lowest entry. An object
+with no such entry starts a new track, numbered from a counter that wraps at 256. At the trailer the
+current objects become the previous frame's table. ``LINK_DISTANCE`` is sampled at the first token of
+each frame.
+
+The event queue keeps records in the ``event`` macro as a circular FIFO of 64-bit words. When the hull
+engine opens a record, the queue reserves its three header words and the chain-code words, fills the
+chain codes as they arrive, writes the header once the linker has finished the object, and only then
+makes the record visible to the host interface. A record is therefore never sent half-written, and
+the hull does not wait for the linker before streaming codes. If the host stalls until the queue is
+full, the queue grants no new record, the hull and tracer stop, and the front end drops frames until
+space returns. Dropped frames are counted, never lost silently.
+
+Frame budget
+============
+
+At 4,000 frames per second a frame lasts 30,000 core cycles. Subtraction takes 8,192 of them (16,384
+pixels, two a cycle), which leaves 21,808 cycles for tracing, hull, linking and queuing, measured from
+the frame's last mask write to its trailer being queued. The ``FRAME_CYCLES`` and
+``MAX_FRAME_CYCLES`` registers measure exactly this interval in hardware, and the testbench reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - scan of 256 tiles, empty mask
+     - about 300
+   * - walk of one object
+     - ``L`` plus about 12 to fill the window
+   * - moments and centroid division
+     - rows of the object plus about 20
+   * - clearing
+     - one write per tile the object covers
+   * - hull pass and Melkman, overlapped with the next walk
+     - ``L`` plus about 6 per polygon point
+   * - 12 objects of 512 moves, worst case
+     - about 12,000
+
+Discarded specks cost their own walk and clearing only once, so 60 specks of 10 x 10 pixels add about
+3,000 cycles. The host bus drains a full frame of records in about 2,700 core cycles.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - pad, north edge centre
+     - 8.333 ns
+     - every register not listed below
+   * - ``cam_clk``
+     - pad, with the camera bus
+     - 16.666 ns (at most 60 MHz)
+     - ``cam_if`` and the write side of ``pixel_fifo``
+   * - ``tap_tck``
+     - pad, west edge
+     - 50 ns
+     - the TAP
+   * - ``host_clk``
+     - toggle register on ``core_clk``
+     - 16.666 ns
+     - nothing inside the chip
+
+``core_clk``, ``cam_clk`` and ``tap_tck`` are mutually asynchronous. ``host_clk`` is generated on its
+output port. The host output registers run on ``core_clk`` and load only in the cycle in which
+``host_clk`` rises, so their paths to the host pins have two core cycles; the constraints give them a
+two-cycle multicycle against ``host_clk``, and the testbench asserts that the host outputs change at no
+other edge.
+
+Every crossing between the clocks goes through a two-flop synchronizer, a Gray-coded FIFO pointer or a
+toggle handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``cam_clk``
+     - ``core_clk``
+     - FIFO write pointer, overflow toggle
+     - Gray pointer, toggle through a synchronizer
+   * - ``core_clk``
+     - ``cam_clk``
+     - FIFO read pointer
+     - Gray pointer
+   * - ``tap_tck``
+     - ``core_clk``
+     - BIST start
+     - toggle through a synchronizer
+   * - ``core_clk``
+     - ``tap_tck``
+     - BIST done and running, pass bits
+     - synchronizer; the pass bits are stable while done is high
+   * - pins
+     - ``core_clk``
+     - ``host_ready``, SPI pins, ``rst_n``
+     - synchronizer, reset synchronizer
+
+Resets
+======
+
+``rst_n`` resets the core and pixel domains. It is asserted asynchronously and released through a
+synchronizer in each domain. ``tap_trst_n`` resets the TAP alone. The ``camera_reset`` bit of the
+``CTRL`` register resets the camera path alone. What each does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Every register except the TAP's. Settings return to their reset values, BIST results are
+       cleared, the pixel FIFO is emptied, any frame in flight is lost without a trailer, and the next
+       frame only loads the background. ``host_clk`` stops low after a complete high phase, and
+       ``host_valid`` stays low for at least four ``host_clk`` cycles after the release.
+   * - ``tap_trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. A running BIST and the data path go on.
+   * - ``camera_reset``
+     - ``cam_if`` and both sides of the FIFO are held in reset. The frame in flight is dropped and
+       counted, its mask buffer is freed, and the background is kept. Frames sent during the reset
+       are ignored. The first frame after the release is processed normally.
+   * - BIST start
+     - Holds every unit from the FIFO's read side to ``host_if`` in reset until the next ``rst_n``.
+       ``host_valid`` falls between transfers at a ``host_clk`` low phase, so the host sees no runt
+       pulse and drops the partial word.
+
+The host interface is reset synchronously from a reset synchronizer without asynchronous clear, so
+that an asynchronous ``rst_n`` edge can neither cut a ``host_clk`` pulse short nor change
+``host_data`` at the host's sampling edge.
+
+In ``test_mode`` every internal reset comes straight from the ``rst_n`` pad, bypassing the
+synchronizers and the ``camera_reset`` bit, so that shifting data through those registers resets
+nothing.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Names
+     - Macro
+     - Use
+     - Word
+   * - ``bg0`` to ``bg3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - background, 16 image rows a macro
+     - 8 pixels of 8 bits
+   * - ``mask0``, ``mask1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - binary mask, ping-pong
+     - one 8 x 8 tile
+   * - ``contour0``, ``contour1``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - contour points, ping-pong
+     - x (8), y (6), first and last flags
+   * - ``deque``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - Melkman deque, circular
+     - hull point
+   * - ``event``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - record queue
+     - header or 21 chain codes
+
+Each macro sits in a ``sram_wrap`` that registers address, data, mask and controls at the macro's
+pins and captures ``A_DOUT`` in a register beside the macro. A request presented in cycle ``n`` is in
+the pin registers after edge ``n + 1``, the macro reads at edge ``n + 2``, and the word is in the
+capture register after edge ``n + 3``. The slow-corner clock-to-output of the macros is 6.5 ns (512
+words) and 5.2 ns (256 words), so nothing else fits in the read cycle. ``A_DLY`` is tied to 1.
+
+The macro inputs need up to 1.1 ns of hold at the slow corner, against about 0.4 ns from a register on
+the same clock leaf. The clock tree therefore taps each macro's clock pin about 0.8 ns ahead of its
+wrapper registers, which fixes hold without delay cells and gives the read cycle the same margin.
+
+Test
+====
+
+Scan
+----
+
+Full scan stitches every flip-flop of the core and pixel domains, except the TAP's, into eight chains
+ordered by placement and balanced within 2%. A lockup latch (sg13g2_dllrq_1) sits wherever a chain
+passes between the ``core_clk`` and ``cam_clk`` trees. Clock gates are sg13g2_slgcp_1 cells with
+``SCE`` driven by ``scan_en``, so they are open in shift. The scan inputs share ``cam_data[7:0]`` and
+the scan outputs share ``host_data[7:0]``, selected by ``test_mode``. In shift and capture both
+scanned clocks run at 25 MHz from the tester and are timed together.
+
+Memory BIST
+-----------
+
+The TAP starts the BIST and reads back done and one pass bit for each macro. The controller drives
+the ``A_BIST_*`` pins of all ten macros at once, one operation a cycle, and a collar beside each macro
+compares its read data and keeps a fail flag. The test is March C- (w0; up r0 w1; up r1 w0; down r0
+w1; down r1 w0; r0) over addresses 0 to 511, run once for each of the seven word data backgrounds of
+a 64-bit word (the memory-testing lecture, section "Converting March Tests"): all zeros, then
+0101..., 0011..., 00001111..., and so on to 32 zeros followed by 32 ones, each with its complement.
+The 16-bit macros take the low 16 bits of each background. The collars of ``mask0`` and ``mask1``
+hold ``A_BIST_MEN`` low and compare nothing above address 255, because those macros alias there.
+
+The BIST ports leave the functional pins and their wrapper registers untested, and scan cannot see
+through the macros. The BIST therefore ends with one pass through every macro's functional port:
+each word is written with address-derived data under alternating bit masks and read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Core cycles
+   * - hold and ``A_BIST_EN`` rise
+     - 2
+   * - March C- for seven backgrounds, 10 operations on 512 words each
+     - 35,840
+   * - ``A_BIST_EN`` fall and functional-port pass
+     - about 1,030
+   * - total, against a limit of 40,000
+     - about 36,900
+
+A BIST start first holds the data path in reset and forces ``A_MEN`` low in every wrapper.
+``A_BIST_EN`` rises two cycles later and falls two cycles after the last BIST access, so no access is
+ever made in the cycle before or after it changes, as the macro datasheet requires. The data path stays
+in reset until ``rst_n``, so the first frame afterwards only reloads the background.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - all four at speed
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``bist``
+     - all four at speed, BIST controller and collars active
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - ``core_clk`` and ``cam_clk`` at 25 MHz, timed together
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``capture``
+     - as ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+
+Each mode has its own constraint file. Timing is signed off at ``slow_1p08V_125C`` with setup and hold,
+and at ``fast_1p32V_m40C`` with hold, with 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
+derates in every mode. The chip is implemented flat as one level, so its flat timing is the sign-off
+timing itself.
+
+Floorplan
+=========
+
+The board of the previous analyzer is reused, so the camera and host buses keep its pin order on the
+south edge, with their I/O supply pads. Those 47 pads set the die width: at 80 um a pad plus the two
+180 um corners and the seal-ring and bond-pad margins, the die is about 4.4 mm wide and the core about
+3.7 mm. The core height follows from 52% utilization by cells and macros. The macros cover 1.07 mm2
+(five 784 x 191 um, two 784 x 119 um and three 237 x 191 um), and about 0.6 mm2 of cells after scan,
+clock tree and repair gives a core of about 3.2 mm2, so about 0.87 mm high.
+
+The macros stand in two rows with their pins, which are all on one edge, facing a logic band between
+them:
+
+* north row, pins down: ``bg0``, ``bg1``, a channel for the ``core_clk`` trunk and the north pads,
+  ``bg2``, ``bg3``, ``deque``;
+* south row, pins up: ``mask0``, ``mask1``, ``contour0``, ``contour1``, ``event``, east of a gap in the
+  south-west corner that holds ``cam_if`` and ``pixel_fifo`` beside the camera pads.
+
+The logic band holds the units in data-flow order from west to east: front end under the background
+row, tracer above the join of ``mask0`` and ``mask1``, hull beside ``deque``, linker and event queue
+beside ``event``, host interface towards the host pads. Every macro has a halo, and each BIST collar is
+placed against its macro's pins.
+
+.. list-table:: Pads
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pads
+   * - camera (``cam_clk``, ``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``)
+     - south, west half, board order
+     - 20
+   * - host (``host_clk``, ``host_data``, ``host_valid``, ``host_ready``)
+     - south, east half, board order
+     - 19
+   * - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - north
+     - 4
+   * - SPI
+     - east
+     - 4
+   * - TAP, ``tap_tck`` beside ``tap_tdo``
+     - west
+     - 5
+   * - core supply, 6 VDD and 6 VSS
+     - south 1 + 1, north 3 + 3, east 1 + 1, west 1 + 1
+     - 12
+   * - I/O supply, 4 IOVDD and 4 IOVSS
+     - south 3 + 3, north 1 + 1
+     - 8
+
+Clock tree and power grid
+=========================
+
+The ``core_clk`` pad feeds a trunk down the north channel to the centre of the logic band, and a spine
+along the band drives the leaf clusters. Each macro's clock pin is tapped about 0.8 ns ahead of the
+leaf of its wrapper registers. The ``cam_clk`` tree stays in the south-west corner, so its insertion
+delay stays small for the 1 ns camera hold budget. ``tap_tck`` has a small tree near the west pads,
+and the ``tap_tdo`` register is clocked through one inverter taken straight from the ``tap_tck`` pad,
+placed beside the ``tap_tdo`` pad, because TDO changes on the falling edge and has only 5 ns of its
+20 ns budget left.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps that also cross the
+macros' Metal4 supply pins, and TopMetal1 and TopMetal2 straps and a core ring joined to the six VDD
+and six VSS pads. Static IR drop must stay under 2% at 1.25 times the higher of dense-frame and
+full-parallel BIST power, which is 1.6% at the workload's own power. Full-parallel BIST (ten macros
+accessed every cycle) draws about 80 mW against about 30 mW for a dense frame, going by the macros'
+Liberty, so the sign-off power and IR run uses the BIST run in the ``bist`` mode. Both workloads are
+taken through the power analysis so that the choice rests on measured figures.
