@@ -5,7 +5,7 @@ Design review
 The first plan of the chip was reviewed before any design work by reviewers who had not written it and
 who had only the customer's specification and the plan. Each finding came with a concrete case that
 fails, and the plan was changed before the RTL was written. A second reading of the plan later added
-cases S1 to S5. The table gives the case, the fix and the test or run that covers it. Bench runs are
+cases S1 to S5, and writing the reference model found M1. The table gives the case, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (for example ``test=hull``), model cases by their folder under ``tests/cases``.
 
 .. list-table::
@@ -141,3 +141,12 @@ named by their plusargs (for example ``test=hull``), model cases by their folder
      - The deque starts from the two extreme points of the leading run, and an all-collinear input
        gives a two-point hull with a finished record.
      - case ``hull_cases``, bench ``test=hull``, model tests
+   * - M1
+     - Found while writing the reference model: the row-extreme polygon that goes down the left side
+       and up the right side touches itself wherever a row is one pixel wide, and Melkman's algorithm
+       then drops hull vertices (rows 12..13, 13..13, 12..13 give twice the area 3 instead of 4; about
+       2% of random thin objects fail).
+     - serious
+     - Melkman's algorithm takes the same row extremes row by row, leftmost then rightmost, which is
+       a simple y-monotone polyline with the same hull.
+     - model tests (random objects against a direct hull), case ``hull_cases``, bench ``test=hull``

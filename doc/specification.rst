@@ -219,9 +219,11 @@ For each accepted object the hull engine opens a record in the event queue and r
 once. During that pass it sends the chain code of every move, ``p(k)`` to ``p(k+1)`` and finally
 ``p(L-1)`` back to ``p0``, and gathers ``xmin[y]`` and ``xmax[y]`` again. A raw trace is not a simple
 polyline (it starts on a straight run and doubles back over one-pixel spurs), so Melkman's algorithm
-runs on the row-extreme polygon instead: the left extremes from the top row down, then the right
-extremes from the bottom row up, at most 128 points. This polygon is simple and has the same convex
-hull as the object.
+runs on the row extremes instead, taken row by row from the top: ``(xmin[y], y)`` and then
+``(xmax[y], y)`` when it differs, at most 128 points. Consecutive rows occupy separate bands of ``y``,
+so this zigzag is a simple polyline, and it has the same convex hull as the object. The polygon that
+goes down the left extremes and back up the right ones is not simple wherever a row is one pixel wide,
+because its two sides touch there, and Melkman's algorithm then loses hull vertices.
 
 The deque lives in the ``deque`` macro. It starts from the two extreme points of the polygon's
 leading collinear run, so a flat top row or a one-pixel tail does not lose hull vertices, and repeated
