@@ -113,7 +113,8 @@ Pin timing
      - 16 ns
 
 ``tap_tdo`` leaves the chip 5 ns after the falling ``tap_tck`` edge at most, which the constraints hold
-for a board load of 1 pF.
+for a board load of 2 pF. Every output is timed into 2 pF, the most that the output pads' Liberty
+allows at the slow corner; a heavier board net needs a buffer on the board.
 
 Camera port
 ===========

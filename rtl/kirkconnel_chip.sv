@@ -1,31 +1,31 @@
 // Kirkconnel-RTDC chip: pad ring around the core
 module kirkconnel_chip (
-  input  logic        core_clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        test_mode,
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         test_mode,
 
-  input  logic        cam_clk,
-  input  logic [15:0] cam_data,
-  input  logic        cam_fval,
-  input  logic        cam_lval,
-  input  logic        cam_dval,
+  input  wire         cam_clk,
+  input  wire  [15:0] cam_data,
+  input  wire         cam_fval,
+  input  wire         cam_lval,
+  input  wire         cam_dval,
 
   output logic        host_clk,
   output logic [15:0] host_data,
   output logic        host_valid,
-  input  logic        host_ready,
+  input  wire         host_ready,
 
-  input  logic        spi_sclk,
-  input  logic        spi_cs_n,
-  input  logic        spi_mosi,
+  input  wire         spi_sclk,
+  input  wire         spi_cs_n,
+  input  wire         spi_mosi,
   output logic        spi_miso,
 
-  input  logic        tap_tck,
-  input  logic        tap_tms,
-  input  logic        tap_tdi,
+  input  wire         tap_tck,
+  input  wire         tap_tms,
+  input  wire         tap_tdi,
   output logic        tap_tdo,
-  input  logic        tap_trst_n
+  input  wire         tap_trst_n
 );
 
   // core side of the signal pads

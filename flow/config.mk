@@ -1,0 +1,53 @@
+# Kirkconnel-RTDC, flat chip with pad ring, on ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_FLOW_DIR = $(PROJECT_ROOT)/flow
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = kirkconnel_chip
+export DESIGN_NICKNAME = kirkconnel
+export WORK_HOME ?= $(PROJECT_ROOT)/build/kirkconnel/orfs
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/kirkconnel/synth/kirkconnel.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Libraries: the slow corner times placement, the fast one joins for hold later
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+
+# Synthesis runs outside the flow; its buffers go, and placement buffers anew
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS = 1
+
+# Floorplan. The die width is set by the 47 south pads with spacers beside each supply pad,
+# the core height by 52% utilization of cells and macros.
+export FOOTPRINT_TCL = $(PROJECT_FLOW_DIR)/pad_ring.tcl
+export DIE_AREA = 0 0 4520 1689.66
+export CORE_AREA = 360 362.88 4159.68 1326.78
+export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scan_swap.tcl
+
+# Macro placement, rows cut round the halos, power grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/macro_placement.tcl
+export MACRO_CHANNEL = 80
+export HOST_CORNER_WIDTH = 300
+export MACRO_HALO = 40
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/pad_straps.tcl
+
+# Global placement, timing driven at the slow corner
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+"""Holds a placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION_TARGET = 52.0
+UTILIZATION_MARGIN = 2.0
+CHAINS = 8
+CHAIN_BALANCE = 0.02
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
+
+CAMERA = ["cam_clk"] + [f"cam_data[{i}]" for i in range(15, -1, -1)] + ["cam_fval", "cam_lval", "cam_dval"]
+HOST = ["host_clk"] + [f"host_data[{i}]" for i in range(15, -1, -1)] + ["host_valid", "host_ready"]
+SIDES = {
+    "south": CAMERA + HOST,
+    "north": ["core_clk", "rst_n", "scan_en", "test_mode"],
+    "east": ["spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso"],
+    "west": ["tap_tck", "tap_tms", "tap_tdi", "tap_tdo", "tap_trst_n"],
+}
+SUPPLIES = {
+    "sg13g2_IOPadVdd": {"south": 1, "north": 3, "east": 1, "west": 1},
+    "sg13g2_IOPadVss": {"south": 1, "north": 3, "east": 1, "west": 1},
+    "sg13g2_IOPadIOVdd": {"south": 3, "north": 1, "east": 0, "west": 0},
+    "sg13g2_IOPadIOVss": {"south": 3, "north": 1, "east": 0, "west": 0},
+}
+NORTH_ROW = ["bg0", "bg1", "bg2", "bg3", "deque"]
+SOUTH_ROW = ["mask0", "mask1", "contour0", "contour1", "event"]
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_statements(path, section):
+    """Yields the statements of one DEF section, each joined onto one line."""
+    inside = False
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith(section + " "):
+                inside = True
+                continue
+            if inside and line.startswith("END " + section):
+                return
+            if not inside:
+                continue
+            statement.append(line.strip())
+            if line.rstrip().endswith(";"):
+                yield " ".join(statement)
+                statement = []
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Layout:
+    def __init__(self, def_path, sizes):
+        self.units = 1000.0
+        self.rows = []
+        with open(def_path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "UNITS":
+                    self.units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(w) / self.units for w in words if re.fullmatch(r"-?\d+", w)]
+                    self.die = (numbers[0], numbers[1], numbers[2], numbers[3])
+                elif words[0] == "ROW":
+                    x, y, count = float(words[3]), float(words[4]), int(words[7])
+                    step = float(words[11])
+                    self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+                elif words[0] == "COMPONENTS":
+                    break
+
+        self.components = {}
+        for statement in def_statements(def_path, "COMPONENTS"):
+            match = re.match(r"- (\S+) (\S+)(.*)", statement)
+            name, master, rest = unescape(match.group(1)), match.group(2), match.group(3)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            if place:
+                x, y = float(place.group(2)) / self.units, float(place.group(3)) / self.units
+                orient = place.group(4)
+            else:
+                x = y = None
+                orient = None
+            width, height = sizes.get(master, (0.0, 0.0))
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            self.components[name] = {"master": master, "x": x, "y": y, "orient": orient,
+                                     "width": width, "height": height}
+
+        self.blockages = []
+        for statement in def_statements(def_path, "BLOCKAGES"):
+            if statement.startswith("- PLACEMENT") and "SOFT" not in statement and "PARTIAL" not in statement:
+                numbers = [float(n) / self.units for n in re.findall(r"-?\d+", statement.split("RECT")[1])]
+                self.blockages.append(tuple(numbers[:4]))
+
+        self.nets = {}
+        self.pin_net = {}
+        for section in ("NETS", "SPECIALNETS"):
+            for statement in def_statements(def_path, section):
+                match = re.match(r"- (\S+)", statement)
+                net = unescape(match.group(1))
+                pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])]
+                pins = [(inst, pin) for inst, pin in pins if inst == "PIN" or inst in self.components]
+                self.nets.setdefault(net, []).extend(pins)
+                for pin in pins:
+                    self.pin_net[pin] = net
+
+        core_rows = [row for row in self.rows]
+        self.core = (min(r[0] for r in core_rows), min(r[1] for r in core_rows),
+                     max(r[2] for r in core_rows), max(r[1] for r in core_rows))
+
+    def box(self, name):
+        c = self.components[name]
+        return (c["x"], c["y"], c["x"] + c["width"], c["y"] + c["height"])
+
+
+def overlaps(a, b, tolerance=0.01):
+    return a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance
+
+
+def memory_role(name):
+    for pattern, role in ((r"g_bg\[(\d)\]", "bg"), (r"g_mask\[(\d)\]", "mask"), (r"g_contour\[(\d)\]", "contour")):
+        match = re.search(pattern, name)
+        if match:
+            return role + match.group(1)
+    for role in ("deque", "event"):
+        if f"u_{role}." in name:
+            return role
+    return None
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, passed, name, text):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        if not passed:
+            self.failed += 1
+
+
+def check_utilization(layout, report, macros, row_height):
+    core = layout.core
+    core_area = (core[2] - core[0]) * (core[3] + row_height - core[1])
+    cells = 0.0
+    for name, c in layout.components.items():
+        if c["x"] is None or c["master"].startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+            continue
+        if c["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        cells += c["width"] * c["height"]
+    utilization = 100.0 * cells / core_area
+    macro_area = sum(layout.components[m]["width"] * layout.components[m]["height"] for m in macros.values())
+    report.item(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_MARGIN, "utilization",
+                f"{utilization:.1f}% of the {core_area / 1e6:.3f} mm2 core by cells and macros "
+                f"(macros {macro_area / 1e6:.3f} mm2), target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_MARGIN:.0f}")
+
+
+def check_macros(layout, report, macros, halo):
+    core = layout.core
+    missing = [role for role in NORTH_ROW + SOUTH_ROW if role not in macros]
+    report.item(not missing, "macros_found", f"{len(macros)} memories found by master"
+                + (f", missing {' '.join(missing)}" if missing else ""))
+    if missing:
+        return
+
+    wrong = []
+    for role in NORTH_ROW:
+        c = layout.components[macros[role]]
+        if c["orient"] != "N" or abs(c["y"] + c["height"] - (core[3] + 3.78)) > 4.0:
+            wrong.append(f"{role} {c['orient']} at y {c['y']:.2f}")
+    for role in SOUTH_ROW:
+        c = layout.components[macros[role]]
+        if c["orient"] != "FS" or abs(c["y"] - core[1]) > 0.01:
+            wrong.append(f"{role} {c['orient']} at y {c['y']:.2f}")
+    report.item(not wrong, "orientation", "north row R0 against the top edge, south row MX against the bottom edge"
+                + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+
+    order = []
+    for row in (NORTH_ROW, SOUTH_ROW):
+        xs = [layout.components[macros[role]]["x"] for role in row]
+        if xs != sorted(xs):
+            order.append(" ".join(row))
+    report.item(not order, "row_order", "west to east: " + " | ".join(" ".join(r) for r in (NORTH_ROW, SOUTH_ROW))
+                + (f"; out of order: {'; '.join(order)}" if order else ""))
+
+    boxes = {role: layout.box(macros[role]) for role in macros}
+    inside = all(b[0] >= core[0] - 0.01 and b[2] <= core[2] + 0.01 for b in boxes.values())
+    roles = list(boxes)
+    narrow = []
+    for i, a in enumerate(roles):
+        for b in roles[i + 1:]:
+            grown = (boxes[a][0] - 2 * halo, boxes[a][1] - 2 * halo, boxes[a][2] + 2 * halo, boxes[a][3] + 2 * halo)
+            if overlaps(grown, boxes[b]):
+                narrow.append(f"{a}-{b}")
+    report.item(inside and not narrow, "channels",
+                f"macros inside the core and at least {2 * halo:.0f} um apart"
+                + (f"; too close: {' '.join(narrow)}" if narrow else ""))
+
+    # Cells count once legalized into rows; global placement may still leave a few over the
+    # halos' blockages, and legalization moves them out since no row lies there.
+    row_ys = {round(row[1], 3) for row in layout.rows}
+    movable = [(name, c) for name, c in layout.components.items()
+               if c["x"] is not None and name not in macros.values()
+               and not c["master"].startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad"))]
+    legal = all(round(c["y"], 3) in row_ys for _, c in movable)
+    intruders = []
+    for name, c in movable:
+        cell = (c["x"], c["y"], c["x"] + c["width"], c["y"] + c["height"])
+        for role, b in boxes.items():
+            if overlaps(cell, (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)):
+                intruders.append(f"{name} in {role}")
+                break
+    if not legal:
+        print(f"note: cells are not legalized yet, so only rows and blockages are held to the halos "
+              f"({len(intruders)} cells still overlap them)")
+        intruders = []
+
+    unblocked = []
+    for role, b in boxes.items():
+        keep_out = (max(b[0] - halo, core[0]), max(b[1] - halo, core[1]), min(b[2] + halo, core[2]),
+                    min(b[3] + halo, core[3] + 3.78))
+        if not any(k[0] <= keep_out[0] + 0.01 and k[1] <= keep_out[1] + 0.01 and k[2] >= keep_out[2] - 0.01
+                   and k[3] >= keep_out[3] - 0.01 for k in layout.blockages):
+            unblocked.append(role)
+    rows_in = 0
+    for row in layout.rows:
+        box = (row[0], row[1], row[2], row[1] + 3.78)
+        for b in boxes.values():
+            if overlaps(box, (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)):
+                rows_in += 1
+                break
+    report.item(not intruders and rows_in == 0 and not unblocked, "halos",
+                f"a hard placement blockage, no row and no legal cell within {halo:.0f} um of each macro"
+                + (f"; no blockage over the halo of {' '.join(unblocked)}" if unblocked else "")
+                + (f"; {len(intruders)} cells inside, such as {intruders[0]}" if intruders else "")
+                + (f"; {rows_in} rows inside" if rows_in else ""))
+
+
+def check_pads(layout, report, macros):
+    die = layout.die
+    pad_of_port = {}
+    for (inst, pin), net in layout.pin_net.items():
+        if inst == "PIN":
+            continue
+    for net, pins in layout.nets.items():
+        ports = [pin for inst, pin in pins if inst == "PIN"]
+        pads = [inst for inst, pin in pins if inst in layout.components
+                and layout.components[inst]["master"].startswith("sg13g2_IOPad")]
+        for port in ports:
+            if pads:
+                pad_of_port[port] = pads[0]
+
+    def side(inst):
+        c = layout.components[inst]
+        cx, cy = c["x"] + c["width"] / 2, c["y"] + c["height"] / 2
+        distances = {"south": cy - die[1], "north": die[3] - cy, "west": cx - die[0], "east": die[2] - cx}
+        return min(distances, key=distances.get)
+
+    def position(inst):
+        c = layout.components[inst]
+        return c["x"] if side(inst) in ("south", "north") else c["y"]
+
+    for edge, ports in SIDES.items():
+        absent = [p for p in ports if p not in pad_of_port]
+        misplaced = [p for p in ports if p in pad_of_port and side(pad_of_port[p]) != edge]
+        report.item(not absent and not misplaced, f"pins_{edge}", f"{len(ports)} signal pads on the {edge} edge"
+                    + (f"; no pad for {' '.join(absent)}" if absent else "")
+                    + (f"; elsewhere: {' '.join(misplaced)}" if misplaced else ""))
+
+    south = [p for p in SIDES["south"] if p in pad_of_port]
+    xs = [position(pad_of_port[p]) for p in south]
+    camera_end = max(position(pad_of_port[p]) for p in CAMERA if p in pad_of_port)
+    host_start = min(position(pad_of_port[p]) for p in HOST if p in pad_of_port)
+    report.item(xs == sorted(xs) and camera_end < host_start, "board_order",
+                "camera then host pads west to east in board order on the south edge")
+
+    tck, tdo = position(pad_of_port["tap_tck"]), position(pad_of_port["tap_tdo"])
+    report.item(abs(tck - tdo) <= 80.0 + 0.01, "tdo_beside_tck", f"tap_tck and tap_tdo pads {abs(tck - tdo):.0f} um apart")
+
+    if "bg1" in macros and "bg2" in macros:
+        left = layout.box(macros["bg1"])[2]
+        right = layout.box(macros["bg2"])[0]
+        clock = layout.components[pad_of_port["core_clk"]]
+        centre = clock["x"] + clock["width"] / 2
+        report.item(left <= centre <= right, "clock_channel",
+                    f"core_clk pad centre at x {centre:.1f} over the channel {left:.1f} to {right:.1f}")
+
+    counts = defaultdict(lambda: defaultdict(int))
+    for name, c in layout.components.items():
+        if c["master"] in SUPPLIES and c["x"] is not None:
+            counts[c["master"]][side(name)] += 1
+    wrong = []
+    for master, expected in SUPPLIES.items():
+        for edge, number in expected.items():
+            if counts[master][edge] != number:
+                wrong.append(f"{master} {edge} {counts[master][edge]} (plan {number})")
+    report.item(not wrong, "supply_pads", "6 VDD, 6 VSS, 4 IOVDD and 4 IOVSS pads on the planned edges"
+                + (f"; {', '.join(wrong)}" if wrong else ""))
+
+
+def check_layers(settings, report):
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    good = low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1]
+    report.item(good, "routing_layers", f"signals from {low} to {high}, within Metal1 to Metal5 and up to Metal5")
+
+
+def check_chains(layout, report):
+    flops = {name for name, c in layout.components.items() if SCAN_FLOPS.match(c["master"])}
+    report.item(len(flops) > 0, "scan_flops", f"{len(flops)} scan flip-flops")
+    if not flops:
+        return
+    # The flop whose output reaches a scan input, through buffers that placement may add
+    drivers = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            if inst in flops and pin == "Q":
+                drivers[net] = ("flop", inst)
+            elif inst in layout.components and pin == "X" and BUFFERS.match(layout.components[inst]["master"]):
+                drivers[net] = ("buffer", inst)
+
+    def origin(net):
+        for _ in range(64):
+            kind, inst = drivers.get(net, (None, None))
+            if kind != "buffer":
+                return inst
+            net = layout.pin_net.get((inst, "A"))
+        return None
+
+    following = {}
+    for f in flops:
+        source = origin(layout.pin_net.get((f, "SCD")))
+        if source is not None and source != f:
+            following[source] = f
+    if not following:
+        report.item(False, "chains", "chains are not stitched yet: every scan input holds its own flop's output")
+        return
+
+    heads = flops - set(following.values())
+    lengths = []
+    for head in heads:
+        length, flop, seen = 1, head, {head}
+        while flop in following and following[flop] not in seen:
+            flop = following[flop]
+            seen.add(flop)
+            length += 1
+        lengths.append(length)
+    lengths.sort(reverse=True)
+    balanced = len(lengths) == CHAINS and lengths[0] <= lengths[-1] * (1 + CHAIN_BALANCE)
+    report.item(balanced, "chains", f"{len(lengths)} chains of {lengths[:CHAINS]} flops "
+                f"(plan {CHAINS} within {100 * CHAIN_BALANCE:.0f}%)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed layout")
+    parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    lefs = [os.path.join(platform, f) for f in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+    lefs += [os.path.join(sram, f) for f in sorted(os.listdir(sram)) if f.startswith("RM_IHPSG13_1P_")]
+
+    layout = Layout(args.def_file, lef_sizes(lefs))
+    settings = read_settings(args.config)
+    halo = float(settings.get("MACRO_HALO", "40"))
+
+    macros = {}
+    for name, c in layout.components.items():
+        if c["master"].startswith("RM_IHPSG13_"):
+            role = memory_role(name)
+            if role:
+                macros[role] = name
+
+    report = Report()
+    check_utilization(layout, report, macros, 3.78)
+    check_macros(layout, report, macros, halo)
+    check_pads(layout, report, macros)
+    check_layers(settings, report)
+    check_chains(layout, report)
+    print(f"{report.failed} item(s) failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
