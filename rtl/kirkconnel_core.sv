@@ -431,7 +431,7 @@ module kirkconnel_core
   assign host_data[7:0]  = test_mode ? scan_out : host_data_out[7:0];
 
   // memory BIST and the TAP that starts it
-  logic        bist_start_toggle;
+  logic        bist_start_request;
   logic        bist_enable;
   logic        bist_function;
   logic        bist_request;
@@ -445,7 +445,7 @@ module kirkconnel_core
   mbist u_mbist (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .start_toggle  (bist_start_toggle),
+    .start_request (bist_start_request),
     .bist_hold     (bist_hold),
     .bist_enable   (bist_enable),
     .bist_function (bist_function),
@@ -467,7 +467,7 @@ module kirkconnel_core
     .tms               (tap_tms),
     .tdi               (tap_tdi),
     .tdo               (tap_tdo),
-    .bist_start_toggle (bist_start_toggle),
+    .bist_start_request (bist_start_request),
     .bist_done         (bist_done),
     .bist_running      (bist_running),
     .bist_pass         (bist_pass)
