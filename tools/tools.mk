@@ -26,3 +26,6 @@ SIMULATE_VERILATOR = poppy verilate
 # the stages of synthesis as hints
 EQUIVALENCE_REFERENCE = gatesyn ref --top kirkconnel_chip
 EQUIVALENCE = eqcheck --config
+
+include tools/scan.mk
+include tools/equivalence.mk
