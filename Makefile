@@ -31,7 +31,7 @@ signoff-early: $(KIRKCONNEL)/place/kirkconnel.def
 floorplan-check: $(KIRKCONNEL)/place/kirkconnel.def
 	python3 scripts/check_floorplan.py $<
 
-ci: model-test bench place picture equivalence signoff-early floorplan-check
+ci: model-test bench place picture equivalence scan-sim signoff-early floorplan-check
 
 # Whole sign-off run on the routed chip
 signoff:

@@ -11,11 +11,11 @@
     "rtl/frontend.sv",
     "rtl/host_if.sv",
     "rtl/hull.sv",
-    "rtl/hull_chain.sv",
     "rtl/hull_contour.sv",
     "rtl/hull_cross.sv",
     "rtl/hull_divide.sv",
     "rtl/hull_figures.sv",
+    "rtl/hull_melkman.sv",
     "rtl/hull_rows.sv",
     "rtl/hull_sqrt.sv",
     "rtl/linker.sv",

@@ -509,19 +509,43 @@ Floorplan
 =========
 
 The board of the previous analyzer is reused, so the camera and host buses keep its pin order on the
-south edge, with their I/O supply pads. Those 47 pads set the die width: at 80 um a pad plus the two
-180 um corners and the seal-ring and bond-pad margins, the die is about 4.4 mm wide and the core about
-3.7 mm. The core height follows from 52% utilization by cells and macros. The macros cover 1.07 mm2
-(five 784 x 191 um, two 784 x 119 um and three 237 x 191 um), and about 0.6 mm2 of cells after scan,
-clock tree and repair gives a core of about 3.2 mm2, so about 0.87 mm high.
+south edge, with their I/O supply pads. Those 47 pads set the die width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - 47 south pads of 80 um and 12 spacers of 10 um beside supply pads
+     - 3,880 um
+   * - two corner cells of 180 um
+     - 360 um
+   * - bond pad and seal ring margin, 140 um a side
+     - 280 um
+   * - die width
+     - 4,520 um
+   * - core width (40 um inside the pad ring, room for the core ring)
+     - 3,799.68 um (7,916 sites)
+
+The core height follows from 52% utilization by cells and macros. The macros cover 1.073 mm2 (five
+784 x 191 um, two 784 x 119 um and three 237 x 191 um). After scan flops and the placer's repair the
+cells cover 0.833 mm2, so the core needs (0.833 + 1.073) / 0.52 = 3.665 mm2, which is 255 rows of
+3.78 um, 963.9 um. The die is then 1,689.66 um high. Clock-tree and timing repair will add to the
+cells later, so the utilization of the final layout will be higher than 52%.
 
 The macros stand in two rows with their pins, which are all on one edge, facing a logic band between
 them:
 
 * north row, pins down: ``bg0``, ``bg1``, a channel for the ``core_clk`` trunk and the north pads,
   ``bg2``, ``bg3``, ``deque``;
-* south row, pins up: ``mask0``, ``mask1``, ``contour0``, ``contour1``, ``event``, east of a gap in the
-  south-west corner that holds ``cam_if`` and ``pixel_fifo`` beside the camera pads.
+* south row, pins up: ``mask0``, ``mask1``, ``contour0``, ``contour1``, ``event``, between a gap of about
+  350 um in the south-west corner that holds ``cam_if`` and ``pixel_fifo`` beside the camera pads, and
+  a gap of 300 um in the south-east corner that holds ``host_if`` beside the host pads.
+
+The north row has 3,375 um of macros, three 80 um channels and a 185 um channel for the clock trunk
+between ``bg1`` and ``bg2``. The host output registers are kept in a placement region in the
+south-east corner: left free, the placer pulled them over ``event`` towards the logic that feeds them,
+and their unbuffered wires to the pads missed the host output budget by 3.2 ns.
 
 The logic band holds the units in data-flow order from west to east: front end under the background
 row, tracer above the join of ``mask0`` and ``mask1``, hull beside ``deque``, linker and event queue

@@ -51,3 +51,8 @@ export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/pad_straps.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
+
+# Scan chains stitched by location after a first placement; the scan description goes beside
+# the flow's work folder
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
+export SCAN_DIR = $(abspath $(WORK_HOME)/../scan)

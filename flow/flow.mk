@@ -6,11 +6,12 @@ endif
 
 KIRKCONNEL = build/kirkconnel
 ORFS_RESULTS = $(KIRKCONNEL)/orfs/results/ihp-sg13g2/kirkconnel/base
+SCAN = $(KIRKCONNEL)/scan
 RTL_SOURCES = rtl/kirkconnel_pkg.sv $(filter-out rtl/kirkconnel_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_SCRIPTS = flow/config.mk $(sort $(wildcard flow/*.tcl))
 
-.PHONY: synth floorplan place picture
+.PHONY: synth floorplan place picture scan-sim
 synth: $(KIRKCONNEL)/synth/kirkconnel.v
 floorplan: $(KIRKCONNEL)/floorplan/kirkconnel.def
 place: $(KIRKCONNEL)/place/kirkconnel.def
@@ -49,6 +50,7 @@ $(KIRKCONNEL)/floorplan/kirkconnel.def: $(KIRKCONNEL)/floorplan/inputs.sha256
 
 $(KIRKCONNEL)/place/kirkconnel.def: $(KIRKCONNEL)/floorplan/kirkconnel.def
 	mkdir -p $(@D)
+	rm -rf $(SCAN)
 	$(ORFS) WORK_HOME=$(CURDIR)/$(KIRKCONNEL)/orfs do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	for mode in func bist shift capture; do \
 		ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb MODE=$$mode $(PLACE_AND_ROUTE) flow/placement_checks.tcl \
@@ -58,6 +60,18 @@ $(KIRKCONNEL)/place/kirkconnel.def: $(KIRKCONNEL)/floorplan/kirkconnel.def
 	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb REPORT_FILE=$(@D)/timing.rpt $(PLACE_AND_ROUTE) flow/place_timing.tcl
 	head -14 $(@D)/timing.rpt
 	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_FILE=$@ $(PLACE_AND_ROUTE) flow/write_def.tcl
+	test -s $(SCAN)/kirkconnel.scandef
+	sed -i '/^END NETS/r $(SCAN)/kirkconnel.scandef' $@
 
 $(KIRKCONNEL)/place/kirkconnel.png: $(KIRKCONNEL)/place/kirkconnel.def flow/picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) flow/picture.tcl
+
+# Scan shift and capture through every chain of the placed netlist
+SCAN_SIMULATION_DIR = $(SCAN)/simulation
+
+scan-sim: $(KIRKCONNEL)/place/kirkconnel.def
+	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(SCAN)/kirkconnel_placed.v \
+		$(PLACE_AND_ROUTE) flow/write_netlist.tcl > $(SCAN)/write_netlist.log 2>&1 \
+		|| { tail -20 $(SCAN)/write_netlist.log; exit 1; }
+	python3 scripts/shift_sim.py --netlist $(SCAN)/kirkconnel_placed.v --description $(SCAN)/kirkconnel_scan.json \
+		--work $(SCAN_SIMULATION_DIR) --build "$(SCAN_SIMULATION_BUILD)" --run "$(SCAN_SIMULATION_RUN)"

@@ -2,6 +2,7 @@
 """Holds a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -13,7 +14,7 @@ CHAINS = 8
 CHAIN_BALANCE = 0.02
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
-BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
+REPEATERS = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 
 CAMERA = ["cam_clk"] + [f"cam_data[{i}]" for i in range(15, -1, -1)] + ["cam_fval", "cam_lval", "cam_dval"]
 HOST = ["host_clk"] + [f"host_data[{i}]" for i in range(15, -1, -1)] + ["host_valid", "host_ready"]
@@ -72,6 +73,7 @@ def unescape(name):
 
 class Layout:
     def __init__(self, def_path, sizes):
+        self.path = def_path
         self.units = 1000.0
         self.rows = []
         with open(def_path) as stream:
@@ -336,56 +338,88 @@ def check_layers(settings, report):
     report.item(good, "routing_layers", f"signals from {low} to {high}, within Metal1 to Metal5 and up to Metal5")
 
 
-def check_chains(layout, report):
+def check_chains(layout, report, description_path):
     flops = {name for name, c in layout.components.items() if SCAN_FLOPS.match(c["master"])}
     report.item(len(flops) > 0, "scan_flops", f"{len(flops)} scan flip-flops")
-    if not flops:
+    if not os.path.exists(description_path):
+        report.item(False, "chains", f"no scan description at {description_path}")
         return
-    # The flop whose output reaches a scan input, through buffers that placement may add
-    drivers = {}
-    for net, pins in layout.nets.items():
-        for inst, pin in pins:
-            if inst in flops and pin == "Q":
-                drivers[net] = ("flop", inst)
-            elif inst in layout.components and pin == "X" and BUFFERS.match(layout.components[inst]["master"]):
-                drivers[net] = ("buffer", inst)
+    with open(description_path) as stream:
+        chains = json.load(stream)["chains"]
+    if not chains:
+        report.item(False, "chains", f"no chains in {description_path}")
+        return
 
-    def origin(net):
+    lengths = [chain["length"] for chain in chains]
+    lockups = sum(chain["lockups"] for chain in chains)
+    balanced = len(chains) == CHAINS and max(lengths) <= min(lengths) * (1 + CHAIN_BALANCE)
+    report.item(balanced, "chains", f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops "
+                f"({100 * (max(lengths) / min(lengths) - 1):.2f}%, plan {CHAINS} within {100 * CHAIN_BALANCE:.0f}%), "
+                f"{lockups} lockup latches")
+
+    # Every scan flop in one chain, a lockup latch at each change of clock tree, and each element's
+    # scan input driven by the element before it, through any buffers that placement adds
+    listed = [e["instance"] for chain in chains for e in chain["elements"] if e["kind"] == "flop"]
+    faults = []
+    if len(listed) != len(set(listed)) or set(listed) != flops:
+        faults.append(f"{len(set(listed) ^ flops)} scan flops missing from the chains or not in the layout")
+
+    def repeater(net):
+        """The buffer or inverter that drives a net, and whether it inverts."""
+        for inst, pin in layout.nets.get(net, []):
+            match = REPEATERS.match(layout.components.get(inst, {}).get("master", ""))
+            if match and pin == ("Y" if match.group(1) == "inv" else "X"):
+                return inst, match.group(1) == "inv"
+        return None, False
+
+    def reaches(net, source):
+        inverted = False
         for _ in range(64):
-            kind, inst = drivers.get(net, (None, None))
-            if kind != "buffer":
-                return inst
+            if source in layout.nets.get(net, []):
+                return not inverted
+            inst, inverts = repeater(net)
+            if inst is None:
+                return False
+            inverted ^= inverts
             net = layout.pin_net.get((inst, "A"))
-        return None
+        return False
 
-    following = {}
-    for f in flops:
-        source = origin(layout.pin_net.get((f, "SCD")))
-        if source is not None and source != f:
-            following[source] = f
-    if not following:
-        report.item(False, "chains", "chains are not stitched yet: every scan input holds its own flop's output")
-        return
+    for chain in chains:
+        elements = chain["elements"]
+        source = tuple(chain["scan_in_pin"].rsplit("/", 1))
+        for previous, element in zip([None] + elements, elements):
+            if previous is not None and element["kind"] == "flop":
+                changes = element["clock"] != previous["clock"]
+                if changes != (previous["kind"] == "lockup"):
+                    faults.append(f"{chain['name']}: {element['instance']} follows {previous['instance']} "
+                                  f"{'without' if changes else 'with'} a lockup latch")
+            if not reaches(layout.pin_net.get((element["instance"], element["in"])), source):
+                faults.append(f"{chain['name']}: {element['instance']}/{element['in']} not driven by {'/'.join(source)}")
+            source = (element["instance"], element["out"])
+        if not reaches(layout.pin_net.get(tuple(chain["scan_out_pin"].rsplit("/", 1))), source):
+            faults.append(f"{chain['name']}: {chain['scan_out_pin']} not driven by the last element")
+        if sum(e["kind"] == "lockup" for e in elements) != chain["lockups"]:
+            faults.append(f"{chain['name']}: lockup count differs from its elements")
 
-    heads = flops - set(following.values())
-    lengths = []
-    for head in heads:
-        length, flop, seen = 1, head, {head}
-        while flop in following and following[flop] not in seen:
-            flop = following[flop]
-            seen.add(flop)
-            length += 1
-        lengths.append(length)
-    lengths.sort(reverse=True)
-    balanced = len(lengths) == CHAINS and lengths[0] <= lengths[-1] * (1 + CHAIN_BALANCE)
-    report.item(balanced, "chains", f"{len(lengths)} chains of {lengths[:CHAINS]} flops "
-                f"(plan {CHAINS} within {100 * CHAIN_BALANCE:.0f}%)")
+    # The DEF's own scan chains must list the same elements in the same order
+    scan_def = {}
+    for statement in def_statements(layout.path, "SCANCHAINS"):
+        name = re.match(r"- (\S+)", statement).group(1)
+        scan_def[name] = [unescape(inst) for inst in re.findall(r"(\S+) \( IN ", statement)]
+    for chain in chains:
+        if scan_def.get(chain["name"]) != [e["instance"] for e in chain["elements"]]:
+            faults.append(f"{chain['name']}: the DEF's SCANCHAINS differ from the description")
+
+    report.item(not faults, "chain_order", "every scan flop in one chain, each scan input driven by the element "
+                "before it, lockup latches exactly where the clock tree changes, SCANCHAINS as described"
+                + (f"; {len(faults)} fault(s), such as {faults[0]}" if faults else ""))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed layout")
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
+    parser.add_argument("--scan", help="scan description (default: scan/kirkconnel_scan.json beside the layout's folder)")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -409,7 +443,8 @@ def main():
     check_macros(layout, report, macros, halo)
     check_pads(layout, report, macros)
     check_layers(settings, report)
-    check_chains(layout, report)
+    scan = args.scan or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "..", "scan", "kirkconnel_scan.json")
+    check_chains(layout, report, scan)
     print(f"{report.failed} item(s) failed")
     return 1 if report.failed else 0
 

@@ -2,6 +2,9 @@ include = "signoff/kirkconnel.limits.toml"
 design = "design.json"
 patience = 3
 
+# the scan chains cross from the pixel clock tree to the core clock tree in shift and capture
+related_clocks = [["cam_clk", "core_clk"]]
+
 [files]
 synth = "build/kirkconnel/synth/kirkconnel.v"
 def = "build/kirkconnel/final/kirkconnel.def"
@@ -19,6 +22,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# the kit's views, with the bond pad that the pad ring places beside every pad
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
 # board: every input driven as by a strong buffer, every output loaded with 2 pF, the most that the
 # 16 mA output pad's slow-corner Liberty allows
@@ -56,3 +69,20 @@ sdc = ["constraints/capture.sdc"]
 [power]
 mode = "bist"
 workload = "test=bist"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the cam_clk tree to the core_clk tree"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["cam_data[0]", "cam_data[1]", "cam_data[2]", "cam_data[3]", "cam_data[4]", "cam_data[5]", "cam_data[6]", "cam_data[7]"]
+stage = "layout"
+reason = "the scan chains, their lockup latches and the scan output muxes are stitched after the first global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode every internal reset follows the rst_n pin past its synchronizer, and the tester holds rst_n steady through shift and capture"
