@@ -74,8 +74,17 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist +case=overlap +frame_period=20000",
+      "+test=resets +case=linking",
+      "+test=settings +case=linking",
+      "+test=host_stall +case=workload +frame_period=20000",
+      "+test=shapes +cases=small_region,overlap +frame_period=20000",
+      "+test=shapes +cases=edges,hull_cases +frame_period=20000",
+      "+test=shapes +cases=specks,long_contour +frame_period=20000",
+      "+test=bist_midframe +case=linking"
     ]
   },
   "spec": "doc/specification.rst",

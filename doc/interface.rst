@@ -251,7 +251,8 @@ Freeman directions with ``y`` growing downwards: 0 east, 1 north-east, 2 north, 
    * - 32:0
      - 0
 
-Frame numbers count every frame start after reset, from 0, including dropped frames. The first frame
+Frame numbers count every frame start after reset, from 0, including dropped frames and frames
+ignored while ``enable`` is 0. The first frame
 after a reset or a BIST only loads the background, so its only record is its trailer with no objects.
 
 The area, centroid and hull are taken over the object with its holes filled row by row. Objects
@@ -267,6 +268,23 @@ falling edge (mode 0). The command byte is ``{read, address[6:0]}``, with read =
 ``spi_miso`` carries the register during the 16 data bits; at other times it is 0. A write takes effect
 when the 24th bit is taken; a transfer ended early writes nothing. ``spi_cs_n`` must stay high for at
 least 4 ``core_clk`` cycles between transfers. While ``rst_n`` is low, transfers are ignored.
+
+After ``rst_n`` rises, each port needs a few cycles before its logic leaves reset, because every
+domain releases its reset through a two-flop synchronizer. A transfer that starts earlier is ignored
+whole, never taken in part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First transfer that is taken
+   * - SPI
+     - ``spi_cs_n`` falling 3 ``core_clk`` cycles or more after ``rst_n`` rises
+   * - camera
+     - ``cam_fval`` rising 4 ``core_clk`` and 3 ``cam_clk`` cycles or more after ``rst_n`` rises, or
+       after ``CTRL.camera_reset`` is cleared
+   * - TAP
+     - the first rising ``tap_tck`` edge after ``tap_trst_n`` rises
 
 .. list-table::
    :header-rows: 1

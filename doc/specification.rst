@@ -443,6 +443,20 @@ passes between the ``core_clk`` and ``cam_clk`` trees. Clock gates are sg13g2_sl
 the scan outputs share ``host_data[7:0]``, selected by ``test_mode``. In shift and capture both
 scanned clocks run at 25 MHz from the tester and are timed together.
 
+The flow swaps every flip-flop for its scan twin right after the floorplan, so that every timing
+run from placement on sees the scan flops, and stitches the chains after the first global
+placement. The core is cut into eight bands of equal flop count from south to north, one chain a
+band, and each chain snakes through its band in narrow columns. In each band the ``cam_clk`` flops
+come first and the ``core_clk`` flops follow, with one lockup latch at the change. Every chain starts
+on a pixel-clock flop, because the scan-data setup check of the flop library is not conditioned on
+the scan enable, so in functional mode the path from ``cam_data`` into the first element is timed
+against the pixel clock. No chain ends on a synchronizer stage.
+
+Synthesis removes the tied-low ``scan_out`` nets of the RTL, so the stitching script places the
+scan-out multiplexer in front of each ``host_data[7:0]`` pad, with ``test_mode`` as its select. The
+script writes the scan description for hand-off: a JSON file with each chain's elements in order,
+their clocks, the lockup latches and the scan pins, and the same chains as a DEF SCANCHAINS section.
+
 Memory BIST
 -----------
 

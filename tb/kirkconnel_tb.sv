@@ -1,0 +1,1771 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of kirkconnel_chip
+module kirkconnel_tb;
+
+  localparam int FRAME_MEMORY_WORDS = 1 << 21;
+  localparam int EXPECTED_MEMORY_WORDS = 1 << 16;
+  localparam int MAX_FRAMES = 1024;
+  localparam int FRAME_PERIOD_CYCLES = 30000;
+  localparam int MAX_TRANSFERS_AFTER_READY = 8;
+  localparam int QUEUE_WORDS = 512;
+  localparam int FRAME_CYCLES_SLACK = 1000;
+  localparam int TINY_FRAMES = 24;
+  localparam int SATURATION_FRAMES = 400;
+  localparam real CAM_PERIOD_NS = 16.666;
+  localparam real TCK_PERIOD_NS = 50.0;
+  localparam logic [31:0] IDCODE = 32'h14B43001;
+
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CTRL = 7'h01;
+  localparam logic [6:0] REG_THRESHOLD = 7'h02;
+  localparam logic [6:0] REG_MIN_AREA = 7'h03;
+  localparam logic [6:0] REG_LINK_DISTANCE = 7'h04;
+  localparam logic [6:0] REG_STATUS = 7'h05;
+  localparam logic [6:0] REG_FRAME_COUNT = 7'h06;
+  localparam logic [6:0] REG_DROP_COUNT = 7'h07;
+  localparam logic [6:0] REG_FRAME_CYCLES = 7'h08;
+  localparam logic [6:0] REG_MAX_FRAME_CYCLES = 7'h09;
+  localparam logic [6:0] REG_BIST_RESULT = 7'h0A;
+
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_BIST_START = 4'h8;
+  localparam logic [3:0] IR_BIST_STATUS = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+
+  // Pins
+  logic        core_clk;
+  logic        rst_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic        cam_clk;
+  logic [15:0] cam_data;
+  logic        cam_fval;
+  logic        cam_lval;
+  logic        cam_dval;
+  logic        host_clk;
+  logic [15:0] host_data;
+  logic        host_valid;
+  logic        host_ready;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        tap_tck;
+  logic        tap_tms;
+  logic        tap_tdi;
+  logic        tap_tdo;
+  logic        tap_trst_n;
+
+  kirkconnel_chip dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .cam_clk    (cam_clk),
+    .cam_data   (cam_data),
+    .cam_fval   (cam_fval),
+    .cam_lval   (cam_lval),
+    .cam_dval   (cam_dval),
+    .host_clk   (host_clk),
+    .host_data  (host_data),
+    .host_valid (host_valid),
+    .host_ready (host_ready),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .tap_tck    (tap_tck),
+    .tap_tms    (tap_tms),
+    .tap_tdi    (tap_tdi),
+    .tap_tdo    (tap_tdo),
+    .tap_trst_n (tap_trst_n)
+  );
+
+  // Run settings
+  string       test_name;
+  string       case_argument;
+  real         core_period_ns;
+  real         spi_half_ns;
+  int unsigned random_state;
+  int          error_count;
+  int          max_errors;
+  real         watchdog_ns;
+
+  // Clocks, asynchronous to each other
+  initial begin
+    core_clk = 1'b0;
+    #1.3;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    cam_clk = 1'b0;
+    #3.1;
+    forever begin
+      #(CAM_PERIOD_NS / 2.0);
+      cam_clk = ~cam_clk;
+    end
+  end
+
+  longint  core_cycle;
+  realtime last_core_rise;
+  realtime last_tck_fall;
+
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    last_core_rise = $realtime;
+  end
+
+  always @(negedge tap_tck) begin
+    last_tck_fall = $realtime;
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) begin
+        $display("ERROR at %0.1f ns: watchdog expired in test %s", $realtime, test_name);
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    end
+  end
+
+  function automatic void set_watchdog(input real cycles);
+    watchdog_ns = $realtime + cycles * core_period_ns;
+  endfunction
+
+  // Verdict
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic report_error(input string message);
+    error_count = error_count + 1;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (error_count >= max_errors) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic check_equal(input longint actual, input longint expected, input string what);
+    if (actual != expected) begin
+      report_error($sformatf("%s: got 0x%0h, expected 0x%0h", what, actual, expected));
+    end
+  endtask
+
+  // Bench random numbers, independent of the simulator's generator
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(next_random() % unsigned'(high - low + 1));
+  endfunction
+
+  // Case files
+  logic [15:0] settings_memory [0:MAX_FRAMES + 3];
+  logic [15:0] frame_memory [0:FRAME_MEMORY_WORDS - 1];
+  logic [63:0] expected_memory [0:EXPECTED_MEMORY_WORDS - 1];
+  int          frame_offset [0:MAX_FRAMES - 1];
+  int          frame_last_word [0:MAX_FRAMES - 1];
+  int          frame_objects [0:MAX_FRAMES - 1];
+  int          case_frames;
+  int          case_threshold;
+  int          case_min_area;
+  int          case_link_distance;
+  int          case_expected_count;
+
+  task automatic load_case(input string name);
+    string folder;
+    int    offset;
+    int    lines;
+    int    pairs;
+    int    trailers;
+    logic [63:0] word;
+
+    folder = {"tests/cases/", name, "/"};
+
+    // A file that cannot be read leaves its sentinel in place, which no valid file holds
+    settings_memory[3] = 16'hFFFF;
+    frame_memory[0] = 16'hFFFF;
+    expected_memory[0] = '1;
+
+    $readmemh({folder, "settings.hex"}, settings_memory);
+    case_threshold = int'(settings_memory[0]);
+    case_min_area = int'(settings_memory[1]);
+    case_link_distance = int'(settings_memory[2]);
+    case_frames = int'(settings_memory[3]);
+    if (case_frames < 1 || case_frames > MAX_FRAMES) begin
+      report_error($sformatf("case %s: settings.hex missing or bad (frame count %0d)", name, case_frames));
+      finish_run();
+    end
+
+    $readmemh({folder, "frames.hex"}, frame_memory);
+    if (frame_memory[0][15] !== 1'b0) begin
+      report_error($sformatf("case %s: frames.hex missing or bad", name));
+      finish_run();
+    end
+    offset = 0;
+    for (int k = 0; k < case_frames; k++) begin
+      frame_offset[k] = offset;
+      lines = int'(frame_memory[offset][14:8]);
+      pairs = int'(frame_memory[offset][7:0]);
+      offset = offset + 1 + lines * pairs;
+      if (offset > FRAME_MEMORY_WORDS) begin
+        report_error($sformatf("case %s: frames do not fit the bench memory", name));
+        finish_run();
+      end
+    end
+
+    $readmemh({folder, "expected.hex"}, expected_memory);
+    case_expected_count = int'(expected_memory[0]);
+    if (expected_memory[0] >= 64'(EXPECTED_MEMORY_WORDS) || case_expected_count < 1) begin
+      report_error($sformatf("case %s: expected.hex missing or bad", name));
+      finish_run();
+    end
+
+    // Frame boundaries in the expected words
+    trailers = 0;
+    for (int i = 1; i <= case_expected_count; i++) begin
+      word = expected_memory[i];
+      if (word[63] && word[62]) begin
+        if (trailers >= case_frames || int'(word[61:46]) != trailers) begin
+          report_error($sformatf("case %s: trailer %0d out of order in expected.hex", name, trailers));
+          finish_run();
+        end
+        frame_last_word[trailers] = i;
+        frame_objects[trailers] = int'(word[45:42]);
+        trailers = trailers + 1;
+      end
+    end
+    if (trailers != case_frames) begin
+      report_error($sformatf("case %s: %0d trailers for %0d frames", name, trailers, case_frames));
+      finish_run();
+    end
+    $display("INFO case %s: %0d frames, %0d expected words, threshold %0d, min_area %0d, link_distance %0d",
+             name, case_frames, case_expected_count, case_threshold, case_min_area, case_link_distance);
+  endtask
+
+  function automatic int frame_first_word(input int frame);
+    if (frame == 0) begin
+      return 1;
+    end
+    return frame_last_word[frame - 1] + 1;
+  endfunction
+
+  function automatic int frame_word_count(input int frame);
+    return frame_last_word[frame] - frame_first_word(frame) + 1;
+  endfunction
+
+  // Frame k starts a gap after frame k-1 ends, or a frame period (30,000 core cycles unless the run sets
+  // another) after it started for a gap of 0
+  longint frame_period;
+
+  function automatic longint frame_start_after(input int k, input longint previous_start, input longint previous_end);
+    int gap;
+    gap = int'(settings_memory[4 + k]);
+    if (gap == 0) begin
+      return (previous_start + frame_period > previous_end) ? previous_start + frame_period : previous_end;
+    end
+    return previous_end + longint'(gap) * 16;
+  endfunction
+
+  function automatic string describe_word(input logic [63:0] word);
+    if (word[63] && word[62]) begin
+      return $sformatf("trailer frame %0d count %0d overflow %0d drops %0d", word[61:46], word[45:42],
+                       word[41], word[40:33]);
+    end
+    if (word[63]) begin
+      return $sformatf("object frame %0d index %0d track %0d new %0d long %0d length %0d area %0d",
+                       word[61:46], word[45:42], word[41:34], word[33], word[32], word[31:20], word[19:5]);
+    end
+    return $sformatf("body %016h", word);
+  endfunction
+
+  // Expected host words
+  logic [63:0] expected_queue [$];
+  logic [63:0] received_words [$];
+  bit          host_compare_on;
+
+  task automatic expect_words(input int first, input int last, input int frame_shift, input int first_drops);
+    logic [63:0] word;
+    bit          first_trailer;
+    first_trailer = 1'b1;
+    for (int i = first; i <= last; i++) begin
+      word = expected_memory[i];
+      if (word[63]) begin
+        word[61:46] = word[61:46] + 16'(frame_shift);
+      end
+      if (word[63] && word[62] && first_trailer) begin
+        word[40:33] = word[40:33] + 8'(first_drops);
+        first_trailer = 1'b0;
+      end
+      expected_queue.push_back(word);
+    end
+  endtask
+
+  task automatic expect_case(input int frame_shift, input int first_drops);
+    expect_words(1, case_expected_count, frame_shift, first_drops);
+  endtask
+
+  // Camera source
+  int      camera_frame;
+  int      camera_line;
+  int      camera_front_porch;
+  int      camera_blank_min;
+  int      camera_blank_max;
+  int      camera_dval_gap_percent;
+  int      frames_since_reset;
+  longint  last_frame_start_cycle;
+  longint  last_frame_end_cycle;
+  realtime last_pair_time [0:MAX_FRAMES - 1];
+
+  task automatic camera_cycle(input logic fval, input logic lval, input logic dval, input logic [15:0] data);
+    @(negedge cam_clk);
+    cam_fval = fval;
+    cam_lval = lval;
+    cam_dval = dval;
+    cam_data = data;
+  endtask
+
+  task automatic send_frame(input int k);
+    int offset;
+    int lines;
+    int pairs;
+    int blank;
+    offset = frame_offset[k];
+    lines = int'(frame_memory[offset][14:8]);
+    pairs = int'(frame_memory[offset][7:0]);
+    last_frame_start_cycle = core_cycle;
+    camera_frame = k;
+    camera_line = 0;
+    for (int p = 0; p < camera_front_porch; p++) begin
+      camera_cycle(1'b1, 1'b0, 1'b0, 16'(next_random()));
+    end
+    for (int line = 0; line < lines; line++) begin
+      camera_line = line;
+      for (int pair = 0; pair < pairs; pair++) begin
+        while (random_range(0, 99) < camera_dval_gap_percent) begin
+          camera_cycle(1'b1, 1'b1, 1'b0, 16'(next_random()));
+        end
+        camera_cycle(1'b1, 1'b1, 1'b1, frame_memory[offset + 1 + line * pairs + pair]);
+      end
+      if (line == lines - 1 && frames_since_reset < MAX_FRAMES) begin
+        last_pair_time[frames_since_reset] = $realtime + CAM_PERIOD_NS / 2.0;
+      end
+      blank = random_range(camera_blank_min, camera_blank_max);
+      for (int b = 0; b < blank; b++) begin
+        camera_cycle(1'b1, 1'b0, 1'b0, 16'(next_random()));
+      end
+    end
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'(next_random()));
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    frames_since_reset = frames_since_reset + 1;
+    last_frame_end_cycle = core_cycle;
+    camera_frame = -1;
+  endtask
+
+  // Frames first..last of the loaded case, spaced as the case asks (never closer than the camera allows)
+  task automatic wait_frame_slot(input int k);
+    longint start;
+    start = frame_start_after(k, last_frame_start_cycle, last_frame_end_cycle);
+    while (core_cycle < start) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic send_case_frames(input int first, input int last);
+    for (int k = first; k <= last; k++) begin
+      if (k > 0) begin
+        wait_frame_slot(k);
+      end
+      send_frame(k);
+    end
+  endtask
+
+  // Frame whose later lines are much shorter than the first, so padding outruns the camera
+  task automatic send_short_line_frame();
+    camera_frame = MAX_FRAMES;
+    camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+    for (int line = 0; line < 64; line++) begin
+      for (int pair = 0; pair < (line == 0 ? 128 : 2); pair++) begin
+        camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
+      end
+      camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+    end
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    frames_since_reset = frames_since_reset + 1;
+    camera_frame = -1;
+  endtask
+
+  // One line of two pairs, close to the shortest frame the camera bus allows
+  task automatic send_tiny_frame();
+    camera_frame = MAX_FRAMES;
+    for (int pair = 0; pair < 2; pair++) begin
+      camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
+    end
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    frames_since_reset = frames_since_reset + 1;
+    camera_frame = -1;
+  endtask
+
+  // A burst of tiny frames, then one more after a pause so that a trailer reports the burst's drops
+  task automatic send_tiny_burst(input int frames);
+    for (int i = 0; i < frames; i++) begin
+      send_tiny_frame();
+    end
+    repeat (10000) @(posedge core_clk);
+    send_tiny_frame();
+  endtask
+
+  task automatic camera_style(input int porch, input int blank_min, input int blank_max, input int gap_percent);
+    camera_front_porch = porch;
+    camera_blank_min = blank_min;
+    camera_blank_max = blank_max;
+    camera_dval_gap_percent = gap_percent;
+  endtask
+
+  task automatic wait_mid_frame(input int k);
+    int lines;
+    lines = int'(frame_memory[frame_offset[k]][14:8]);
+    while (camera_frame != k || camera_line < lines / 2) begin
+      @(negedge cam_clk);
+    end
+  endtask
+
+  // Reset pin
+  realtime rst_fall_time;
+  realtime rst_rise_time;
+  bit      host_reset_window;
+  int      quiet_launches;
+  bit      bist_hold_active;
+  realtime bist_start_time;
+
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    host_reset_window = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+    quiet_launches = 4;
+    bist_hold_active = 1'b0;
+    frames_since_reset = 0;
+  end
+
+  task automatic pulse_reset(input int low_cycles);
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge core_clk);
+    #(core_period_ns * 0.6);
+    rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // Host sink and host bus rules
+  bit          monitor_armed;
+  logic        sampled_clk;
+  logic        sampled_valid;
+  logic [15:0] sampled_data;
+  int          word_parts;
+  logic [63:0] word_buffer;
+  realtime     word_start_time;
+  longint      words_received;
+  int          trailers_received;
+  int          trailer_drops_total;
+  int          last_trailer_number;
+  int          disabled_frames;
+  int          partial_words_dropped;
+  realtime     ready_fall_time;
+  int          transfers_after_ready_fall;
+  int          most_transfers_after_ready_fall;
+  bit          host_ready_random;
+  bit          show_words;
+  bit          show_latency;
+  bit          latency_checks_on;
+  real         latency_last;
+  real         latency_max;
+  real         latency_sum;
+  int          latency_count;
+
+  always @(posedge rst_n) begin
+    last_trailer_number = -1;
+    disabled_frames = 0;
+    latency_max = 0.0;
+    latency_sum = 0.0;
+    latency_count = 0;
+  end
+
+  always @(negedge host_ready) begin
+    ready_fall_time = $realtime;
+    transfers_after_ready_fall = 0;
+  end
+
+  always @(posedge host_ready) begin
+    transfers_after_ready_fall = 0;
+  end
+
+  task automatic set_host_ready(input logic value);
+    @(posedge core_clk);
+    #(core_period_ns * 0.37);
+    host_ready = value;
+  endtask
+
+  // Multicycle rule of the host outputs: they change only at core_clk edges at which host_clk rises
+  always @(host_clk or host_valid or host_data) begin
+    if (monitor_armed) begin
+      assert ($realtime == last_core_rise)
+      else $error("host pins changed away from a core_clk rising edge");
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (monitor_armed) begin
+      host_sample();
+    end
+    sampled_clk = host_clk;
+    sampled_valid = host_valid;
+    sampled_data = host_data;
+  end
+
+  task automatic host_sample();
+    bit launch;
+    bit changed;
+    bit reset_clear;
+    launch = (host_clk === 1'b1) && (sampled_clk === 1'b0);
+    changed = (host_valid !== sampled_valid) || (host_data !== sampled_data);
+    reset_clear = host_reset_window && (host_valid === 1'b0) && (host_data === 16'h0000) && (host_clk === 1'b0);
+
+    assert (!changed || launch || reset_clear)
+    else $error("host_data or host_valid changed at a core_clk edge without a host_clk rise");
+
+    if (!host_reset_window && host_clk === sampled_clk) begin
+      report_error("host_clk did not toggle");
+    end
+
+    if (rst_n === 1'b0 && $realtime - rst_fall_time > 6.0 * core_period_ns
+        && (host_valid !== 1'b0 || host_clk !== 1'b0)) begin
+      report_error("host_valid or host_clk high while rst_n is low");
+    end
+
+    if (bist_hold_active && $realtime - bist_start_time > 16.0 * core_period_ns
+        && (host_valid !== 1'b0 || host_clk !== 1'b0)) begin
+      report_error("host_valid or host_clk high during BIST");
+    end
+
+    if (changed && !launch && word_parts != 0) begin
+      partial_words_dropped = partial_words_dropped + 1;
+      $display("INFO %0.1f ns: host dropped a partial word of %0d transfers at a reset", $realtime, word_parts);
+      word_parts = 0;
+    end
+
+    if (launch) begin
+      if (host_reset_window && rst_n === 1'b1 && !bist_hold_active && $realtime > rst_rise_time) begin
+        host_reset_window = 1'b0;
+      end
+      if (quiet_launches > 0) begin
+        if (host_valid !== 1'b0) begin
+          report_error("host_valid high within four host_clk cycles after rst_n");
+        end
+        quiet_launches = quiet_launches - 1;
+      end
+      if (host_valid === 1'b1) begin
+        host_transfer(host_data, last_core_rise);
+      end else if (word_parts != 0) begin
+        if (!host_reset_window) begin
+          report_error($sformatf("host_valid fell after %0d transfers of a word", word_parts));
+        end
+        partial_words_dropped = partial_words_dropped + 1;
+        word_parts = 0;
+      end else if (host_valid !== 1'b0) begin
+        report_error("host_valid unknown");
+      end
+    end
+  endtask
+
+  task automatic host_transfer(input logic [15:0] data, input realtime launch_time);
+    if (word_parts == 0) begin
+      word_start_time = launch_time;
+    end
+    word_buffer = {word_buffer[47:0], data};
+    word_parts = word_parts + 1;
+    if (host_ready === 1'b0 && launch_time > ready_fall_time) begin
+      transfers_after_ready_fall = transfers_after_ready_fall + 1;
+      if (transfers_after_ready_fall > most_transfers_after_ready_fall) begin
+        most_transfers_after_ready_fall = transfers_after_ready_fall;
+      end
+      if (transfers_after_ready_fall > MAX_TRANSFERS_AFTER_READY) begin
+        report_error($sformatf("%0d transfers after host_ready fell", transfers_after_ready_fall));
+      end
+    end
+    if (word_parts == 4) begin
+      word_parts = 0;
+      host_word(word_buffer, word_start_time);
+    end
+  endtask
+
+  task automatic host_word(input logic [63:0] word, input realtime start_time);
+    logic [63:0] expected;
+    int          frame;
+    real         latency;
+    words_received = words_received + 1;
+    if (show_words) begin
+      $display("WORD %0d at %0.1f ns: %016h %s", words_received, start_time, word, describe_word(word));
+    end
+    if (!host_compare_on) begin
+      received_words.push_back(word);
+    end
+    if (host_compare_on) begin
+      if (expected_queue.size() == 0) begin
+        report_error($sformatf("unexpected host word %016h (%s)", word, describe_word(word)));
+      end else begin
+        expected = expected_queue.pop_front();
+        if (word !== expected) begin
+          report_error($sformatf("host word %0d: got %016h (%s), expected %016h (%s)", words_received, word,
+                                 describe_word(word), expected, describe_word(expected)));
+        end
+      end
+    end
+    if (word[63] && word[62]) begin
+      trailers_received = trailers_received + 1;
+      trailer_drops_total = trailer_drops_total + int'(word[40:33]);
+      frame = int'(word[61:46]);
+
+      // Frame numbers count every frame start, so a trailer follows the previous one by 1 + its drops, plus
+      // any frames that started while enable was 0
+      if (word[40:33] != 8'd255 && word[61:46] !== 16'(last_trailer_number + 1 + int'(word[40:33]) + disabled_frames)
+          || word[40:33] == 8'd255 && frame < last_trailer_number + 256) begin
+        report_error($sformatf("trailer of frame %0d with %0d drops after the trailer of frame %0d", frame,
+                               word[40:33], last_trailer_number));
+      end
+      last_trailer_number = frame;
+      disabled_frames = 0;
+      if (frame < frames_since_reset && frame < MAX_FRAMES) begin
+        latency = (start_time - last_pair_time[frame]) / core_period_ns;
+        if (show_latency) begin
+          $display("INFO frame %0d: last pixel to trailer %0.0f core cycles at the pins", frame, latency);
+        end
+        latency_last = latency;
+        latency_sum = latency_sum + latency;
+        latency_count = latency_count + 1;
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_host_counts();
+    trailers_received = 0;
+    trailer_drops_total = 0;
+  endtask
+
+  task automatic wait_for_expected(input longint timeout_cycles, input int settle_cycles, input string what);
+    longint limit;
+    limit = core_cycle + timeout_cycles;
+    while (expected_queue.size() != 0 && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (expected_queue.size() != 0) begin
+      report_error($sformatf("%s: %0d expected host words never came, next %016h (%s)", what,
+                             expected_queue.size(), expected_queue[0], describe_word(expected_queue[0])));
+      expected_queue.delete();
+    end
+    repeat (settle_cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_host_transfers(input int parts, input longint timeout_cycles);
+    longint limit;
+    limit = core_cycle + timeout_cycles;
+    while (word_parts != parts && core_cycle < limit) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // SPI master, mode 0
+  realtime spi_deselect_time;
+
+  task automatic spi_transfer(input logic read, input logic [6:0] address, input logic [15:0] write_data,
+                              input int bits, output logic [15:0] read_data);
+    logic [23:0] command;
+    command = {read, address, write_data};
+    read_data = 16'h0000;
+    if ($realtime - spi_deselect_time < spi_half_ns) begin
+      #(spi_half_ns - ($realtime - spi_deselect_time));
+    end
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < bits; i++) begin
+      spi_mosi = command[23 - i];
+      #(spi_half_ns);
+      if (read && i >= 8) begin
+        read_data[23 - i] = spi_miso;
+      end else if (spi_miso !== 1'b0) begin
+        report_error($sformatf("spi_miso high outside a read's data phase (bit %0d, address 0x%02h)", i, address));
+      end
+      spi_sclk = 1'b1;
+      #(spi_half_ns);
+      spi_sclk = 1'b0;
+    end
+    #(spi_half_ns);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_deselect_time = $realtime;
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    logic [15:0] unused;
+    spi_transfer(1'b0, address, data, 24, unused);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    spi_transfer(1'b1, address, 16'h0000, 24, data);
+  endtask
+
+  task automatic spi_expect(input logic [6:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] data;
+    spi_read(address, data);
+    if (data !== expected) begin
+      report_error($sformatf("SPI 0x%02h %s: read 0x%04h, expected 0x%04h", address, what, data, expected));
+    end
+  endtask
+
+  task automatic program_case_settings();
+    spi_write(REG_THRESHOLD, 16'(case_threshold));
+    spi_write(REG_MIN_AREA, 16'(case_min_area));
+    spi_write(REG_LINK_DISTANCE, 16'(case_link_distance));
+    spi_expect(REG_THRESHOLD, 16'(case_threshold), "THRESHOLD");
+    spi_expect(REG_MIN_AREA, 16'(case_min_area), "MIN_AREA");
+    spi_expect(REG_LINK_DISTANCE, 16'(case_link_distance), "LINK_DISTANCE");
+  endtask
+
+  task automatic check_counters(input int frames, input int drops, input string what);
+    logic [15:0] status;
+    logic [15:0] frame_cycles;
+    logic [15:0] max_frame_cycles;
+    spi_expect(REG_FRAME_COUNT, 16'(frames), {what, " FRAME_COUNT"});
+    spi_expect(REG_DROP_COUNT, 16'(drops), {what, " DROP_COUNT"});
+    spi_read(REG_STATUS, status);
+    if (status[0] !== 1'b0 || status[3] !== (frames > 0 ? 1'b1 : 1'b0)) begin
+      report_error($sformatf("%s STATUS 0x%04h: fifo_overflow must be 0, background_valid %0d", what, status,
+                             frames > 0));
+    end
+    spi_read(REG_FRAME_CYCLES, frame_cycles);
+    spi_read(REG_MAX_FRAME_CYCLES, max_frame_cycles);
+    if (frames > 0 && (frame_cycles == 0 || max_frame_cycles < frame_cycles)) begin
+      report_error($sformatf("%s FRAME_CYCLES %0d, MAX_FRAME_CYCLES %0d", what, frame_cycles, max_frame_cycles));
+    end
+
+    // The registers count from the last mask write to the trailer's commit, which lie inside the span
+    // from the last pixel at the pins to the trailer's first transfer
+    if (latency_checks_on && frames > 0) begin
+      $display("INFO %s: FRAME_CYCLES %0d, MAX_FRAME_CYCLES %0d, pin latency last %0.0f, worst %0.0f", what,
+               frame_cycles, max_frame_cycles, latency_last, latency_max);
+      if (real'(frame_cycles) > latency_last || real'(frame_cycles) < latency_last - real'(FRAME_CYCLES_SLACK)) begin
+        report_error($sformatf("%s FRAME_CYCLES %0d against %0.0f cycles at the pins", what, frame_cycles,
+                               latency_last));
+      end
+      if (real'(max_frame_cycles) > latency_max
+          || real'(max_frame_cycles) < latency_max - real'(FRAME_CYCLES_SLACK)) begin
+        report_error($sformatf("%s MAX_FRAME_CYCLES %0d against %0.0f cycles at the pins", what, max_frame_cycles,
+                               latency_max));
+      end
+    end
+  endtask
+
+  // TAP driver and state tracker
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR,
+    UPDATE_DR, SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state;
+  logic [3:0] tap_instruction;
+  logic [3:0] tap_instruction_shift;
+  logic       tap_data_last;
+  realtime    tap_capture_time;
+  realtime    trst_fall_time;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+      default:          return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // The bench follows the TAP's state and instruction to know when a BIST starts
+  always @(posedge tap_tck or negedge tap_trst_n) begin
+    if (tap_trst_n === 1'b0) begin
+      tap_state = TEST_LOGIC_RESET;
+      tap_instruction = IR_IDCODE;
+    end else begin
+      if (monitor_armed && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0) begin
+        report_error($sformatf("tap_tdo high in TAP state %s", tap_state.name()));
+      end
+      if (tap_state == CAPTURE_DR) begin
+        tap_capture_time = $realtime;
+      end
+      if (tap_state == SHIFT_IR) begin
+        tap_instruction_shift = {tap_tdi, tap_instruction_shift[3:1]};
+      end
+      if (tap_state == SHIFT_DR) begin
+        tap_data_last = tap_tdi;
+      end
+      tap_state = tap_next(tap_state, tap_tms);
+      if (tap_state == TEST_LOGIC_RESET) begin
+        tap_instruction = IR_IDCODE;
+      end
+      if (tap_state == UPDATE_IR) begin
+        tap_instruction = tap_instruction_shift;
+      end
+      if (tap_state == UPDATE_DR) begin
+        if (tap_instruction == IR_BIST_START && tap_data_last === 1'b1) begin
+          if (!bist_hold_active) begin
+            bist_start_time = $realtime;
+          end
+          bist_hold_active = 1'b1;
+          host_reset_window = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(negedge tap_trst_n) begin
+    trst_fall_time = $realtime;
+  end
+
+  always @(tap_tdo) begin
+    if (monitor_armed && tap_trst_n === 1'b1 && $realtime != trst_fall_time) begin
+      assert ($realtime == last_tck_fall)
+      else $error("tap_tdo changed away from a falling tap_tck edge");
+    end
+  end
+
+  // One TCK cycle, low phase first; TCK rests low between operations
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    #(TCK_PERIOD_NS / 2.0);
+    tdo = tap_tdo;
+    tap_tck = 1'b1;
+    #(TCK_PERIOD_NS / 2.0);
+    tap_tck = 1'b0;
+  endtask
+
+  task automatic tap_move(input logic tms);
+    logic unused;
+    tap_step(tms, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    repeat (5) tap_move(1'b1);
+    tap_move(1'b0);
+    if (tap_state != RUN_TEST_IDLE) begin
+      report_error("TAP not in Run-Test/Idle after five TMS ones");
+    end
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], captured[i]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (captured !== 4'b0001) begin
+      report_error($sformatf("IR captured %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_dr(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, data_in[i], data_out[i]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_expect_idcode(input string what);
+    logic [63:0] data;
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== IDCODE) begin
+      report_error($sformatf("%s: IDCODE read 0x%08h", what, data[31:0]));
+    end
+  endtask
+
+  task automatic tap_expect_bypass(input string what);
+    logic [63:0] data;
+    logic [63:0] pattern;
+    pattern = {next_random(), next_random()};
+    tap_dr(33, pattern, data);
+    if (data[32:0] !== {pattern[31:0], 1'b0}) begin
+      report_error($sformatf("%s: bypass shifted out 0x%09h for 0x%08h", what, data[32:0], pattern[31:0]));
+    end
+  endtask
+
+  task automatic tap_bist_status(output logic [11:0] status);
+    logic [63:0] data;
+    tap_dr(12, 64'h0, data);
+    status = data[11:0];
+  endtask
+
+  // Update-DR of BIST_START with 1, from Run-Test/Idle with IR = BIST_START
+  task automatic tap_bist_start();
+    logic [63:0] data;
+    tap_dr(1, 64'h1, data);
+    if (data[0] !== 1'b0) begin
+      report_error("BIST_START register did not capture 0");
+    end
+  endtask
+
+  // Polls BIST_STATUS bit 0 with five TCK cycles a poll; returns the capture times around done
+  task automatic tap_poll_bist_done(input real limit_cycles, output realtime done_capture,
+                                    output realtime previous_capture);
+    logic tdo;
+    bit   done;
+    done = 1'b0;
+    previous_capture = bist_start_time;
+    done_capture = bist_start_time;
+    tap_move(1'b1);
+    while (!done) begin
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_move(1'b1);
+      if (tdo === 1'b1) begin
+        done = 1'b1;
+        done_capture = tap_capture_time;
+      end else begin
+        previous_capture = tap_capture_time;
+        if ($realtime - bist_start_time > limit_cycles * core_period_ns) begin
+          report_error("BIST not done within the limit");
+          done = 1'b1;
+          done_capture = $realtime;
+        end else begin
+          tap_move(1'b1);
+        end
+      end
+    end
+    tap_move(1'b0);
+  endtask
+
+  // Start of every run
+  task automatic power_on();
+    rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    cam_data = 16'h0000;
+    cam_fval = 1'b0;
+    cam_lval = 1'b0;
+    cam_dval = 1'b0;
+    host_ready = 1'b1;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_deselect_time = 0.0;
+    tap_tck = 1'b0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    camera_frame = -1;
+    camera_line = 0;
+    frames_since_reset = 0;
+    last_frame_start_cycle = 0;
+    last_frame_end_cycle = 0;
+    host_reset_window = 1'b1;
+    bist_hold_active = 1'b0;
+    quiet_launches = 0;
+    word_parts = 0;
+    word_buffer = '0;
+    words_received = 0;
+    trailers_received = 0;
+    trailer_drops_total = 0;
+    last_trailer_number = -1;
+    disabled_frames = 0;
+    partial_words_dropped = 0;
+    transfers_after_ready_fall = 0;
+    most_transfers_after_ready_fall = 0;
+    ready_fall_time = 0.0;
+    latency_checks_on = 1'b0;
+    latency_last = 0.0;
+    latency_max = 0.0;
+    latency_sum = 0.0;
+    latency_count = 0;
+    host_compare_on = 1'b1;
+    tap_state = TEST_LOGIC_RESET;
+    camera_style(2, 4, 8, 0);
+
+    repeat (12) @(posedge core_clk);
+    @(negedge core_clk);
+    sampled_clk = host_clk;
+    sampled_valid = host_valid;
+    sampled_data = host_data;
+    monitor_armed = 1'b1;
+    #(core_period_ns * 0.2);
+    tap_trst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period_ns * 0.45);
+    rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // Frames 0..last of a case from reset (all of them for a negative last), compared word for word
+  task automatic run_case(input string name, input int last);
+    load_case(name);
+    if (last < 0 || last >= case_frames) begin
+      last = case_frames - 1;
+    end
+    program_case_settings();
+    expect_words(1, frame_last_word[last], 0, 0);
+    clear_host_counts();
+    latency_checks_on = (host_ready === 1'b1) && !host_ready_random;
+    send_case_frames(0, last);
+    wait_for_expected(400000, 3000, {"case ", name});
+    check_counters(last + 1, 0, {"case ", name});
+    latency_checks_on = 1'b0;
+    check_equal(trailers_received, last + 1, {"case ", name, " trailers"});
+  endtask
+
+  function automatic real case_cycles();
+    real total;
+    total = 0.0;
+    for (int k = 0; k < case_frames; k++) begin
+      total = total + ((settings_memory[4 + k] == 0) ? real'(frame_period)
+                                                      : 20000.0 + 16.0 * real'(settings_memory[4 + k]));
+    end
+    return total + 40000.0;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // workload
+  task automatic run_workload();
+    logic [15:0] max_frame_cycles;
+    logic [15:0] frame_cycles;
+    logic [15:0] drop_count;
+
+    load_case("workload");
+    set_watchdog(case_cycles() * 1.5 + 500000.0);
+    camera_style(2, 8, 8, 0);
+    run_case("workload", -1);
+
+    spi_read(REG_MAX_FRAME_CYCLES, max_frame_cycles);
+    spi_read(REG_FRAME_CYCLES, frame_cycles);
+    spi_read(REG_DROP_COUNT, drop_count);
+    check_equal(drop_count, trailer_drops_total, "DROP_COUNT against the trailers' drops");
+    if (latency_count > 0) begin
+      $display("INFO last pixel to trailer at the pins: mean %0.0f, worst %0.0f core cycles over %0d frames",
+               latency_sum / latency_count, latency_max, latency_count);
+    end
+    $display("INFO FRAME_CYCLES of the last frame %0d", frame_cycles);
+    $display("FIGURE trace_cycles %0d", max_frame_cycles);
+    $display("FIGURE dropped_frames %0d", drop_count);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // bist
+  task automatic run_bist();
+    logic [63:0] data;
+    logic [11:0] status;
+    realtime     done_capture;
+    realtime     previous_capture;
+    longint      upper;
+    longint      lower;
+
+    set_watchdog(400000.0);
+
+    // TAP basics
+    tap_move(1'b0);
+    tap_expect_idcode("IDCODE after tap_trst_n");
+    tap_ir(IR_BYPASS);
+    tap_expect_bypass("BYPASS 0xF");
+    tap_ir(4'h5);
+    tap_expect_bypass("unused instruction 0x5");
+    tap_reset_by_tms();
+    tap_expect_idcode("IDCODE after Test-Logic-Reset by TMS");
+    tap_ir(IR_IDCODE);
+    tap_expect_idcode("IDCODE instruction");
+
+    // Update-DR with 0 starts nothing
+    tap_ir(IR_BIST_START);
+    tap_dr(1, 64'h0, data);
+    tap_ir(IR_BIST_STATUS);
+    tap_bist_status(status);
+    check_equal(status, 12'h000, "BIST_STATUS before any start");
+
+    // Start and poll
+    tap_ir(IR_BIST_START);
+    tap_bist_start();
+    tap_ir(IR_BIST_STATUS);
+    tap_bist_status(status);
+    check_equal(status[1:0], 2'b10, "BIST_STATUS running, not done");
+    spi_expect(REG_STATUS, 16'h0000, "STATUS while BIST runs");
+    tap_poll_bist_done(40000.0, done_capture, previous_capture);
+    upper = longint'(((done_capture - bist_start_time) / core_period_ns) + 0.999);
+    lower = longint'((previous_capture - bist_start_time) / core_period_ns);
+    tap_bist_status(status);
+    check_equal(status, 12'hFFD, "BIST_STATUS at the end (done, ten pass bits)");
+    spi_expect(REG_BIST_RESULT, 16'h83FF, "BIST_RESULT");
+    spi_expect(REG_STATUS, 16'h0006, "STATUS after BIST");
+    $display("INFO BIST done first seen through the TAP at %0d core cycles, not yet at %0d", upper, lower);
+    $display("FIGURE bist_cycles %0d", upper);
+
+    // Frames give nothing while the data path is held
+    send_tiny_burst(4);
+    repeat (2000) @(posedge core_clk);
+
+    // rst_n clears the results but leaves the TAP alone (IR still BIST_STATUS)
+    pulse_reset(8);
+    tap_bist_status(status);
+    check_equal(status, 12'h000, "BIST_STATUS after rst_n");
+    spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after rst_n");
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after rst_n");
+
+    // Normal frames again, the first only loads the background
+    load_case(case_argument);
+    set_watchdog(case_cycles() * 1.5 + 200000.0);
+    run_case(case_argument, -1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // bist_midframe
+  task automatic run_bist_midframe();
+    logic [63:0] data;
+    logic [11:0] status;
+    logic        unused;
+    realtime     done_capture;
+    realtime     previous_capture;
+    longint      received;
+    int          k;
+
+    load_case(case_argument);
+    set_watchdog(case_cycles() * 3.0 + 300000.0);
+    if (case_frames < 3) begin
+      report_error("bist_midframe needs a case of at least three frames");
+      finish_run();
+    end
+    k = 2;
+    camera_style(1, 2, 6, 0);
+    program_case_settings();
+    expect_case(0, 0);
+
+    fork
+      begin
+        send_case_frames(0, 1);
+        set_host_ready(1'b0);
+        repeat (6000) @(posedge core_clk);
+        send_frame(k);
+        camera_style(1, 2, 6, 0);
+        send_frame(k + 1 < case_frames ? k + 1 : 0);
+      end
+      begin
+        tap_move(1'b0);
+        tap_ir(IR_BIST_START);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        wait_mid_frame(k);
+        set_host_ready(1'b1);
+        wait_host_transfers(2, 2000);
+        tap_step(1'b1, 1'b1, unused);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        $display("INFO BIST started in frame %0d line %0d with %0d host words received", camera_frame,
+                 camera_line, words_received);
+      end
+    join
+
+    // A second start is ignored, and tap_trst_n does not stop the BIST
+    tap_ir(IR_BIST_START);
+    tap_dr(1, 64'h1, data);
+    #(TCK_PERIOD_NS * 1.3);
+    tap_trst_n = 1'b0;
+    #(TCK_PERIOD_NS * 2.1);
+    tap_trst_n = 1'b1;
+    tap_move(1'b0);
+    tap_ir(IR_BIST_STATUS);
+    tap_poll_bist_done(40000.0, done_capture, previous_capture);
+    $display("INFO BIST started mid-frame done after at most %0d core cycles",
+             longint'(((done_capture - bist_start_time) / core_period_ns) + 0.999));
+    tap_bist_status(status);
+    check_equal(status, 12'hFFD, "BIST_STATUS after a mid-frame start");
+    received = words_received;
+
+    // Back to normal after rst_n
+    pulse_reset(8);
+    expected_queue.delete();
+    host_compare_on = 1'b1;
+    $display("INFO %0d host words before the BIST matched the model", received);
+    camera_style(1, 2, 6, 0);
+    run_case(case_argument, 2);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  // Frame 0 sent at once after a reset ends may be taken whole or ignored whole, because its start can
+  // fall inside the release of the reset synchronizers. Frame 0 follows again, so that either outcome
+  // leads to a known stream: the bench learns which from the trailers and expects the rest to match.
+  task automatic probe_then_case(input int first_number, input int first_drops, input int last, input string what,
+                                 output bit taken);
+    logic [63:0] first_trailer;
+    logic [63:0] second_trailer;
+
+    host_compare_on = 1'b0;
+    received_words.delete();
+    clear_host_counts();
+    camera_style(16, 2, 6, 0);
+    send_frame(0);
+    camera_style(1, 2, 6, 0);
+    wait_frame_slot(1);
+    send_frame(0);
+    repeat (6000) @(posedge core_clk);
+
+    first_trailer = {2'b11, 16'(first_number), 4'd0, 1'b0, 8'(first_drops), 33'd0};
+    second_trailer = {2'b11, 16'(first_number + 1), 4'd0, 1'b0, 8'd0, 33'd0};
+    taken = (received_words.size() == 2);
+    if (received_words.size() == 2 && (received_words[0] !== first_trailer || received_words[1] !== second_trailer)
+        || received_words.size() == 1 && received_words[0] !== first_trailer
+        || received_words.size() < 1 || received_words.size() > 2) begin
+      report_error($sformatf("%s: %0d words from frame 0 sent in the first cycle and again", what,
+                             received_words.size()));
+      foreach (received_words[i]) begin
+        $display("INFO   %016h %s", received_words[i], describe_word(received_words[i]));
+      end
+    end
+    if (taken) begin
+      $display("INFO %s: frame 0 started in the first cycle was taken", what);
+    end else begin
+      $display("INFO %s: frame 0 started in the first cycle was ignored", what);
+    end
+
+    host_compare_on = 1'b1;
+    expect_words(frame_first_word(1), frame_last_word[last], first_number + (taken ? 1 : 0), 0);
+    send_case_frames(1, last);
+  endtask
+
+  task automatic finish_probe_case(input bit taken, input int first_drops, input int last, input string what);
+    wait_for_expected(400000, 3000, what);
+    check_counters(last + 1 + (taken ? 1 : 0), first_drops, what);
+    check_equal(trailers_received, last + 1 + (taken ? 1 : 0), {what, " trailers"});
+    check_equal(trailer_drops_total, first_drops, {what, " drops in trailers"});
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] data;
+    logic [11:0] status;
+    logic        unused;
+    bit          taken;
+
+    load_case(case_argument);
+    set_watchdog(case_cycles() * 5.0 + 600000.0);
+    if (case_frames < 3) begin
+      report_error("resets needs a case of at least three frames");
+      finish_run();
+    end
+    camera_style(1, 2, 6, 0);
+
+    // rst_n in mid-frame and mid-word, with an SPI write while it is low; the TAP keeps its instruction
+    tap_move(1'b0);
+    tap_ir(IR_BYPASS);
+    program_case_settings();
+    expect_case(0, 0);
+    fork
+      begin
+        send_case_frames(0, 1);
+        set_host_ready(1'b0);
+        repeat (6000) @(posedge core_clk);
+        send_frame(2);
+      end
+      begin
+        wait_mid_frame(2);
+        set_host_ready(1'b1);
+        wait_host_transfers(1, 4000);
+        #(core_period_ns * 0.2);
+        rst_n = 1'b0;
+        $display("INFO rst_n asserted in frame 2 line %0d after %0d host words and %0d transfers", camera_line,
+                 words_received, word_parts);
+        repeat (6) @(posedge core_clk);
+        spi_write(REG_THRESHOLD, 16'h0055);
+      end
+    join
+    repeat (20) @(posedge core_clk);
+    expected_queue.delete();
+
+    // Release, with an SPI write and a frame start in the first cycle after it
+    @(posedge core_clk);
+    #(core_period_ns * 0.55);
+    rst_n = 1'b1;
+    fork
+      begin
+        @(posedge core_clk);
+        #(core_period_ns * 0.2);
+        spi_write(REG_LINK_DISTANCE, 16'h0023);
+        spi_expect(REG_THRESHOLD, 16'h0014, "THRESHOLD written while rst_n was low");
+        spi_read(REG_LINK_DISTANCE, data);
+        if (data !== 16'h0010 && data !== 16'h0023) begin
+          report_error($sformatf("LINK_DISTANCE 0x%04h after a write in the first cycle after rst_n", data));
+        end
+        if (data == 16'h0023) begin
+          $display("INFO SPI write in the first cycle after rst_n was taken");
+        end else begin
+          $display("INFO SPI write in the first cycle after rst_n was ignored");
+        end
+        program_case_settings();
+      end
+      probe_then_case(0, 0, 2, "after rst_n", taken);
+      begin
+        // tap_trst_n in the middle of a BIST_START shift, while frames go on
+        tap_expect_bypass("BYPASS kept through rst_n");
+        tap_ir(IR_BIST_START);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_step(1'b0, 1'b1, unused);
+        tap_tdi = 1'b1;
+        #(TCK_PERIOD_NS / 2.0);
+        tap_tck = 1'b1;
+        #(TCK_PERIOD_NS * 0.3);
+        tap_trst_n = 1'b0;
+        #(TCK_PERIOD_NS * 0.2);
+        tap_tck = 1'b0;
+        tap_move(1'b1);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_step(1'b0, 1'b1, unused);
+        #(TCK_PERIOD_NS * 0.2);
+        tap_trst_n = 1'b1;
+        tap_move(1'b0);
+        tap_expect_idcode("IDCODE right after tap_trst_n");
+      end
+    join
+
+    // camera_reset right after the last frame, while its records are on their way; a frame sent during it
+    // gives nothing
+    spi_write(REG_CTRL, 16'h0003);
+    send_tiny_burst(4);
+    spi_write(REG_CTRL, 16'h0001);
+    finish_probe_case(taken, 0, 2, "after rst_n, with camera_reset between frames");
+    spi_expect(REG_THRESHOLD, 16'(case_threshold), "THRESHOLD kept through camera_reset");
+    tap_ir(IR_BIST_STATUS);
+    tap_bist_status(status);
+    check_equal(status, 12'h000, "BIST_STATUS: no BIST started by the cut shift");
+
+    // rst_n clears camera_reset
+    spi_write(REG_CTRL, 16'h0003);
+    pulse_reset(8);
+    spi_expect(REG_CTRL, 16'h0001, "CTRL after rst_n");
+
+    // camera_reset in the middle of the first frame: that frame is dropped and counted, frames sent during
+    // the reset give nothing, and frame 0 follows at once after the release
+    program_case_settings();
+    clear_host_counts();
+    fork
+      send_frame(0);
+      begin
+        wait_mid_frame(0);
+        spi_write(REG_CTRL, 16'h0003);
+      end
+    join
+    send_tiny_burst(4);
+    repeat (3000) @(posedge core_clk);
+    if (trailers_received != 0) begin
+      report_error("records came from frames sent during camera_reset");
+    end
+    spi_write(REG_CTRL, 16'h0001);
+    probe_then_case(1, 1, 2, "after camera_reset", taken);
+    finish_probe_case(taken, 1, 2, "after camera_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // settings
+  task automatic run_settings();
+    logic [15:0] data;
+    logic [15:0] status;
+    logic [15:0] pattern;
+    int          k;
+
+    set_watchdog(2000000.0);
+
+    // Reset values
+    spi_expect(REG_ID, 16'h4B43, "ID");
+    spi_expect(REG_CTRL, 16'h0001, "CTRL reset value");
+    spi_expect(REG_THRESHOLD, 16'h0014, "THRESHOLD reset value");
+    spi_expect(REG_MIN_AREA, 16'h0010, "MIN_AREA reset value");
+    spi_expect(REG_LINK_DISTANCE, 16'h0010, "LINK_DISTANCE reset value");
+    spi_expect(REG_STATUS, 16'h0000, "STATUS reset value");
+    spi_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT reset value");
+    spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT reset value");
+    spi_expect(REG_FRAME_CYCLES, 16'h0000, "FRAME_CYCLES reset value");
+    spi_expect(REG_MAX_FRAME_CYCLES, 16'h0000, "MAX_FRAME_CYCLES reset value");
+    spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT reset value");
+
+    // Unused addresses read 0 and ignore writes
+    for (int i = 0; i < 6; i++) begin
+      data = 16'(random_range(11, 127));
+      spi_write(data[6:0], 16'hFFFF);
+      spi_expect(data[6:0], 16'h0000, "unused address");
+    end
+    spi_write(7'h7F, 16'hA5A5);
+    spi_expect(7'h7F, 16'h0000, "unused address 0x7F");
+    spi_write(7'h0B, 16'hFFFF);
+    spi_expect(7'h0B, 16'h0000, "unused address 0x0B");
+
+    // Read-only registers ignore writes
+    spi_write(REG_ID, 16'h0000);
+    spi_write(REG_FRAME_COUNT, 16'h1234);
+    spi_write(REG_DROP_COUNT, 16'h00FF);
+    spi_write(REG_FRAME_CYCLES, 16'hFFFF);
+    spi_write(REG_MAX_FRAME_CYCLES, 16'hFFFF);
+    spi_write(REG_BIST_RESULT, 16'h83FF);
+    spi_write(REG_STATUS, 16'hFFFF);
+    spi_expect(REG_ID, 16'h4B43, "ID after a write");
+    spi_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after a write");
+    spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after a write");
+    spi_expect(REG_FRAME_CYCLES, 16'h0000, "FRAME_CYCLES after a write");
+    spi_expect(REG_MAX_FRAME_CYCLES, 16'h0000, "MAX_FRAME_CYCLES after a write");
+    spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after a write");
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after writing ones");
+
+    // Write and read back
+    for (int i = 0; i < 4; i++) begin
+      pattern = (i == 0) ? 16'hFFFF : (i == 1) ? 16'h0000 : (i == 2) ? 16'hAAAA : 16'h5555;
+      spi_write(REG_THRESHOLD, {8'h00, pattern[7:0]});
+      spi_write(REG_MIN_AREA, {1'b0, pattern[14:0]});
+      spi_write(REG_LINK_DISTANCE, {8'h00, ~pattern[7:0]});
+      spi_write(REG_CTRL, {14'h0000, pattern[1:0]});
+      spi_expect(REG_THRESHOLD, {8'h00, pattern[7:0]}, "THRESHOLD read back");
+      spi_expect(REG_MIN_AREA, {1'b0, pattern[14:0]}, "MIN_AREA read back");
+      spi_expect(REG_LINK_DISTANCE, {8'h00, ~pattern[7:0]}, "LINK_DISTANCE read back");
+      spi_expect(REG_CTRL, {14'h0000, pattern[1:0]}, "CTRL read back");
+    end
+    spi_write(REG_CTRL, 16'h0001);
+    spi_write(REG_THRESHOLD, 16'h0033);
+
+    // Transfers cut short write nothing
+    spi_transfer(1'b0, REG_THRESHOLD, 16'h00CC, 23, data);
+    spi_transfer(1'b0, REG_THRESHOLD, 16'h00CC, 16, data);
+    spi_transfer(1'b0, REG_THRESHOLD, 16'h00CC, 8, data);
+    spi_transfer(1'b0, REG_THRESHOLD, 16'h00CC, 3, data);
+    spi_transfer(1'b1, REG_ID, 16'h0000, 12, data);
+    spi_expect(REG_THRESHOLD, 16'h0033, "THRESHOLD after cut transfers");
+    spi_transfer(1'b0, REG_CTRL, 16'h0000, 23, data);
+    spi_expect(REG_CTRL, 16'h0001, "CTRL after a cut transfer");
+
+    // A threshold written during frame k applies from frame k + 1
+    pulse_reset(8);
+    load_case(case_argument);
+    set_watchdog(case_cycles() * 2.0 + 800000.0);
+    k = -1;
+    for (int f = 1; f + 1 < case_frames && k < 0; f++) begin
+      if (frame_objects[f + 1] > 0) begin
+        k = f;
+      end
+    end
+    if (k < 0) begin
+      report_error({"case ", case_argument, " has no frame with objects after frame 1"});
+      finish_run();
+    end
+    camera_style(1, 2, 6, 0);
+    program_case_settings();
+    expect_words(1, frame_last_word[k], 0, 0);
+    expected_queue.push_back({2'b11, 16'(k + 1), 4'd0, 1'b0, 8'd0, 33'd0});
+    clear_host_counts();
+    fork
+      send_case_frames(0, k + 1);
+      begin
+        wait_mid_frame(k);
+        spi_write(REG_THRESHOLD, 16'h00FF);
+      end
+    join
+    wait_for_expected(200000, 3000, "threshold change");
+    check_counters(k + 2, 0, "threshold change");
+    spi_expect(REG_STATUS, 16'h0008, "STATUS with the background loaded");
+
+    // Frames are ignored while enable is 0
+    spi_write(REG_CTRL, 16'h0000);
+    send_tiny_frame();
+    disabled_frames = 1;
+    repeat (5000) @(posedge core_clk);
+    check_counters(k + 2, 0, "enable 0");
+    spi_write(REG_CTRL, 16'h0001);
+
+    // Tiny frames right behind a full one find both mask buffers owned and are dropped and counted.
+    // THRESHOLD is still 255, so every frame that is processed gives a bare trailer.
+    host_compare_on = 1'b0;
+    received_words.delete();
+    clear_host_counts();
+    send_frame(k + 1);
+    send_tiny_burst(TINY_FRAMES);
+    repeat (5000) @(posedge core_clk);
+    foreach (received_words[i]) begin
+      if (received_words[i][63:62] !== 2'b11 || received_words[i][45:41] !== 5'd0) begin
+        report_error($sformatf("drop test: %016h (%s) where only bare trailers can come", received_words[i],
+                               describe_word(received_words[i])));
+      end
+    end
+    $display("INFO drop test: %0d of %0d frames processed, %0d dropped", trailers_received, TINY_FRAMES + 2,
+             trailer_drops_total);
+    if (trailer_drops_total < 1 || trailers_received + trailer_drops_total != TINY_FRAMES + 2) begin
+      report_error($sformatf("drop test: %0d trailers and %0d drops for %0d frames", trailers_received,
+                             trailer_drops_total, TINY_FRAMES + 2));
+    end
+    spi_expect(REG_DROP_COUNT, 16'(trailer_drops_total), "DROP_COUNT after the drop test");
+    spi_expect(REG_FRAME_COUNT, 16'(k + 2 + trailers_received), "FRAME_COUNT after the drop test");
+
+    // FIFO overflow flag, write one to clear
+    host_compare_on = 1'b0;
+    send_short_line_frame();
+    repeat (3000) @(posedge core_clk);
+    spi_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      report_error($sformatf("STATUS 0x%04h: fifo_overflow not set by a frame of short lines", status));
+    end
+    spi_write(REG_STATUS, 16'h0000);
+    spi_read(REG_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      report_error("STATUS fifo_overflow cleared by writing 0");
+    end
+    spi_write(REG_STATUS, 16'h0001);
+    spi_read(REG_STATUS, data);
+    if (data[0] !== 1'b0) begin
+      report_error("STATUS fifo_overflow not cleared by writing 1");
+    end
+    repeat (5000) @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // host_stall
+  initial begin
+    host_ready_random = 1'b0;
+    forever begin
+      wait (host_ready_random == 1'b1);
+      repeat (random_range(1, 24)) @(posedge core_clk);
+      if (host_ready_random) begin
+        #(core_period_ns * 0.37);
+        host_ready = ~host_ready;
+      end
+    end
+  end
+
+  task automatic run_host_stall();
+    int     stall_first;
+    int     stall_last;
+    int     held;
+    longint limit;
+    bit     saturated;
+
+    load_case(case_argument);
+    set_watchdog(case_cycles() * 2.0 + 600000.0);
+    camera_style(1, 2, 6, 0);
+
+    // The long stall runs from the start of frame stall_first while frames keep coming; frame j is sent only
+    // when the words of the frames before j - 1 fit the queue, so that no frame can be dropped.
+    stall_first = (case_frames > 3) ? 2 : 1;
+    stall_last = stall_first;
+    held = frame_word_count(stall_first);
+    while (stall_last + 1 < case_frames
+           && held - frame_word_count(stall_last) <= QUEUE_WORDS - 64) begin
+      stall_last = stall_last + 1;
+      held = held + frame_word_count(stall_last);
+    end
+    $display("INFO long stall over frames %0d to %0d, %0d words for a queue of %0d", stall_first, stall_last, held,
+             QUEUE_WORDS);
+
+    program_case_settings();
+    expect_case(0, 0);
+    clear_host_counts();
+    host_ready_random = 1'b1;
+    send_case_frames(0, stall_first - 1);
+    host_ready_random = 1'b0;
+    set_host_ready(1'b0);
+    send_case_frames(stall_first, stall_last);
+    repeat (40000) @(posedge core_clk);
+    $display("INFO %0d transfers during the long stall, %0d words waiting", transfers_after_ready_fall,
+             expected_queue.size() - (case_expected_count - frame_last_word[stall_last]));
+    host_ready_random = 1'b1;
+
+    // Remaining frames once the stalled words are out
+    if (stall_last + 1 < case_frames) begin
+      limit = core_cycle + 100000;
+      while (expected_queue.size() > case_expected_count - frame_last_word[stall_last] && core_cycle < limit) begin
+        @(posedge core_clk);
+      end
+      last_frame_start_cycle = core_cycle - frame_period;
+      last_frame_end_cycle = core_cycle;
+      send_case_frames(stall_last + 1, case_frames - 1);
+    end
+    wait_for_expected(400000, 0, "host_stall");
+    host_ready_random = 1'b0;
+    set_host_ready(1'b1);
+    repeat (3000) @(posedge core_clk);
+    $display("INFO at most %0d transfers followed a fall of host_ready", most_transfers_after_ready_fall);
+    check_counters(case_frames, 0, "host_stall");
+    check_equal(trailers_received, case_frames, "host_stall trailers");
+
+    // The trailer's drop count saturates at 255 while DROP_COUNT goes on: a heavy frame keeps the tracer busy
+    // while a burst of tiny frames finds both mask buffers owned. The tiny frames see THRESHOLD 255.
+    host_compare_on = 1'b0;
+    received_words.delete();
+    clear_host_counts();
+    fork
+      send_frame(case_frames - 1);
+      begin
+        wait_mid_frame(case_frames - 1);
+        spi_write(REG_THRESHOLD, 16'h00FF);
+      end
+    join
+    send_tiny_burst(SATURATION_FRAMES);
+    repeat (5000) @(posedge core_clk);
+    saturated = 1'b0;
+    foreach (received_words[i]) begin
+      if (received_words[i][63:62] == 2'b11 && received_words[i][40:33] == 8'd255) begin
+        saturated = 1'b1;
+      end
+    end
+    $display("INFO saturation test: %0d trailers, %0d drops reported, a trailer at 255: %0d", trailers_received,
+             trailer_drops_total, saturated);
+    if (!saturated) begin
+      report_error("no trailer reported 255 drops");
+    end
+    spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES + 2 - trailers_received), "DROP_COUNT past 255");
+    spi_expect(REG_FRAME_COUNT, 16'(case_frames + trailers_received), "FRAME_COUNT after the saturation test");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // shapes: several cases with rst_n between them
+  task automatic run_shapes();
+    string names [$];
+    string current;
+    real   total;
+
+    current = "";
+    for (int i = 0; i < case_argument.len(); i++) begin
+      if (case_argument[i] == ",") begin
+        names.push_back(current);
+        current = "";
+      end else begin
+        current = {current, case_argument.substr(i, i)};
+      end
+    end
+    if (current.len() > 0) begin
+      names.push_back(current);
+    end
+
+    total = 0.0;
+    foreach (names[i]) begin
+      load_case(names[i]);
+      total = total + case_cycles() + 50000.0;
+    end
+    set_watchdog(total * 1.5 + 200000.0);
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        pulse_reset(8);
+      end
+      camera_style(random_range(0, 3), 1, 8, 4);
+      run_case(names[i], -1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  initial begin
+    int seed;
+    monitor_armed = 1'b0;
+    core_cycle = 0;
+    last_core_rise = 0.0;
+    last_tck_fall = 0.0;
+    trst_fall_time = 0.0;
+    rst_fall_time = 0.0;
+    rst_rise_time = 0.0;
+    bist_start_time = 0.0;
+    tap_capture_time = 0.0;
+    tap_instruction = IR_IDCODE;
+    tap_instruction_shift = 4'h0;
+    tap_data_last = 1'b0;
+    error_count = 0;
+    max_errors = 10;
+    watchdog_ns = 1.0e9;
+    core_period_ns = 8.333;
+    seed = 1;
+    test_name = "workload";
+    case_argument = "linking";
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_argument));
+    void'($value$plusargs("cases=%s", case_argument));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    frame_period = FRAME_PERIOD_CYCLES;
+    void'($value$plusargs("frame_period=%d", frame_period));
+    show_words = $test$plusargs("show_words");
+    show_latency = (test_name == "workload");
+    random_state = 32'h9E3779B9 ^ unsigned'(seed);
+    spi_half_ns = (6.0 * core_period_ns > 50.0) ? 6.0 * core_period_ns : 50.0;
+    watchdog_ns = 200000.0 * core_period_ns;
+    $display("INFO test %s, case %s, core_clk period %0.3f ns, frame period %0d cycles, seed %0d", test_name,
+             case_argument, core_period_ns, frame_period, seed);
+
+    power_on();
+
+    case (test_name)
+      "workload":      run_workload();
+      "bist":          run_bist();
+      "bist_midframe": run_bist_midframe();
+      "resets":        run_resets();
+      "settings":      run_settings();
+      "host_stall":    run_host_stall();
+      "shapes":        run_shapes();
+      default:         report_error({"unknown test ", test_name});
+    endcase
+
+    if (partial_words_dropped > 0) begin
+      $display("INFO %0d partial host words dropped at resets", partial_words_dropped);
+    end
+    $display("INFO %0d host words received, %0d core cycles", words_received, core_cycle);
+    finish_run();
+  end
+
+endmodule
