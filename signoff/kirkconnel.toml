@@ -86,3 +86,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode every internal reset follows the rst_n pin past its synchronizer, and the tester holds rst_n steady through shift and capture"
+
+# a functional write enable stuck at 0 passes scan and the March through the BIST ports; only the
+# BIST's pass through the functional ports finds it
+[[fault]]
+patch = "tests/faults/bg0_write_enable_stuck.patch"
+fails = "bench:run/test=bist,case=overlap,frame_period=20000"
