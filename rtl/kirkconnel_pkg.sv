@@ -2,7 +2,7 @@
 package kirkconnel_pkg;
 
   // objects traced per frame, also the size of the track table
-  localparam int MAX_OBJECTS = 8;
+  localparam int MAX_OBJECTS = 11;
 
   // object or frame trailer, from the tracer
   typedef struct packed {
