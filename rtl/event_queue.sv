@@ -288,16 +288,19 @@ module event_queue
   assign mem_address    = chain_write ? chain_address : (header_write ? header_address : head[8:0]);
   assign mem_write_data = chain_write ? {1'b0, chain} : header_data;
 
-  // free words, kept as a count so that no decision waits for a pointer subtraction
+  // Free words, kept as a count so that no decision waits for a pointer subtraction. A word read comes
+  // back into the count one cycle late, which only errs on the safe side. open_ready alone marks the
+  // transfer here, which keeps the hull's open_valid off this adder, because the hull never takes back
+  // an open once it is asserted (checked below).
   logic [9:0] reserved;
 
-  assign reserved = open_take ? 10'(need) : 10'(trailer_start);
+  assign reserved = open_ready ? 10'(need) : 10'(trailer_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_words <= 10'd512;
     end else begin
-      free_words <= free_words - reserved + 10'(read_issue);
+      free_words <= free_words - reserved + 10'(read_pending[0]);
     end
   end
 
@@ -359,6 +362,9 @@ module event_queue
       skid_valid <= skid_load || (skid_valid && !word_take);
     end
   end
+
+  // the hull holds an open until it is granted
+  assert property (@(posedge clk) open_ready |-> open_valid);
 
   // the hull hands a trailer to the linker before it opens the next record
   assert property (@(posedge clk) (linked_valid && token.trailer) |-> !record_open);
