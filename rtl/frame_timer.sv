@@ -1,6 +1,6 @@
 // Frame latency timer
 //
-// A free-running cycle counter time-stamps each frame handover into a two-entry FIFO, and each committed
+// A free-running cycle counter time-stamps each frame handover into a FIFO, and each committed
 // trailer takes the oldest stamp and reports the cycles in between. An entry that has waited 65535
 // cycles is flagged so that its result saturates instead of wrapping.
 module frame_timer (
@@ -25,47 +25,53 @@ module frame_timer (
     end
   end
 
-  // stamp FIFO, entry 0 is the oldest; a handover that finds it full is not timed
-  logic [1:0][15:0] stamp;
-  logic [1:0]       stamp_valid;
-  logic [1:0]       stamp_saturated;
-  logic [1:0]       saturating;
-  logic             pop;
-  logic             push;
+  // Stamp FIFO, entry 0 is the oldest. Frames between their handover and their trailer's commit
+  // are at most the two in the mask buffers and one trailer held in each unit down to the event
+  // queue, so eight entries never fill; a handover that finds it full would not be timed.
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0][15:0] stamp;
+  logic [DEPTH-1:0]       stamp_valid;
+  logic [DEPTH-1:0]       stamp_saturated;
+  logic [DEPTH-1:0]       saturating;
+  logic [DEPTH-1:0]       shifted_valid;
+  logic [DEPTH-1:0]       fill_here;
+  logic                   pop;
+  logic                   push;
 
   assign pop  = trailer_committed && stamp_valid[0];
-  assign push = frame_handover && (!stamp_valid[1] || pop);
+  assign push = frame_handover && (!stamp_valid[DEPTH-1] || pop);
 
-  for (genvar i = 0; i < 2; i++) begin : g_age
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign saturating[i] = stamp_valid[i] && (stamp_saturated[i] || (now_next == stamp[i]));
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stamp           <= '0;
-      stamp_valid     <= '0;
-      stamp_saturated <= '0;
-    end else begin
-      if (pop) begin
-        stamp[0]           <= stamp[1];
-        stamp_valid[0]     <= stamp_valid[1];
-        stamp_saturated[0] <= saturating[1];
-        stamp_valid[1]     <= 1'b0;
-        stamp_saturated[1] <= 1'b0;
+    if (i < DEPTH - 1) begin : g_shift
+      assign shifted_valid[i] = pop ? stamp_valid[i+1] : stamp_valid[i];
+    end else begin : g_last
+      assign shifted_valid[i] = pop ? 1'b0 : stamp_valid[i];
+    end
+
+    if (i == 0) begin : g_first
+      assign fill_here[i] = push && !shifted_valid[i];
+    end else begin : g_later
+      assign fill_here[i] = push && !shifted_valid[i] && shifted_valid[i-1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp[i]           <= '0;
+        stamp_valid[i]     <= 1'b0;
+        stamp_saturated[i] <= 1'b0;
+      end else if (fill_here[i]) begin
+        stamp[i]           <= now;
+        stamp_valid[i]     <= 1'b1;
+        stamp_saturated[i] <= 1'b0;
+      end else if (pop) begin
+        stamp[i]           <= (i < DEPTH - 1) ? stamp[(i+1) % DEPTH] : '0;
+        stamp_valid[i]     <= shifted_valid[i];
+        stamp_saturated[i] <= (i < DEPTH - 1) ? saturating[(i+1) % DEPTH] : 1'b0;
       end else begin
-        stamp_saturated <= saturating;
-      end
-
-      if (push) begin
-        if (pop ? !stamp_valid[1] : !stamp_valid[0]) begin
-          stamp[0]           <= now;
-          stamp_valid[0]     <= 1'b1;
-          stamp_saturated[0] <= 1'b0;
-        end else begin
-          stamp[1]           <= now;
-          stamp_valid[1]     <= 1'b1;
-          stamp_saturated[1] <= 1'b0;
-        end
+        stamp_saturated[i] <= saturating[i];
       end
     end
   end
