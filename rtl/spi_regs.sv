@@ -133,8 +133,9 @@ module spi_regs (
     end
   end
 
-  // sticky FIFO overflow, write 1 to clear; a new overflow wins over the clear
-  assign overflow_seen = overflow_toggle != overflow_toggle_last;
+  // Sticky FIFO overflow, write 1 to clear; a new overflow wins over the clear. The camera reset
+  // also clears the FIFO's toggle, so changes are ignored while that reset is set.
+  assign overflow_seen = (overflow_toggle != overflow_toggle_last) && !camera_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
