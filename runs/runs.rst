@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+One row per run that decided something, newest last. Slacks are at ``slow_1p08V_125C`` in the
+``func`` mode with 5% derates and 250 ps setup uncertainty; before the clock tree they use ideal
+clocks. Cell area counts standard cells only (no pads, no macros). Each record has its own page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 8 9 8 12 7
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Commit
+   * - `sizing <sizing.rst>`_
+     - synthesis
+     - +0.04 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 665,000
+     - 196506f
+   * - `trial placement <trial_placement.rst>`_, first floorplan
+     - global placement
+     - -3.18
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 833,231
+     - c1b0f1c (before)
+   * - `trial placement <trial_placement.rst>`_, host corner
+     - global placement
+     - +0.368
+     - 0
+     - not run
+     - not run
+     - not run
+     - 833,231
+     - c1b0f1c
+   * - `scan stitching <scan.rst>`_
+     - global placement
+     - +0.438
+     - 0
+     - not run
+     - not run
+     - not run
+     - about 840,000
+     - b1dd6e2
+   * - `trial placement <trial_placement.rst>`_, ``MAX_OBJECTS`` = 11
+     - global placement
+     - +0.680
+     - 0
+     - not run
+     - not run
+     - not run
+     - see record
+     - aafa3e6
