@@ -5,8 +5,9 @@ Design review
 The first plan of the chip was reviewed before any design work by reviewers who had not written it and
 who had only the customer's specification and the plan. Each finding came with a concrete case that
 fails, and the plan was changed before the RTL was written. A second reading of the plan later added
-cases S1 to S5, and writing the reference model found M1. The table gives the case, the fix and the test or run that covers it. Bench runs are
-named by their plusargs (for example ``test=hull``), model cases by their folder under ``tests/cases``.
+cases S1 to S5, and writing the reference model found M1. The table gives the case, the fix
+and the test or run that covers it. Bench runs are named by their plusargs (for example
+``test=shapes``), model cases by their folder under ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ named by their plusargs (for example ``test=hull``), model cases by their folder
      - serious
      - The hull runs on the row-extreme polygon, and the deque starts from the extreme points of the
        leading collinear run.
-     - case ``hull_cases``, bench ``test=hull``, model tests
+     - case ``hull_cases`` in bench ``test=shapes``, model tests
    * - R2
      - After reset or BIST the background macros hold random or March data, so most of the first mask
        is set and frames are dropped for dozens of frames.
@@ -38,13 +39,13 @@ named by their plusargs (for example ``test=hull``), model cases by their folder
      - serious
      - The buffer carries the received width and line count; pixels outside read as background, no
        tile outside the image is fetched, and edge tiles are masked.
-     - cases ``edges`` and ``small_region``, bench ``test=regions``
+     - cases ``edges`` and ``small_region`` in bench ``test=shapes``
    * - R4
      - Eight noise pixels take every object slot, and the cell below them is never reported.
      - serious
      - Objects under ``MIN_AREA`` are discarded before they take a slot, the scan stops when the table
        is full, and each frame ends with a trailer carrying the overflow flag and the drop count.
-     - case ``specks``, bench ``test=specks``
+     - case ``specks`` in bench ``test=shapes``
    * - R5
      - An ascending BIST element over 512 addresses reads word 0 again at address 256 and fails the
        256-word macros on a good die.
@@ -113,7 +114,7 @@ named by their plusargs (for example ``test=hull``), model cases by their folder
      - serious
      - There is no bounding-box exclusion. Each traced object is cleared from the mask with its holes,
        and the scan goes on.
-     - case ``overlap``, bench ``test=hull``
+     - case ``overlap`` in bench ``test=shapes``
    * - S2
      - A reset during a mid-word stall followed by a new word makes the host take the new word's first
        transfer as the old word's third.
@@ -126,7 +127,7 @@ named by their plusargs (for example ``test=hull``), model cases by their folder
        about 27,000 cycles against a budget of 21,808.
      - serious
      - Discarded objects are cleared from the mask like accepted ones, so each is traced once.
-     - case ``specks`` (a frame of 60 such specks), bench ``test=specks`` with the frame-cycle register
+     - case ``specks`` (a frame of 60 such specks) in bench ``test=shapes``; the frame-cycle register in ``test=workload``
    * - S4
      - An asynchronous reset clears the ``host_clk`` toggle register mid-pulse and sends a runt clock
        pulse with data changing at the host's edge.
@@ -140,7 +141,7 @@ named by their plusargs (for example ``test=hull``), model cases by their folder
      - serious
      - The deque starts from the two extreme points of the leading run, and an all-collinear input
        gives a two-point hull with a finished record.
-     - case ``hull_cases``, bench ``test=hull``, model tests
+     - case ``hull_cases`` in bench ``test=shapes``, model tests
    * - M1
      - Found while writing the reference model: the row-extreme polygon that goes down the left side
        and up the right side touches itself wherever a row is one pixel wide, and Melkman's algorithm
@@ -149,4 +150,4 @@ named by their plusargs (for example ``test=hull``), model cases by their folder
      - serious
      - Melkman's algorithm takes the same row extremes row by row, leftmost then rightmost, which is
        a simple y-monotone polyline with the same hull.
-     - model tests (random objects against a direct hull), case ``hull_cases``, bench ``test=hull``
+     - model tests (random objects against a direct hull), case ``hull_cases`` in bench ``test=shapes``
