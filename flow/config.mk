@@ -47,6 +47,10 @@ export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/pad_straps.tcl
 
+# TAP registers beside their pads, so that the tap_tck tree stays small
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/interface_regions.tcl
+export TAP_STRIP_WIDTH = 100
+
 # Global placement, timing driven at the slow corner
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -56,3 +60,30 @@ export PLACE_DENSITY = 0.55
 # the flow's work folder
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
 export SCAN_DIR = $(abspath $(WORK_HOME)/../scan)
+
+# Clock trees. Liberty's fanout limit of 8 holds on clock nets too. The memories get a tree of
+# their own ahead of their wrapper registers, and the constraints are read again once the trees
+# stand, before timing repair.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/clock_tree_finish.tcl
+export CONSTRAINTS_FILE = $(SDC_FILE)
+# The memories lead their wrapper registers by this much at the slow corner. The lead shrinks
+# with the cell delays at the fast corner, where 0.8 ns left about 400 memory inputs under the
+# hold margin; 1.2 ns clears them all.
+export MEMORY_CLOCK_LEAD = 1.2
+export MEMORY_CLOCK_BUFFER = sg13g2_buf_8
+export HOLD_SLACK_MARGIN = 0.1
+export TESTER_HOLD_MARGIN = 0.15
+
+# Global routing with less capacity on the lower layers, then antenna repair
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/global_route_setup.tcl
+
+# Filler cells go in ahead of detailed routing. Decap cells are left out because they break
+# the Metal1 spacing rule beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/filler_cells.tcl
+
+# Metal fill
+export USE_FILL = 1
