@@ -3,6 +3,7 @@
 ifndef PLACE_AND_ROUTE
 include tools/tools.mk
 endif
+include flow/layout.mk
 
 KIRKCONNEL = build/kirkconnel
 ORFS_RESULTS = $(KIRKCONNEL)/orfs/results/ihp-sg13g2/kirkconnel/base

@@ -29,4 +29,3 @@ EQUIVALENCE = eqcheck --config
 
 include tools/scan.mk
 include tools/equivalence.mk
-include tools/layout.mk

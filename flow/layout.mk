@@ -1,4 +1,4 @@
-# Layout finishing and reports on a routed DEF
+# Layout finishing and reports on a routed DEF, with the open tools
 
 # Seal ring from the kit's script: $(call seal_ring,DIE_WIDTH,DIE_HEIGHT,OUTPUT). The script
 # takes the ring's extent along y as its width, so the two are swapped here.
