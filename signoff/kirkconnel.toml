@@ -92,3 +92,79 @@ reason = "in test mode every internal reset follows the rst_n pin past its synch
 [[fault]]
 patch = "tests/faults/bg0_write_enable_stuck.patch"
 fails = "bench:run/test=bist,case=overlap,frame_period=20000"
+
+# Crossings of the functional modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_control.u_core_reset.stage", "u_core.u_reset_control.u_cam_reset.stage"]
+modes = ["func", "bist"]
+reason = "the chip reset, asserted at once and released through a two-flop reset synchronizer in the core and the pixel domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core.u_reset_control.u_host_reset.stage"]
+modes = ["func", "bist"]
+reason = "the host interface takes its reset synchronously from plain flops, so that an asynchronous edge never cuts host_clk short"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_host_if.*"]
+modes = ["func", "bist"]
+reason = "rst_n reaches the host interface only through the test-mode bypass of its reset, which test_mode = 0 holds off; in these modes the reset comes from the two-flop synchronizer above"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_mbist.bist_hold", "u_core.u_spi_regs.camera_reset"]
+reason = "the BIST hold and the SPI camera reset reach the pixel domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "the IEEE 1149.1 test reset clears the TAP asynchronously; the tester holds TMS high while it releases, so the state machine stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_ready"]
+to = ["u_core.u_host_if.u_ready_sync.stage"]
+reason = "the host's ready input, asynchronous by the interface specification"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+to = ["u_core.u_spi_regs.u_pin_sync.stage"]
+reason = "the SPI pins are oversampled by core_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_fifo.write_gray", "u_core.u_pixel_fifo.read_gray"]
+reason = "Gray-coded pointers of the pixel FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_fifo.overflow_toggle"]
+reason = "one toggle per word dropped by a full pixel FIFO, seen by the SPI status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.bist_start_request"]
+reason = "a one-TCK-cycle start request, six core cycles long at the fastest TCK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.running"]
+reason = "BIST status levels read by the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pixel_fifo.storage"]
+to = ["u_core.u_pixel_fifo.read_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.pass"]
+to = ["u_core.u_tap.data_shift"]
+reason = "the pass bits stay still once done is set, and the TAP captures them only under the synchronized done"
