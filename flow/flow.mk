@@ -15,7 +15,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 # Scripts of the stages after placement; the rest belong to the floorplan and placement
 CTS_SCRIPTS = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_modes.tcl flow/stage_report.tcl
 ROUTE_SCRIPTS = flow/global_route_setup.tcl flow/scan_modes.tcl flow/filler_cells.tcl flow/stage_report.tcl
-FINAL_SCRIPTS = flow/stage_report.tcl tools/layout.mk
+FINAL_SCRIPTS = flow/stage_report.tcl flow/layout.mk
 FLOW_SCRIPTS = flow/config.mk $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) flow/routed_picture.tcl, \
 	$(sort $(wildcard flow/*.tcl)))
 
