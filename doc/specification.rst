@@ -427,8 +427,10 @@ capture register after edge ``n + 3``. The slow-corner clock-to-output of the ma
 words) and 5.2 ns (256 words), so nothing else fits in the read cycle. ``A_DLY`` is tied to 1.
 
 The macro inputs need up to 1.1 ns of hold at the slow corner, against about 0.4 ns from a register on
-the same clock leaf. The clock tree therefore taps each macro's clock pin about 0.8 ns ahead of its
-wrapper registers, which fixes hold without delay cells and gives the read cycle the same margin.
+the same clock leaf. The memories therefore get a clock tree of their own that reaches their clock
+pins about 1.2 ns ahead of their wrapper registers, which fixes hold without delay cells and gives the
+read cycle the same margin. The plan's 0.8 ns left about 400 memory inputs short of hold at the fast
+corner once the 5% derates on the 2.2 ns of clock path that the two trees do not share were counted.
 
 Test
 ====
@@ -553,8 +555,13 @@ them:
 * north row, pins down: ``bg0``, ``bg1``, a channel for the ``core_clk`` trunk and the north pads,
   ``bg2``, ``bg3``, ``deque``;
 * south row, pins up: ``mask0``, ``mask1``, ``contour0``, ``contour1``, ``event``, between a gap of about
-  350 um in the south-west corner that holds ``cam_if`` and ``pixel_fifo`` beside the camera pads, and
-  a gap of 300 um in the south-east corner that holds ``host_if`` beside the host pads.
+  350 um in the south-west corner beside the camera pads and a gap of 300 um in the south-east corner
+  that holds ``host_if`` beside the host pads.
+
+The camera capture registers and the FIFO are left free to the placer. Held in the south-west corner
+by a region, the FIFO's read multiplexer overflowed global routing at the corner's top edge, and the
+``cam_clk`` tree came out no smaller; free, they sit at the west end of the logic band. The TAP's
+registers are kept in a region beside the west pads.
 
 The north row has 3,375 um of macros, three 80 um channels and a 185 um channel for the clock trunk
 between ``bg1`` and ``bg2``. The host output registers are kept in a placement region in the
@@ -598,9 +605,10 @@ Clock tree and power grid
 =========================
 
 The ``core_clk`` pad feeds a trunk down the north channel to the centre of the logic band, and a spine
-along the band drives the leaf clusters. Each macro's clock pin is tapped about 0.8 ns ahead of the
-leaf of its wrapper registers. The ``cam_clk`` tree stays in the south-west corner, so its insertion
-delay stays small for the 1 ns camera hold budget. ``tap_tck`` has a small tree near the west pads,
+along the band drives the leaf clusters. The memories hang on a tree of their own that leads the
+register tree by about 1.2 ns, partly through delay buffers on the register trunk, which puts the
+register tree's insertion delay near 2.5 ns at the slow corner. The ``cam_clk`` tree stays small (about
+1.1 ns of insertion delay at the slow corner) for the 1 ns camera hold budget. ``tap_tck`` has a small tree near the west pads,
 and the ``tap_tdo`` register is clocked through one inverter taken straight from the ``tap_tck`` pad,
 placed beside the ``tap_tdo`` pad, because TDO changes on the falling edge and has only 5 ns of its
 20 ns budget left.
