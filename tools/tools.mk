@@ -29,3 +29,4 @@ EQUIVALENCE = eqcheck --config
 
 include tools/scan.mk
 include tools/equivalence.mk
+include tools/reset_x.mk
