@@ -78,13 +78,14 @@
     "plusargs": [
       "+test=workload",
       "+test=bist +case=overlap +frame_period=20000",
-      "+test=resets +case=linking",
-      "+test=settings +case=linking",
-      "+test=host_stall +case=workload +frame_period=20000",
+      "+test=resets +case=small_frames",
+      "+test=settings +case=small_frames",
+      "+test=host_stall +case=stall",
       "+test=shapes +cases=small_region,overlap +frame_period=20000",
       "+test=shapes +cases=edges,hull_cases +frame_period=20000",
       "+test=shapes +cases=specks,long_contour +frame_period=20000",
-      "+test=bist_midframe +case=linking"
+      "+test=shapes +cases=linking,ragged,blobs,pixel_rule +frame_period=20000",
+      "+test=bist_midframe +case=small_frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ module kirkconnel_tb;
   localparam int QUEUE_WORDS = 512;
   localparam int FRAME_CYCLES_SLACK = 1000;
   localparam int TINY_FRAMES = 24;
-  localparam int SATURATION_FRAMES = 400;
+  localparam int SATURATION_FRAMES = 300;
   localparam real CAM_PERIOD_NS = 16.666;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam logic [31:0] IDCODE = 32'h14B43001;
@@ -218,16 +218,26 @@ module kirkconnel_tb;
     end
 
     $readmemh({folder, "frames.hex"}, frame_memory);
-    if (frame_memory[0][15] !== 1'b0) begin
+    if (frame_memory[0] === 16'hFFFF || $isunknown(frame_memory[0])) begin
       report_error($sformatf("case %s: frames.hex missing or bad", name));
       finish_run();
     end
+
+    // A header with bit 15 set is followed by the pair count of each line
     offset = 0;
     for (int k = 0; k < case_frames; k++) begin
       frame_offset[k] = offset;
       lines = int'(frame_memory[offset][14:8]);
-      pairs = int'(frame_memory[offset][7:0]);
-      offset = offset + 1 + lines * pairs;
+      if (frame_memory[offset][15]) begin
+        pairs = 0;
+        for (int line = 0; line < lines; line++) begin
+          pairs = pairs + int'(frame_memory[offset + 1 + line][7:0]);
+        end
+        offset = offset + 1 + lines + pairs;
+      end else begin
+        pairs = int'(frame_memory[offset][7:0]);
+        offset = offset + 1 + lines * pairs;
+      end
       if (offset > FRAME_MEMORY_WORDS) begin
         report_error($sformatf("case %s: frames do not fit the bench memory", name));
         finish_run();
@@ -345,14 +355,21 @@ module kirkconnel_tb;
     cam_data = data;
   endtask
 
+  // A line shorter than the first is followed by one more blank cycle for each group of eight pixels that
+  // it lacks, which gives the front end time to pad it.
   task automatic send_frame(input int k);
     int offset;
     int lines;
     int pairs;
+    int first_pairs;
     int blank;
+    bit ragged;
     offset = frame_offset[k];
     lines = int'(frame_memory[offset][14:8]);
-    pairs = int'(frame_memory[offset][7:0]);
+    first_pairs = int'(frame_memory[offset][7:0]);
+    ragged = frame_memory[offset][15];
+    pairs = first_pairs;
+    offset = offset + 1 + (ragged ? lines : 0);
     last_frame_start_cycle = core_cycle;
     camera_frame = k;
     camera_line = 0;
@@ -361,16 +378,23 @@ module kirkconnel_tb;
     end
     for (int line = 0; line < lines; line++) begin
       camera_line = line;
+      if (ragged) begin
+        pairs = int'(frame_memory[frame_offset[k] + 1 + line][7:0]);
+      end
       for (int pair = 0; pair < pairs; pair++) begin
         while (random_range(0, 99) < camera_dval_gap_percent) begin
           camera_cycle(1'b1, 1'b1, 1'b0, 16'(next_random()));
         end
-        camera_cycle(1'b1, 1'b1, 1'b1, frame_memory[offset + 1 + line * pairs + pair]);
+        camera_cycle(1'b1, 1'b1, 1'b1, frame_memory[offset + pair]);
       end
+      offset = offset + pairs;
       if (line == lines - 1 && frames_since_reset < MAX_FRAMES) begin
         last_pair_time[frames_since_reset] = $realtime + CAM_PERIOD_NS / 2.0;
       end
       blank = random_range(camera_blank_min, camera_blank_max);
+      if (pairs < first_pairs) begin
+        blank = blank + (first_pairs - pairs + 3) / 4;
+      end
       for (int b = 0; b < blank; b++) begin
         camera_cycle(1'b1, 1'b0, 1'b0, 16'(next_random()));
       end
@@ -400,12 +424,13 @@ module kirkconnel_tb;
     end
   endtask
 
-  // Frame whose later lines are much shorter than the first, so padding outruns the camera
+  // Frame whose later lines are much shorter than the first, so padding outruns the camera. The short lines
+  // have one, two or four pairs, so they end inside or at the end of their first group of eight pixels.
   task automatic send_short_line_frame();
     camera_frame = MAX_FRAMES;
     camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
     for (int line = 0; line < 64; line++) begin
-      for (int pair = 0; pair < (line == 0 ? 128 : 2); pair++) begin
+      for (int pair = 0; pair < (line == 0 ? 128 : 1 << (line % 3)); pair++) begin
         camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
       end
       camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
@@ -429,11 +454,11 @@ module kirkconnel_tb;
   endtask
 
   // A burst of tiny frames, then one more after a pause so that a trailer reports the burst's drops
-  task automatic send_tiny_burst(input int frames);
+  task automatic send_tiny_burst(input int frames, input int pause);
     for (int i = 0; i < frames; i++) begin
       send_tiny_frame();
     end
-    repeat (10000) @(posedge core_clk);
+    repeat (pause) @(posedge core_clk);
     send_tiny_frame();
   endtask
 
@@ -715,9 +740,9 @@ module kirkconnel_tb;
     end
     spi_cs_n = 1'b0;
     for (int i = 0; i < bits; i++) begin
-      spi_mosi = command[23 - i];
+      spi_mosi = (i < 24) ? command[23 - i] : 1'(next_random());
       #(spi_half_ns);
-      if (read && i >= 8) begin
+      if (read && i >= 8 && i < 24) begin
         read_data[23 - i] = spi_miso;
       end else if (spi_miso !== 1'b0) begin
         report_error($sformatf("spi_miso high outside a read's data phase (bit %0d, address 0x%02h)", i, address));
@@ -838,6 +863,9 @@ module kirkconnel_tb;
       if (tap_state == CAPTURE_DR) begin
         tap_capture_time = $realtime;
       end
+      if (tap_state == CAPTURE_IR) begin
+        tap_instruction_shift = 4'b0001;
+      end
       if (tap_state == SHIFT_IR) begin
         tap_instruction_shift = {tap_tdi, tap_instruction_shift[3:1]};
       end
@@ -949,6 +977,112 @@ module kirkconnel_tb;
     logic [63:0] data;
     tap_dr(12, 64'h0, data);
     status = data[11:0];
+  endtask
+
+  // A data scan with no shift, from Capture-DR through Exit1-DR to Update-DR
+  task automatic tap_dr_no_shift();
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_expect_bypass_bits(input int bits, input string what);
+    logic [63:0] data;
+    logic [63:0] pattern;
+    logic [63:0] used;
+    pattern = {next_random(), next_random()};
+    used = (64'd1 << (bits + 1)) - 64'd1;
+    tap_dr(bits + 1, pattern, data);
+    if ((data & used) !== ((pattern << 1) & used)) begin
+      report_error($sformatf("%s: bypass shifted out 0x%0h for 0x%0h", what, data & used, (pattern << 1) & used));
+    end
+  endtask
+
+  // Pause and Exit2 in both scans, an instruction scan with no shift, and every instruction code
+  task automatic tap_state_walk();
+    logic [63:0] data;
+    logic [3:0]  captured;
+    logic [3:0]  code;
+
+    // IDCODE read in two halves with Pause-DR between them
+    tap_ir(IR_IDCODE);
+    data = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 16; i++) begin
+      tap_step(i == 15, 1'b0, data[i]);
+    end
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    for (int i = 16; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, data[i]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (data[31:0] !== IDCODE) begin
+      report_error($sformatf("IDCODE read across Pause-DR: 0x%08h", data[31:0]));
+    end
+
+    // BYPASS loaded by an instruction scan that pauses twice, leaving Exit2-IR once for Shift-IR and
+    // once for Update-IR
+    code = IR_BYPASS;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_step(1'b0, code[2], captured[2]);
+    tap_step(1'b1, code[3], captured[3]);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (captured !== 4'b0001) begin
+      report_error($sformatf("IR captured %b across Pause-IR, expected 0001", captured));
+    end
+
+    // a bypass scan that leaves Exit2-DR for Update-DR
+    data = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, 1'b1, data[0]);
+    tap_step(1'b1, 1'b1, data[1]);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (data[1:0] !== 2'b10) begin
+      report_error($sformatf("BYPASS across Pause-DR shifted out %b", data[1:0]));
+    end
+
+    // An instruction scan with no shift updates the captured 0001, which is IDCODE
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_expect_idcode("IDCODE after an instruction scan with no shift");
+
+    // every code other than IDCODE, BIST_START and BIST_STATUS selects BYPASS
+    for (int i = 0; i < 16; i++) begin
+      if (i != 1 && i != 8 && i != 9) begin
+        tap_ir(4'(i));
+        tap_expect_bypass_bits(8, $sformatf("instruction 0x%0h", i));
+      end
+    end
   endtask
 
   // Update-DR of BIST_START with 1, from Run-Test/Idle with IR = BIST_START
@@ -1127,9 +1261,12 @@ module kirkconnel_tb;
     tap_ir(IR_IDCODE);
     tap_expect_idcode("IDCODE instruction");
 
-    // Update-DR with 0 starts nothing
+    tap_state_walk();
+
+    // Update-DR with 0 starts nothing, with or without a shift
     tap_ir(IR_BIST_START);
     tap_dr(1, 64'h0, data);
+    tap_dr_no_shift();
     tap_ir(IR_BIST_STATUS);
     tap_bist_status(status);
     check_equal(status, 12'h000, "BIST_STATUS before any start");
@@ -1152,8 +1289,8 @@ module kirkconnel_tb;
     $display("FIGURE bist_cycles %0d", upper);
 
     // Frames give nothing while the data path is held
-    send_tiny_burst(4);
-    repeat (2000) @(posedge core_clk);
+    send_tiny_burst(4, 500);
+    repeat (1500) @(posedge core_clk);
 
     // rst_n clears the results but leaves the TAP alone (IR still BIST_STATUS)
     pulse_reset(8);
@@ -1194,7 +1331,7 @@ module kirkconnel_tb;
       begin
         send_case_frames(0, 1);
         set_host_ready(1'b0);
-        repeat (6000) @(posedge core_clk);
+        repeat (2000) @(posedge core_clk);
         send_frame(k);
         camera_style(1, 2, 6, 0);
         send_frame(k + 1 < case_frames ? k + 1 : 0);
@@ -1260,7 +1397,7 @@ module kirkconnel_tb;
     camera_style(1, 2, 6, 0);
     wait_frame_slot(1);
     send_frame(0);
-    repeat (6000) @(posedge core_clk);
+    repeat (2500) @(posedge core_clk);
 
     first_trailer = {2'b11, 16'(first_number), 4'd0, 1'b0, 8'(first_drops), 33'd0};
     second_trailer = {2'b11, 16'(first_number + 1), 4'd0, 1'b0, 8'd0, 33'd0};
@@ -1315,7 +1452,7 @@ module kirkconnel_tb;
       begin
         send_case_frames(0, 1);
         set_host_ready(1'b0);
-        repeat (6000) @(posedge core_clk);
+        repeat (2000) @(posedge core_clk);
         send_frame(2);
       end
       begin
@@ -1385,7 +1522,7 @@ module kirkconnel_tb;
     // camera_reset right after the last frame, while its records are on their way; a frame sent during it
     // gives nothing
     spi_write(REG_CTRL, 16'h0003);
-    send_tiny_burst(4);
+    send_tiny_burst(4, 2000);
     spi_write(REG_CTRL, 16'h0001);
     finish_probe_case(taken, 0, 2, "after rst_n, with camera_reset between frames");
     spi_expect(REG_THRESHOLD, 16'(case_threshold), "THRESHOLD kept through camera_reset");
@@ -1409,14 +1546,72 @@ module kirkconnel_tb;
         spi_write(REG_CTRL, 16'h0003);
       end
     join
-    send_tiny_burst(4);
-    repeat (3000) @(posedge core_clk);
+    send_tiny_burst(4, 2000);
+    repeat (1500) @(posedge core_clk);
     if (trailers_received != 0) begin
       report_error("records came from frames sent during camera_reset");
     end
     spi_write(REG_CTRL, 16'h0001);
     probe_then_case(1, 1, 2, "after camera_reset", taken);
     finish_probe_case(taken, 1, 2, "after camera_reset");
+
+    run_test_mode_reset();
+  endtask
+
+  // In test_mode every internal reset follows rst_n straight from the pin, so all domains leave reset
+  // together and a frame that starts three pixel clocks after the release is taken whole. The chip runs in
+  // capture mode (scan_en 0) meanwhile, where host_data[7:0] carries scan data, so the host pins are not
+  // watched until test_mode is 0 again. A tiny frame first moves the FIFO pointers off zero.
+  task automatic run_test_mode_reset();
+    pulse_reset(8);
+    repeat (20) @(posedge core_clk);
+    host_compare_on = 1'b0;
+    received_words.delete();
+    clear_host_counts();
+    send_tiny_frame();
+    repeat (1500) @(posedge core_clk);
+    if (received_words.size() != 1 || received_words[0] !== {2'b11, 16'd0, 4'd0, 1'b0, 8'd0, 33'd0}) begin
+      report_error($sformatf("test_mode: %0d words from a tiny frame after rst_n, one bare trailer expected",
+                             received_words.size()));
+    end
+
+    monitor_armed = 1'b0;
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    test_mode = 1'b1;
+    repeat (4) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    #(core_period_ns * 0.6);
+    rst_n = 1'b1;
+
+    host_compare_on = 1'b1;
+    expect_words(1, frame_last_word[2], 0, 0);
+    clear_host_counts();
+    fork
+      begin
+        repeat (3) camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+        camera_style(0, 2, 6, 0);
+        send_frame(0);
+      end
+      begin
+        repeat (200) @(posedge core_clk);
+        #(core_period_ns * 0.3);
+        test_mode = 1'b0;
+        @(negedge core_clk);
+        sampled_clk = host_clk;
+        sampled_valid = host_valid;
+        sampled_data = host_data;
+        monitor_armed = 1'b1;
+        program_case_settings();
+      end
+    join
+    camera_style(1, 2, 6, 0);
+    send_case_frames(1, 2);
+    wait_for_expected(200000, 3000, "frames after a reset in test_mode");
+    check_counters(3, 0, "after a reset in test_mode");
+    check_equal(trailers_received, 3, "trailers after a reset in test_mode");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1494,6 +1689,14 @@ module kirkconnel_tb;
     spi_transfer(1'b0, REG_CTRL, 16'h0000, 23, data);
     spi_expect(REG_CTRL, 16'h0001, "CTRL after a cut transfer");
 
+    // Clocks after the 24th bit change nothing, and spi_miso stays 0 during them
+    spi_transfer(1'b0, REG_THRESHOLD, 16'h0042, 33, data);
+    spi_transfer(1'b1, REG_THRESHOLD, 16'h0000, 31, data);
+    check_equal(data, 16'h0042, "THRESHOLD read in a 31-bit transfer after a 33-bit write");
+    spi_transfer(1'b1, REG_ID, 16'h0000, 40, data);
+    check_equal(data, 16'h4B43, "ID read in a 40-bit transfer");
+    spi_write(REG_THRESHOLD, 16'h0033);
+
     // A threshold written during frame k applies from frame k + 1
     pulse_reset(8);
     load_case(case_argument);
@@ -1528,7 +1731,7 @@ module kirkconnel_tb;
     spi_write(REG_CTRL, 16'h0000);
     send_tiny_frame();
     disabled_frames = 1;
-    repeat (5000) @(posedge core_clk);
+    repeat (2000) @(posedge core_clk);
     check_counters(k + 2, 0, "enable 0");
     spi_write(REG_CTRL, 16'h0001);
 
@@ -1538,8 +1741,8 @@ module kirkconnel_tb;
     received_words.delete();
     clear_host_counts();
     send_frame(k + 1);
-    send_tiny_burst(TINY_FRAMES);
-    repeat (5000) @(posedge core_clk);
+    send_tiny_burst(TINY_FRAMES, 2000);
+    repeat (2000) @(posedge core_clk);
     foreach (received_words[i]) begin
       if (received_words[i][63:62] !== 2'b11 || received_words[i][45:41] !== 5'd0) begin
         report_error($sformatf("drop test: %016h (%s) where only bare trailers can come", received_words[i],
@@ -1555,10 +1758,19 @@ module kirkconnel_tb;
     spi_expect(REG_DROP_COUNT, 16'(trailer_drops_total), "DROP_COUNT after the drop test");
     spi_expect(REG_FRAME_COUNT, 16'(k + 2 + trailers_received), "FRAME_COUNT after the drop test");
 
-    // FIFO overflow flag, write one to clear
+    // FIFO overflow flag, write one to clear. The overflow can take the frame's end marker, so of the two
+    // tiny frames that follow, the first may be lost inside the cut frame; the second must give a trailer.
     host_compare_on = 1'b0;
     send_short_line_frame();
-    repeat (3000) @(posedge core_clk);
+    repeat (500) @(posedge core_clk);
+    clear_host_counts();
+    send_tiny_frame();
+    repeat (500) @(posedge core_clk);
+    send_tiny_frame();
+    repeat (1500) @(posedge core_clk);
+    if (trailers_received < 1) begin
+      report_error("no trailer from the frames after a FIFO overflow");
+    end
     spi_read(REG_STATUS, status);
     if (status[0] !== 1'b1) begin
       report_error($sformatf("STATUS 0x%04h: fifo_overflow not set by a frame of short lines", status));
@@ -1573,7 +1785,7 @@ module kirkconnel_tb;
     if (data[0] !== 1'b0) begin
       report_error("STATUS fifo_overflow not cleared by writing 1");
     end
-    repeat (5000) @(posedge core_clk);
+    repeat (2000) @(posedge core_clk);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1590,88 +1802,79 @@ module kirkconnel_tb;
     end
   end
 
+  // The host toggles host_ready at random for two frames, then holds it low. Frames from 2 on fill the event
+  // queue until one of them (held_frame) cannot queue its records: it keeps the tracer and one mask buffer,
+  // the next frame takes the other buffer, and the burst of tiny frames after it is dropped. Both held frames
+  // wait over 65,535 core cycles for their trailers, so FRAME_CYCLES saturates. No record may be cut or lost.
   task automatic run_host_stall();
-    int     stall_first;
-    int     stall_last;
-    int     held;
-    longint limit;
-    bit     saturated;
+    int     held_frame;
+    int     words_before;
+    int     words_held;
+    longint release_cycle;
 
     load_case(case_argument);
-    set_watchdog(case_cycles() * 2.0 + 600000.0);
+    set_watchdog(case_cycles() * 1.5 + 300000.0);
     camera_style(1, 2, 6, 0);
 
-    // The long stall runs from the start of frame stall_first while frames keep coming; frame j is sent only
-    // when the words of the frames before j - 1 fit the queue, so that no frame can be dropped.
-    stall_first = (case_frames > 3) ? 2 : 1;
-    stall_last = stall_first;
-    held = frame_word_count(stall_first);
-    while (stall_last + 1 < case_frames
-           && held - frame_word_count(stall_last) <= QUEUE_WORDS - 64) begin
-      stall_last = stall_last + 1;
-      held = held + frame_word_count(stall_last);
+    held_frame = -1;
+    words_before = frame_word_count(0) + frame_word_count(1);
+    words_held = 0;
+    for (int k = 2; k < case_frames && held_frame < 0; k++) begin
+      words_held = words_held + frame_word_count(k);
+      if (words_held > QUEUE_WORDS + 16) begin
+        held_frame = k;
+      end else begin
+        words_before = words_before + frame_word_count(k);
+      end
     end
-    $display("INFO long stall over frames %0d to %0d, %0d words for a queue of %0d", stall_first, stall_last, held,
-             QUEUE_WORDS);
+    if (held_frame < 0 || words_before > QUEUE_WORDS || held_frame + 2 >= case_frames) begin
+      report_error({"case ", case_argument, " does not fill the event queue in one frame with two more after it"});
+      finish_run();
+    end
+    $display("INFO frame %0d meets a full queue after %0d words, %0d of them from frame 2 on", held_frame,
+             words_before, words_held - frame_word_count(held_frame));
 
     program_case_settings();
-    expect_case(0, 0);
+    expect_words(1, frame_last_word[held_frame + 1], 0, 0);
     clear_host_counts();
     host_ready_random = 1'b1;
-    send_case_frames(0, stall_first - 1);
+    send_case_frames(0, 1);
     host_ready_random = 1'b0;
     set_host_ready(1'b0);
-    send_case_frames(stall_first, stall_last);
-    repeat (40000) @(posedge core_clk);
-    $display("INFO %0d transfers during the long stall, %0d words waiting", transfers_after_ready_fall,
-             expected_queue.size() - (case_expected_count - frame_last_word[stall_last]));
-    host_ready_random = 1'b1;
-
-    // Remaining frames once the stalled words are out
-    if (stall_last + 1 < case_frames) begin
-      limit = core_cycle + 100000;
-      while (expected_queue.size() > case_expected_count - frame_last_word[stall_last] && core_cycle < limit) begin
-        @(posedge core_clk);
-      end
-      last_frame_start_cycle = core_cycle - frame_period;
-      last_frame_end_cycle = core_cycle;
-      send_case_frames(stall_last + 1, case_frames - 1);
+    send_case_frames(2, held_frame + 1);
+    release_cycle = core_cycle + 67000;
+    for (int i = 0; i < SATURATION_FRAMES; i++) begin
+      send_tiny_frame();
     end
-    wait_for_expected(400000, 0, "host_stall");
+    while (core_cycle < release_cycle) begin
+      @(posedge core_clk);
+    end
+    $display("INFO %0d transfers during the stall, %0d words waiting", transfers_after_ready_fall,
+             expected_queue.size());
+
+    host_ready_random = 1'b1;
+    wait_for_expected(100000, 0, "host_stall, frames up to the second held one");
     host_ready_random = 1'b0;
     set_host_ready(1'b1);
-    repeat (3000) @(posedge core_clk);
-    $display("INFO at most %0d transfers followed a fall of host_ready", most_transfers_after_ready_fall);
-    check_counters(case_frames, 0, "host_stall");
-    check_equal(trailers_received, case_frames, "host_stall trailers");
+    spi_expect(REG_FRAME_CYCLES, 16'hFFFF, "FRAME_CYCLES of a frame held over 65,535 cycles");
+    spi_expect(REG_MAX_FRAME_CYCLES, 16'hFFFF, "MAX_FRAME_CYCLES after the stall");
+    spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES), "DROP_COUNT after the stall");
+    spi_expect(REG_FRAME_COUNT, 16'(held_frame + 2), "FRAME_COUNT after the stall");
 
-    // The trailer's drop count saturates at 255 while DROP_COUNT goes on: a heavy frame keeps the tracer busy
-    // while a burst of tiny frames finds both mask buffers owned. The tiny frames see THRESHOLD 255.
-    host_compare_on = 1'b0;
-    received_words.delete();
-    clear_host_counts();
-    fork
-      send_frame(case_frames - 1);
-      begin
-        wait_mid_frame(case_frames - 1);
-        spi_write(REG_THRESHOLD, 16'h00FF);
-      end
-    join
-    send_tiny_burst(SATURATION_FRAMES);
-    repeat (5000) @(posedge core_clk);
-    saturated = 1'b0;
-    foreach (received_words[i]) begin
-      if (received_words[i][63:62] == 2'b11 && received_words[i][40:33] == 8'd255) begin
-        saturated = 1'b1;
-      end
-    end
-    $display("INFO saturation test: %0d trailers, %0d drops reported, a trailer at 255: %0d", trailers_received,
-             trailer_drops_total, saturated);
-    if (!saturated) begin
-      report_error("no trailer reported 255 drops");
-    end
-    spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES + 2 - trailers_received), "DROP_COUNT past 255");
-    spi_expect(REG_FRAME_COUNT, 16'(case_frames + trailers_received), "FRAME_COUNT after the saturation test");
+    // The next frame's trailer reports the burst, saturated at 255, and frame numbers move on by it
+    expect_words(frame_first_word(held_frame + 2), case_expected_count, SATURATION_FRAMES, 255);
+    last_frame_start_cycle = core_cycle - frame_period;
+    last_frame_end_cycle = core_cycle;
+    host_ready_random = 1'b1;
+    send_case_frames(held_frame + 2, case_frames - 1);
+    wait_for_expected(100000, 0, "host_stall, frames after the stall");
+    host_ready_random = 1'b0;
+    set_host_ready(1'b1);
+    repeat (500) @(posedge core_clk);
+    $display("INFO at most %0d transfers followed a fall of host_ready", most_transfers_after_ready_fall);
+    check_counters(case_frames, SATURATION_FRAMES, "host_stall");
+    check_equal(trailers_received, case_frames, "host_stall trailers");
+    check_equal(trailer_drops_total, 255, "host_stall drops reported in trailers");
   endtask
 
   // ---------------------------------------------------------------------------------------------
