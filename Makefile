@@ -9,7 +9,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/kirkconnel.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases model-test bench signoff-early floorplan-check equivalence ci signoff
+.PHONY: all cases model-test bench signoff-early floorplan-check equivalence ci signoff scan-sim-final routing-layers-check
 
 all: place picture
 
@@ -20,9 +20,9 @@ cases:
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# Specification lock, design rules and the testbench on the RTL
+# Specification lock, design rules, the testbench on the RTL, its mutants and its coverage
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Constraints and taps on the placed design
 signoff-early: $(KIRKCONNEL)/place/kirkconnel.def
@@ -33,6 +33,26 @@ floorplan-check: $(KIRKCONNEL)/place/kirkconnel.def
 
 ci: model-test bench place picture equivalence scan-sim signoff-early floorplan-check
 
-# Whole sign-off run on the routed chip
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The project's own checks of the routed chip, beside what the sign-off command judges
+scan-sim-final: SCAN_SIMULATION_DIR = $(SCAN)/simulation_final
+scan-sim-final: $(KIRKCONNEL)/final/kirkconnel.gds
+	python3 scripts/shift_sim.py --netlist $(KIRKCONNEL)/final/kirkconnel.v --description $(SCAN)/kirkconnel_scan.json \
+		--work $(SCAN_SIMULATION_DIR) --build "$(SCAN_SIMULATION_BUILD)" --run "$(SCAN_SIMULATION_RUN)"
+
+routing-layers-check: $(KIRKCONNEL)/final/kirkconnel.gds
+	python3 scripts/check_routing_layers.py $(KIRKCONNEL)/final/kirkconnel.def
+
+runs/kirkconnel_routed.png: $(KIRKCONNEL)/final/kirkconnel.png
+	convert $< -resize 1000x -strip -colors 64 $@
+
+OWN_SIGNOFF_CHECKS = floorplan-check scan-sim-final reset-x-final routing-layers-check clock-report
+
+# Whole sign-off: the chip from the RTL to the GDS, the sign-off command and the own checks.
+# Every step runs even when an earlier one fails, and the exit status reports them all.
+signoff: gds final-picture
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

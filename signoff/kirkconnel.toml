@@ -5,6 +5,11 @@ patience = 3
 # the scan chains cross from the pixel clock tree to the core clock tree in shift and capture
 related_clocks = [["cam_clk", "core_clk"]]
 
+# the bench run whose activity gives power; the dense-frame run is measured with
+# -D power_run=test=workload
+[vars]
+power_run = "test=bist,case=overlap,frame_period=20000"
+
 [files]
 synth = "build/kirkconnel/synth/kirkconnel.v"
 def = "build/kirkconnel/final/kirkconnel.def"
@@ -68,7 +73,7 @@ sdc = ["constraints/capture.sdc"]
 # full-parallel BIST draws more than a dense frame, so it sets the grid's load
 [power]
 mode = "bist"
-workload = "test=bist"
+workload = "$power_run"
 
 [[allow]]
 what = "latch"
