@@ -1,7 +1,9 @@
 # Straps from the north and south core supply pads to the core ring. The ring's own pad
 # connection only reaches pads on the east and west edges, so these are drawn here: VDD on
 # TopMetal2 from the pad's pin to the outer band, VSS on TopMetal1 from the pad's rail to the
-# inner band with a TopVia2 array.
+# inner band with a TopVia2 array. Each strap is drawn as strips of at most 26 um with 6 um gaps,
+# since the kit's rules want a slit in any top metal wider than 30 um. The VSS vias keep clear of
+# the vias that the grid already has on the band.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -72,6 +74,64 @@ proc strap {swire layer x0 y0 x1 y1} {
     odb::dbSBox_create $swire $layer [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}] STRIPE
 }
 
+# Strips of at most 26 um with gaps of 6 um across [x0, x1], as a list of {a b}
+proc strips {x0 x1} {
+    set um $::um
+    set widest [expr {26 * $um}]
+    set gap [expr {6 * $um}]
+    set count [expr {int(ceil(double($x1 - $x0 + $gap) / ($widest + $gap)))}]
+    set grid [expr {round(0.01 * $um)}]
+    set width [expr {int(($x1 - $x0 - ($count - 1) * $gap) / $count / $grid) * $grid}]
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        set a [expr {$x0 + $i * ($width + $gap)}]
+        lappend result [list $a [expr {$a + $width}]]
+    }
+    return $result
+}
+
+# Stretches of x in [low, high] at least 1.06 um (the TopVia2 spacing) from every TopVia2 that
+# the net already has between y0 and y1
+proc via_free_spans {net low high y0 y1} {
+    set margin [expr {round(1.06 * $::um)}]
+    set spans [list [list $low $high]]
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || $via eq ""} {
+                set via [$box getTechVia]
+            }
+            set has_cut 0
+            foreach via_box [$via getBoxes] {
+                set layer [$via_box getTechLayer]
+                if {$layer ne "NULL" && $layer ne "" && [$layer getName] eq "TopVia2"} {
+                    set has_cut 1
+                }
+            }
+            if {!$has_cut} {
+                continue
+            }
+            set left [expr {[$box xMin] - $margin}]
+            set right [expr {[$box xMax] + $margin}]
+            set next {}
+            foreach span $spans {
+                lassign $span a b
+                if {$right <= $a || $left >= $b} {
+                    lappend next $span
+                    continue
+                }
+                if {$left > $a} { lappend next [list $a $left] }
+                if {$right < $b} { lappend next [list $right $b] }
+            }
+            set spans $next
+        }
+    }
+    return $spans
+}
+
 proc via_array {swire via_name x0 y0 x1 y1} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -81,6 +141,9 @@ proc via_array {swire via_name x0 y0 x1 y1} {
     set enclosure [expr {round(0.5 * $um)}]
     set columns [expr {int(($x1 - $x0 - 2 * $enclosure + $space) / ($size + $space))}]
     set rows [expr {int(($y1 - $y0 - 2 * $enclosure + $space) / ($size + $space))}]
+    if {$columns < 1 || $rows < 1} {
+        return 0
+    }
     set params [odb::dbViaParams]
     $params setBottomLayer [$tech findLayer TopMetal1]
     $params setCutLayer $::strap_cut
@@ -98,6 +161,7 @@ proc via_array {swire via_name x0 y0 x1 y1} {
     set via [odb::dbVia_create $block $via_name]
     $via setViaParams $params
     odb::dbSBox_create $swire $via [expr {int(($x0 + $x1) / 2)}] [expr {int(($y0 + $y1) / 2)}] STRIPE
+    return [expr {$columns * $rows}]
 }
 
 set die [$block getDieArea]
@@ -121,10 +185,13 @@ foreach inst [$block getInsts] {
         set net VDD
         set band [ring_band VDD $side]
         set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
-        if {$side eq "south"} {
-            strap $swire $tm2 [expr {$x0 + 7.5 * $um}] [pad_y $box $side 141.5] [expr {$x0 + 72.5 * $um}] [$band yMax]
-        } else {
-            strap $swire $tm2 [expr {$x0 + 7.5 * $um}] [$band yMin] [expr {$x0 + 72.5 * $um}] [pad_y $box $side 141.5]
+        foreach strip [strips [expr {$x0 + 7.5 * $um}] [expr {$x0 + 72.5 * $um}]] {
+            lassign $strip a b
+            if {$side eq "south"} {
+                strap $swire $tm2 $a [pad_y $box $side 141.5] $b [$band yMax]
+            } else {
+                strap $swire $tm2 $a [$band yMin] $b [pad_y $box $side 141.5]
+            }
         }
     } else {
         set net VSS
@@ -141,8 +208,20 @@ foreach inst [$block getInsts] {
             utl::error FLW 30 "no room for a VSS strap at [$inst getName]"
         }
         set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
-        strap $swire $tm1 $a $y0 $b $y1
-        via_array $swire "pad_strap_via_$made" $a [$band yMin] $b [$band yMax]
+        set cuts 0
+        set piece 0
+        foreach strip [strips $a $b] {
+            lassign $strip sa sb
+            strap $swire $tm1 $sa $y0 $sb $y1
+            foreach span [via_free_spans VSS $sa $sb [$band yMin] [$band yMax]] {
+                lassign $span va vb
+                incr cuts [via_array $swire "pad_strap_via_${made}_$piece" $va [$band yMin] $vb [$band yMax]]
+                incr piece
+            }
+        }
+        if {$cuts == 0} {
+            utl::error FLW 31 "no TopVia2 joins the VSS strap of [$inst getName] to the ring"
+        }
     }
     incr made
 }
