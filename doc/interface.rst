@@ -126,7 +126,9 @@ left to right.
 
 The length of the first line sets the region width ``W`` (at most 256 pixels), and the number of lines
 sets ``H`` (at most 64). Pixels past column 255 and lines past the 64th are ignored. Every line should
-have ``W`` pixels; a shorter one is padded with background.
+have ``W`` pixels; a shorter one is padded with background. The padding takes one pixel clock for each
+missing group of eight pixels, so ``cam_lval`` must then stay low for at least that many ``cam_clk``
+cycles before the next line starts.
 
 At 60 MHz a full 256 x 64 frame takes 8,192 pixel clocks. Frames may follow each other at up to 4,000
 frames per second, that is one frame start every 250 us. The camera port never back-pressures the
@@ -340,7 +342,8 @@ whole, never taken in part:
      - ``FRAME_CYCLES``
      - RO
      - 0x0000
-     - core cycles of the last frame from its last mask write to its trailer being queued
+     - core cycles of the last frame from its last mask write to its trailer being queued, saturating
+       at 65535
    * - 0x09
      - ``MAX_FRAME_CYCLES``
      - RO
