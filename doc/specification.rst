@@ -543,11 +543,12 @@ south edge, with their I/O supply pads. Those 47 pads set the die width:
    * - core width (40 um inside the pad ring, room for the core ring)
      - 3,799.68 um (7,916 sites)
 
-The core height follows from 52% utilization by cells and macros. The macros cover 1.073 mm2 (five
-784 x 191 um, two 784 x 119 um and three 237 x 191 um). After scan flops and the placer's repair the
-cells cover 0.833 mm2, so the core needs (0.833 + 1.073) / 0.52 = 3.665 mm2, which is 255 rows of
-3.78 um, 963.9 um. The die is then 1,689.66 um high. Clock-tree and timing repair will add to the
-cells later, so the utilization of the final layout will be higher than 52%.
+The core height follows from 52% utilization by cells and macros, measured at RTL freeze. The macros
+cover 1.073 mm2 (five 784.48 x 191.34 um, two 784.48 x 118.78 um and three 236.8 x 191.34 um). After
+scan flops and the placer's repair the cells cover 0.893 mm2, so the core needs
+(0.893 + 1.073) / 0.52 = 3.780 mm2, which is 263 rows of 3.78 um, 994.14 um. The die is then
+1,719.90 um high. Clock-tree and timing repair add to the cells later, so the utilization of the
+routed layout is higher than 52%.
 
 The macros stand in two rows with their pins, which are all on one edge, facing a logic band between
 them:

@@ -29,8 +29,8 @@ export DONT_BUFFER_PORTS = 1
 # Floorplan. The die width is set by the 47 south pads with spacers beside each supply pad,
 # the core height by 52% utilization of cells and macros.
 export FOOTPRINT_TCL = $(PROJECT_FLOW_DIR)/pad_ring.tcl
-export DIE_AREA = 0 0 4520 1689.66
-export CORE_AREA = 360 362.88 4159.68 1326.78
+export DIE_AREA = 0 0 4520 1719.90
+export CORE_AREA = 360 362.88 4159.68 1357.02
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
