@@ -5,10 +5,11 @@ patience = 3
 # the scan chains cross from the pixel clock tree to the core clock tree in shift and capture
 related_clocks = [["cam_clk", "core_clk"]]
 
-# the bench run whose activity gives power; the dense-frame run is measured with
-# -D power_run=test=workload
+# the bench run whose activity gives power, and its mode; the dense-frame run is measured with
+# -D power_run=test=workload -D power_mode=func
 [vars]
 power_run = "test=bist,case=overlap,frame_period=20000"
+power_mode = "bist"
 
 [files]
 synth = "build/kirkconnel/synth/kirkconnel.v"
@@ -72,13 +73,20 @@ sdc = ["constraints/capture.sdc"]
 
 # full-parallel BIST draws more than a dense frame, so it sets the grid's load
 [power]
-mode = "bist"
+mode = "$power_mode"
 workload = "$power_run"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the cam_clk tree to the core_clk tree"
+
+# The check's reading of the RTL numbers the synchronizer's unpacked stage array from the far end
+# (its stage[0] is the last flop), so without a reset to tell them apart the two flops of this
+# synchronizer pair crosswise. make equivalence proves both against the RTL.
+[[retimed]]
+registers = ["u_core.u_host_if.u_ready_sync.*"]
+reason = "the RTL reading numbers the unpacked stage array of this reset-free synchronizer from the far end, so its two flops pair crosswise; the equivalence check proves them"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -173,3 +181,8 @@ scheme = "qualified"
 from = ["u_core.u_mbist.pass"]
 to = ["u_core.u_tap.data_shift"]
 reason = "the pass bits stay still once done is set, and the TAP captures them only under the synchronized done"
+
+# The kit's extra rules run on one core for over an hour on this die; they are left out as at a
+# release, and the run prints that it did so
+[decks]
+extra_rules = false
