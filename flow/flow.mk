@@ -15,7 +15,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 # Scripts of the stages after placement; the rest belong to the floorplan and placement
 CTS_SCRIPTS = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_modes.tcl flow/stage_report.tcl
 ROUTE_SCRIPTS = flow/global_route_setup.tcl flow/scan_modes.tcl flow/filler_cells.tcl flow/stage_report.tcl
-FINAL_SCRIPTS = flow/stage_report.tcl flow/layout.mk
+FINAL_SCRIPTS = flow/stage_report.tcl flow/layout.mk scripts/fill_density.py
 FLOW_SCRIPTS = flow/config.mk $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) flow/routed_picture.tcl, \
 	$(sort $(wildcard flow/*.tcl)))
 
@@ -124,7 +124,9 @@ $(KIRKCONNEL)/route/kirkconnel.def: $(KIRKCONNEL)/route/inputs.sha256 $(KIRKCONN
 	rm -f $(@D)/kirkconnel.spef
 	$(call stage_report,$(OPENROAD_SESSION),DEF_FILE=$@,$(@D)/kirkconnel.spef,$(@D))
 
-# Metal fill, the final netlist and DEF, and the GDS with the seal ring round the die
+# Metal fill, the final netlist and DEF, and the GDS with the seal ring round the die. The flow's
+# fill has no Activ or GatPoly and leaves Metal2 thin beside the macros and pads, so our own density
+# fill is added to the GDS last.
 $(KIRKCONNEL)/final/inputs.sha256: $(KIRKCONNEL)/route/kirkconnel.def always
 	$(call input_digest,$< flow/config.mk $(FINAL_SCRIPTS))
 
@@ -140,7 +142,10 @@ $(KIRKCONNEL)/final/kirkconnel.gds: $(KIRKCONNEL)/final/inputs.sha256 $(KIRKCONN
 	cp $(ORFS_RESULTS)/6_final.v $(@D)/kirkconnel.v
 	rm -f $(@D)/kirkconnel.spef
 	$(call stage_report,$(OPENROAD_SESSION),DEF_FILE=$(@D)/kirkconnel.def,$(@D)/kirkconnel.spef,$(@D))
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/fill_density.py --gds $(ORFS_RESULTS)/6_final.gds --def $(@D)/kirkconnel.def \
+		--out $(@D)/kirkconnel_fill.gds --threads $(NUM_CORES) > $(@D)/fill.log 2>&1 \
+		|| { tail -20 $(@D)/fill.log; exit 1; }
+	mv $(@D)/kirkconnel_fill.gds $@
 
 $(KIRKCONNEL)/final/kirkconnel.png: $(KIRKCONNEL)/final/kirkconnel.gds flow/routed_picture.tcl
 	DEF_FILE=$(@D)/kirkconnel.def IMAGE_FILE=$@ CLOCK_IMAGE_FILE=$(@D)/kirkconnel_clocks.png \
