@@ -93,20 +93,22 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - The sign-off power and IR run uses the BIST workload in the ``bist`` mode, and both workloads'
        power is measured.
-     - sign-off ``power`` and ``ir`` on ``test=bist`` (not yet run; open)
+     - sign-off ``power`` and ``ir`` on ``test=bist`` in the ``bist`` mode, and the same checks on
+       ``test=workload`` in the ``func`` mode (run record: first pass)
    * - R12
      - TDO changes on the falling edge, so only 5 ns of the 20 ns budget remain, and a path through a
        clock tree misses it at 3 pF.
      - serious
      - The TDO register is clocked by one inverter from the ``tap_tck`` pad, beside the ``tap_tdo`` pad,
        and the interface specification states the board load.
-     - sign-off timing of ``tap_tdo`` in every mode (not yet run; open)
+     - sign-off timing of ``tap_tdo`` in every mode and corner (run record: first pass)
    * - R13
      - The SRAM inputs need about 1 ns of hold at the slow corner against 0.4 ns from a register on the
        same leaf, which takes over 1,000 delay cells.
      - minor
      - Each macro's clock pin is tapped about 0.8 ns ahead of its wrapper registers.
-     - sign-off hold at both corners and the hold-buffer count in the run record (not yet run; open)
+     - sign-off hold at both corners, the clock report's memory lead and the hold-buffer count (run
+       record: first pass)
    * - S1
      - With bounding-box exclusion, a cell lying inside a thin diagonal object's box gets no record,
        and a ring whose left edge lies in another box is traced from its hole and reported as an

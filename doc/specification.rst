@@ -621,3 +621,31 @@ full-parallel BIST power, which is 1.6% at the workload's own power. Full-parall
 accessed every cycle) draws about 80 mW against about 30 mW for a dense frame, going by the macros'
 Liberty, so the sign-off power and IR run uses the BIST run in the ``bist`` mode. Both workloads are
 taken through the power analysis so that the choice rests on measured figures.
+
+The north and south supply pads join the core ring through straps drawn as strips of at most 26 um,
+because the kit wants a slit in any top-metal shape wider than 30 um. The GDS gets the seal ring and
+a density fill as its last steps: Activ and GatPoly fill outside every cell outline, and Metal1 to
+Metal4 fill at the kit's spacings, since the flow's own fill leaves the die under the kit's global
+Activ, GatPoly, Metal1 and Metal2 densities.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 6f04132. From here on an RTL change needs a reason from a report, a
+review or a failing test. The outline above was measured at the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - logic cells (buffers and ties aside)
+     - 32,964
+   * - standard-cell area after scan and placement repair
+     - 0.893 mm2
+   * - macro area
+     - 1.073 mm2
+   * - core for 52% utilization
+     - 3,799.68 x 994.14 um (263 rows), 3.777 mm2
+   * - die
+     - 4,520 x 1,719.90 um, 7.774 mm2

@@ -64,3 +64,21 @@ clocks. Cell area counts standard cells only (no pads, no macros). Each record h
      - not run
      - see record
      - aafa3e6
+   * - `first pass <first_pass.rst>`_, 255-row core
+     - GDS, whole sign-off
+     - +0.201
+     - 0
+     - +0.080
+     - 0
+     - 0 (router); 46 density markers
+     - 933,434
+     - 552e9dd
+   * - `first pass <first_pass.rst>`_, 263-row core, density fill
+     - GDS, whole sign-off
+     - +0.213
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 929,016
+     - 6d92a42

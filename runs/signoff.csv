@@ -1,0 +1,18 @@
+name,figure,value
+kirkconnel,bench_bist_cycles,36932
+kirkconnel,bench_dropped_frames,0
+kirkconnel,bench_trace_cycles,5491
+kirkconnel,cell_area_um2,929016
+kirkconnel,core_area_um2,3.77741e+06
+kirkconnel,die_area_um2,7.77395e+06
+kirkconnel,excepted_endpoints,38980
+kirkconnel,exceptions,28
+kirkconnel,hold_slack_ns,0.107884
+kirkconnel,max_delays_ns,84.333
+kirkconnel,multicycles,3
+kirkconnel,period_ns,8.333
+kirkconnel,power_mw,65.6245
+kirkconnel,setup_slack_ns,0.213387
+kirkconnel,synth_cells,34646
+kirkconnel,timed_endpoints,121310
+kirkconnel,wire_length_um,3.60629e+06
