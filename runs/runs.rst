@@ -5,6 +5,8 @@ Runs
 One row per run that decided something, newest last. Slacks are at ``slow_1p08V_125C`` in the
 ``func`` mode with 5% derates and 250 ps setup uncertainty; before the clock tree they use ideal
 clocks. Cell area counts standard cells only (no pads, no macros). Each record has its own page.
+``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off
+command's ``--record`` option; later runs are compared with it.
 
 .. list-table::
    :header-rows: 1
