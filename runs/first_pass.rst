@@ -175,6 +175,11 @@ of the final netlist (1,182 to 1,183 flops each), the four-state reset simulatio
 netlist, the routing-layer check (every signal segment on Metal1 to Metal5) and the floorplan
 check (52.0%, chains balanced within 0.08%).
 
+The density fill is added to the GDS alone, after extraction, so the sign-off's timing does not
+see its coupling; Metal2 and Metal3 fill stands at the kit's minimum spacing to signal wires. The
+kit's fill rules of the main deck give no marker on the filled GDS, and the project's own check of
+the fill rules that only the extra deck holds gives none either.
+
 Not run: the kit's extra DRC rules (left out as at a release). The bench took 52 to 65 s in these
 runs beside other jobs, and 71 s of simulation in a run of the bench alone (``rtl_simulation_s``),
 over its 40 s target.

@@ -53,6 +53,9 @@ What is open stands in `signoff/pending`, a row each with its figure:
 | extra DRC rules (own) | not run | over an hour on one core; the sign-off leaves them out as at a release |
 | event-queue mutant (own) | up to 3 cycles later | a surviving mutant changes only a latency that no figure bounds, so no bench check sees it |
 
+The density fill is added to the GDS after extraction, so the sign-off's timing does not yet
+include its coupling capacitance.
+
 ## RTL freeze
 
 The RTL is frozen at commit 6f04132, the last change to `rtl/`. Later RTL changes need a reason
