@@ -77,15 +77,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bist +case=overlap +frame_period=20000",
+      "+test=bist +case=small_frames",
       "+test=resets +case=small_frames",
       "+test=settings +case=small_frames",
       "+test=host_stall +case=stall",
-      "+test=shapes +cases=small_region,overlap +frame_period=20000",
-      "+test=shapes +cases=edges,hull_cases +frame_period=20000",
-      "+test=shapes +cases=specks,long_contour +frame_period=20000",
-      "+test=shapes +cases=linking,ragged,blobs,pixel_rule +frame_period=20000",
-      "+test=bist_midframe +case=small_frames"
+      "+test=shapes +cases=geometry +frame_period=16384",
+      "+test=shapes +cases=specks_long +frame_period=16384",
+      "+test=shapes +cases=linking_ragged,blobs_pixels +frame_period=16384"
     ]
   },
   "spec": "doc/specification.rst",

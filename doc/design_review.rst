@@ -7,7 +7,8 @@ who had only the customer's specification and the plan. Each finding came with a
 fails, and the plan was changed before the RTL was written. A second reading of the plan later added
 cases S1 to S5, and writing the reference model found M1. The table gives the case, the fix
 and the test or run that covers it. Bench runs are named by their plusargs (for example
-``test=shapes``), model cases by their folder under ``tests/cases``.
+``test=shapes``), model cases by their folder under ``tests/cases``; a case made of parts (such as
+``geometry``, whose parts are ``small_region``, ``edges``, ``hull_cases`` and ``overlap``) names the part.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - The hull runs on the row-extreme polygon, and the deque starts from the extreme points of the
        leading collinear run.
-     - case ``hull_cases`` in bench ``test=shapes``, model tests
+     - part ``hull_cases`` of case ``geometry`` in bench ``test=shapes``, model tests
    * - R2
      - After reset or BIST the background macros hold random or March data, so most of the first mask
        is set and frames are dropped for dozens of frames.
@@ -39,13 +40,14 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - The buffer carries the received width and line count; pixels outside read as background, no
        tile outside the image is fetched, and edge tiles are masked.
-     - cases ``edges`` and ``small_region`` in bench ``test=shapes``
+     - parts ``edges`` and ``small_region`` of case ``geometry`` in bench ``test=shapes``
    * - R4
      - Eight noise pixels take every object slot, and the cell below them is never reported.
      - serious
      - Objects under ``MIN_AREA`` are discarded before they take a slot, the scan stops when the table
        is full, and each frame ends with a trailer carrying the overflow flag and the drop count.
-     - case ``specks`` in bench ``test=shapes``
+     - part ``specks`` of case ``specks_long`` (discarded specks) and part ``small_region`` of case
+       ``geometry`` (a full object table) in bench ``test=shapes``
    * - R5
      - An ascending BIST element over 512 addresses reads word 0 again at address 256 and fails the
        256-word macros on a good die.
@@ -58,14 +60,16 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - In ``test_mode`` every internal reset comes from the ``rst_n`` pad; ``host_if`` runs on
        ``core_clk`` with a phase enable, and ``host_clk`` is only an output.
-     - shift simulation through every chain on the final netlist (not yet written; open)
+     - shift simulation through every chain on the final netlist (``make scan-sim-final``; run record:
+       first pass)
    * - R7
      - A BIST start during subtraction meets a background access next to the ``A_BIST_EN`` change,
        and afterwards the host receives March data and the background holds stripes.
      - serious
      - A start holds the data path in reset and forces ``A_MEN`` low first; ``A_BIST_EN`` changes two
        cycles away from any access; the data path stays in reset until ``rst_n``.
-     - bench ``test=bist_midframe``; the no-access rule is an assertion in the BIST controller
+     - bench ``test=bist`` (the BIST starts in the middle of a frame); the no-access rule is an
+       assertion in the BIST controller
    * - R8
      - ``A_WEN`` stuck at 0 on ``bg0`` passes every scan test and a full BIST through the BIST ports.
      - serious
@@ -93,8 +97,9 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - The sign-off power and IR run uses the BIST workload in the ``bist`` mode, and both workloads'
        power is measured.
-     - sign-off ``power`` and ``ir`` on ``test=bist`` in the ``bist`` mode, and the same checks on
-       ``test=workload`` in the ``func`` mode (run record: first pass)
+     - sign-off ``power`` and ``ir`` on ``test=bist`` in the ``bist`` mode, averaged from the BIST's
+       start to its end, and the same checks on ``test=workload`` in the ``func`` mode over its dense
+       frames (run record: bench run time)
    * - R12
      - TDO changes on the falling edge, so only 5 ns of the 20 ns budget remain, and a path through a
        clock tree misses it at 3 pF.
@@ -116,7 +121,7 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - There is no bounding-box exclusion. Each traced object is cleared from the mask with its holes,
        and the scan goes on.
-     - case ``overlap`` in bench ``test=shapes``
+     - part ``overlap`` of case ``geometry`` in bench ``test=shapes``
    * - S2
      - A reset during a mid-word stall followed by a new word makes the host take the new word's first
        transfer as the old word's third.
@@ -129,7 +134,8 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
        about 27,000 cycles against a budget of 21,808.
      - serious
      - Discarded objects are cleared from the mask like accepted ones, so each is traced once.
-     - case ``specks`` (a frame of 60 such specks) in bench ``test=shapes``; the frame-cycle register in ``test=workload``
+     - part ``specks`` of case ``specks_long`` (a frame of 60 such specks) in bench ``test=shapes``; the
+       frame-cycle register in ``test=workload``
    * - S4
      - An asynchronous reset clears the ``host_clk`` toggle register mid-pulse and sends a runt clock
        pulse with data changing at the host's edge.
@@ -143,7 +149,7 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - The deque starts from the two extreme points of the leading run, and an all-collinear input
        gives a two-point hull with a finished record.
-     - case ``hull_cases`` in bench ``test=shapes``, model tests
+     - part ``hull_cases`` of case ``geometry`` in bench ``test=shapes``, model tests
    * - M1
      - Found while writing the reference model: the row-extreme polygon that goes down the left side
        and up the right side touches itself wherever a row is one pixel wide, and Melkman's algorithm
@@ -152,4 +158,5 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - serious
      - Melkman's algorithm takes the same row extremes row by row, leftmost then rightmost, which is
        a simple y-monotone polyline with the same hull.
-     - model tests (random objects against a direct hull), case ``hull_cases`` in bench ``test=shapes``
+     - model tests (random objects against a direct hull), part ``hull_cases`` of case ``geometry`` in
+       bench ``test=shapes``

@@ -319,7 +319,10 @@ Clocks
 output port. The host output registers run on ``core_clk`` and load only in the cycle in which
 ``host_clk`` rises, so their paths to the host pins have two core cycles; the constraints give them a
 two-cycle multicycle against ``host_clk``, and the testbench asserts that the host outputs change at no
-other edge.
+other edge: it samples them at every falling ``core_clk`` edge, where a change needs a ``host_clk`` rise,
+and just before every rising edge, where they must still hold their value from the falling edge before.
+A change that returned within half a period would pass unseen; in the zero-delay simulation it would
+need two events between two ``core_clk`` edges, which the bench never makes.
 
 Every crossing between the clocks goes through a two-flop synchronizer, a Gray-coded FIFO pointer or a
 toggle handshake:

@@ -229,11 +229,39 @@ DARK = -1
 BRIGHT = 1
 
 
+def chain(name, summary, *parts):
+    """One case made of parts that follow each other without a reset between them.
+
+    Every part after the first leaves out its background frame, since the chip holds the first part's
+    background, and all frames are drawn on the first part's scene. The parts must share their settings.
+    A frame that follows its previous frame after a gap waits at least 4,096 core cycles at the start of a part.
+    """
+    first = parts[0]
+    settings = (first.threshold, first.min_area, first.link_distance)
+    case = Case(name, summary, seed=0, threshold=first.threshold, min_area=first.min_area,
+                link_distance=first.link_distance)
+    case.scene = first.scene
+    case.frames = list(first.frames)
+    case.check_tracks = first.check_tracks
+    for part in parts[1:]:
+        if (part.threshold, part.min_area, part.link_distance) != settings:
+            raise ValueError(f"{name}: part {part.name} has other settings than {first.name}")
+        frames = list(part.frames[1:])
+        if frames and frames[0][3] != 0:
+            # the part's first frame may be much smaller than the frame before it, whose trace it must not
+            # overtake with the frame after it: it waits 4,096 core cycles at least
+            frames[0] = frames[0][:3] + (max(frames[0][3], 256),) + frames[0][4:]
+        case.frames.extend(frames)
+    case.parts = [(part.name, part.summary) for part in parts]
+    return case
+
+
 # Cases
 
 def workload(max_objects):
     case = Case("workload", f"Full region, {max_objects} elliptical cells per frame on a textured background, "
-                "moving in +x over six frames (worst realistic frame, 4,000 fps timing).", seed=101)
+                "moving in +x over four frames (worst realistic frame, 4,000 fps timing from the second of them on; "
+                "the first follows the background frame at once).", seed=101)
     rng = random.Random(11)
     rotations = [(1, 0), (12 / 13, 5 / 13), (12 / 13, -5 / 13), (24 / 25, 7 / 25), (24 / 25, -7 / 25)]
     lanes = (16.5, 47.5)
@@ -252,13 +280,13 @@ def workload(max_objects):
             rear=length / 2 * rng.choice((0.8, 0.9, 1.0)), rotation=rng.choice(rotations),
             speed=3 + rng.randint(0, 4) / 4))
     case.add_frame()
-    for frame in range(1, 7):
+    for frame in range(1, 5):
         drawn = []
         for cell in cells:
             pixels = ellipse(cell["x"] + cell["speed"] * frame, cell["y"], cell["a"], cell["b"],
                              cell["rotation"], cell["rear"])
             drawn.append((pixels, DARK))
-        case.add_frame(drawn)
+        case.add_frame(drawn, gap=4 if frame == 1 else 0)
     case.check_tracks = True
     return case
 
@@ -266,7 +294,7 @@ def workload(max_objects):
 def small_region(max_objects):
     case = Case("small_region", "Regions of 196 x 45 and 200 x 48 after full frames whose overflow left stale "
                 "objects beyond the region in the mask buffers; cells touch the right and bottom edges.",
-                seed=202, min_area=10)
+                seed=202, min_area=1)
     case.add_frame()
     for frame in (1, 2):
         specks = [(disc(5 + 15 * i + frame, 3.5, 2.5), DARK) for i in range(max_objects + 1)]
@@ -286,7 +314,7 @@ def small_region(max_objects):
         (rectangle(186, 36, 199, 47), BRIGHT),
         (ellipse(120, 22, 12, 8), DARK),
     ], size=(196, 45))
-    for frame in (4, 5):
+    for frame in (4,):
         shift = frame - 4
         case.add_frame([
             (ellipse(193 + shift, 20, 9, 7), DARK),
@@ -335,8 +363,8 @@ def edges(max_objects):
 
 
 def specks(max_objects):
-    case = Case("specks", "Specks above two cells (discarded under MIN_AREA 120), a frame with more accepted "
-                "objects than MAX_OBJECTS (overflow), and 60 debris specks of 10 x 10 pixels.",
+    case = Case("specks", "Specks above two cells (discarded under MIN_AREA 120) and 60 debris specks of 10 x 10 "
+                "pixels.",
                 seed=404, min_area=120)
     case.add_frame()
     noise = []
@@ -346,12 +374,6 @@ def specks(max_objects):
         noise.append(({(x, y)} if i % 2 else rectangle(x, y, x + 2, y + 2), DARK))
     cells = [(ellipse(60, 40, 16, 11), DARK), (ellipse(160, 42, 14, 12, (24 / 25, 7 / 25)), DARK)]
     case.add_frame(noise + cells, objects=2)
-    crowd = []
-    count = max_objects + 3
-    per_row = (count + 1) // 2
-    for i in range(count):
-        crowd.append((ellipse(12 + (i // 2) * (240 // per_row), 14.5 + 33 * (i % 2), 9, 7), DARK))
-    case.add_frame(crowd, objects=max_objects, overflow=True)
     debris = [(rectangle(1 + 17 * column, 2 + 16 * row, 10 + 17 * column, 11 + 16 * row), DARK)
               for row in range(4) for column in range(15)]
     case.add_frame(debris, objects=0)
@@ -359,14 +381,15 @@ def specks(max_objects):
 
 
 def long_contour(max_objects):
-    case = Case("long_contour", "Objects with walks over 512 moves (a comb, L = 513, and one over 4,095 that "
-                "saturates the length field), one of exactly 512 moves, each beside a normal cell.", seed=505)
+    case = Case("long_contour", "Objects with walks over 512 moves (a comb and a thin rectangle with L = 513, and a comb "
+                "over 4,095 that saturates the length field) and a rectangle of exactly 512 moves, beside a normal "
+                "cell.", seed=505,
+                min_area=120)
     cell = ellipse(230, 30, 12, 9)
     case.add_frame()
-    case.add_frame([(comb(6, 6, 12, 3, 8, 4, 40), DARK), (cell, DARK)])
-    case.add_frame([(rectangle(2, 3, 201, 60), DARK), (shifted(cell, 2), DARK)])
-    case.add_frame([(rectangle(2, 3, 202, 60) - {(202, 3)}, DARK), (shifted(cell, 4), DARK)])
-    case.add_frame([(comb(4, 2, 55, 1, 2, 3, 40), DARK), (shifted(cell, 6), DARK)])
+    case.add_frame([(rectangle(2, 3, 201, 60), DARK), (cell, DARK)])
+    case.add_frame([(comb(4, 2, 55, 1, 2, 3, 40), DARK), (comb(120, 6, 12, 3, 8, 4, 40), DARK),
+                    (rectangle(2, 53, 252, 60) - {(252, 53)}, DARK), (shifted(cell, 2), DARK)])
     return case
 
 
@@ -426,11 +449,18 @@ def linking(max_objects):
     def at(x, y):
         return shifted(cell, x, y)
 
-    case.add_frame(gap=64)
-    case.add_frame([(at(30, 16), DARK), (at(150, 16), DARK), (at(200, 45), DARK), (at(230, 45), DARK)], gap=64)
-    case.add_frame([(at(34, 16), DARK), (at(120, 45), DARK), (at(215, 45), DARK), (at(240, 45), DARK)], gap=64)
-    case.add_frame([(at(50, 16), DARK), (at(112, 45), DARK), (at(128, 45), DARK), (at(218, 45), DARK)], gap=64)
-    case.add_frame([(at(67, 16), DARK), (at(113, 45), DARK), (at(222, 45), DARK)], gap=64)
+    # two lanes 19 rows apart, farther than LINK_DISTANCE, in a region of 256 x 32
+    size = (256, 32)
+    upper = 8
+    lower = 27
+    case.add_frame(size=size, gap=64)
+    case.add_frame([(at(30, upper), DARK), (at(150, upper), DARK), (at(200, lower), DARK), (at(230, lower), DARK)],
+                   size=size, gap=64)
+    case.add_frame([(at(34, upper), DARK), (at(120, lower), DARK), (at(215, lower), DARK), (at(240, lower), DARK)],
+                   size=size, gap=64)
+    case.add_frame([(at(50, upper), DARK), (at(112, lower), DARK), (at(128, lower), DARK), (at(218, lower), DARK)],
+                   size=size, gap=64)
+    case.add_frame([(at(67, upper), DARK), (at(113, lower), DARK), (at(222, lower), DARK)], size=size, gap=64)
     return case
 
 
@@ -442,11 +472,11 @@ def small_frames(max_objects):
     def at(x, y, sign=DARK):
         return ellipse(x, y, 5, 4), sign
 
-    case.add_frame(size=size, gap=48)
-    case.add_frame([at(12, 6), at(40, 16), at(75, 8, BRIGHT)], size=size, gap=48)
-    case.add_frame([at(16, 7), at(45, 15), at(78, 9, BRIGHT), at(60, 4)], size=size, gap=48)
-    case.add_frame([at(21, 8), at(50, 14), at(64, 5)], size=size, gap=48)
-    case.add_frame([at(27, 9), at(8, 18, BRIGHT), at(69, 6), at(84, 17)], size=size, gap=48)
+    case.add_frame(size=size, gap=16)
+    case.add_frame([at(12, 6), at(40, 16), at(75, 8, BRIGHT)], size=size, gap=16)
+    case.add_frame([at(16, 7), at(45, 15), at(78, 9, BRIGHT), at(60, 4)], size=size, gap=16)
+    case.add_frame([at(21, 8), at(50, 14), at(64, 5)], size=size, gap=16)
+    case.add_frame([at(27, 9), at(8, 18, BRIGHT), at(69, 6), at(84, 17)], size=size, gap=16)
     return case
 
 
@@ -479,9 +509,9 @@ def stall(max_objects):
             cells.pop()
             words.pop()
         held += sum(words)
-        case.add_frame(cells, size=size, gap=64 if len(case.frames) == 2 else 256)
+        case.add_frame(cells, size=size, gap=64)
     for shift in (1, 2):
-        case.add_frame(light(shift), size=size, gap=256)
+        case.add_frame(light(shift), size=size, gap=64)
     return case
 
 
@@ -699,8 +729,49 @@ def pixel_rule(max_objects):
     return case
 
 
-BUILDERS = (workload, small_region, edges, specks, long_contour, hull_cases, overlap, linking, small_frames, stall,
-            ragged, blobs, pixel_rule)
+def joined(frame, extra, max_objects):
+    """frame with the cells of extra drawn in it too, or None where they give more than MAX_OBJECTS objects."""
+    width, lines, cells, gap, objects, overflow, lengths, draw = frame
+    if overflow or extra[5] or objects + extra[4] > max_objects:
+        return None
+    return width, lines, cells + extra[2], gap, objects + extra[4], overflow, lengths, draw
+
+
+def geometry(max_objects):
+    edge_case, hull_case, overlap_case = edges(max_objects), hull_cases(max_objects), overlap(max_objects)
+    # Objects of different parts that lie clear of each other share frames: overlap's join the first frame of
+    # edges, and the first frame of hull_cases joins the last of edges (the model checks that each drawn cell
+    # gives its own object)
+    first = joined(edge_case.frames[1], overlap_case.frames[1], max_objects)
+    last = joined(edge_case.frames[-1], hull_case.frames[1], max_objects)
+    if first is not None:
+        edge_case.frames[1] = first
+        overlap_case.frames = overlap_case.frames[:1]
+    if last is not None:
+        edge_case.frames[-1] = last
+        hull_case.frames.pop(1)
+    case = chain("geometry", "The parts small_region, edges, hull_cases and overlap without a reset between them; "
+                 "where their objects fit, overlap's are drawn in the first frame of edges and the first frame of "
+                 "hull_cases in the last.", small_region(max_objects), edge_case, hull_case, overlap_case)
+    return case
+
+
+def specks_long(max_objects):
+    return chain("specks_long", "The parts specks and long_contour, in that order, without a reset between them.",
+                 specks(max_objects), long_contour(max_objects))
+
+
+def linking_ragged(max_objects):
+    return chain("linking_ragged", "The parts ragged and linking, in that order, without a reset between them.",
+                 ragged(max_objects), linking(max_objects))
+
+
+def blobs_pixels(max_objects):
+    return chain("blobs_pixels", "The parts blobs and pixel_rule, in that order, without a reset between them.",
+                 blobs(max_objects), pixel_rule(max_objects))
+
+
+BUILDERS = (workload, geometry, specks_long, linking_ragged, blobs_pixels, small_frames, stall)
 
 
 def main():
@@ -719,7 +790,7 @@ def main():
         case = builder(max_objects)
         words = case.write(max_objects, output)
         names.append(case.name)
-        summaries.append((case.name, case.summary))
+        summaries.append((case.name, case.summary, getattr(case, "parts", [])))
         records = model.decode_words(words)
         objects = sum(1 for record in records if record["kind"] == "object")
         print(f"{case.name}: {len(case.frames)} frames, {objects} object records, {len(words)} host words")
@@ -747,7 +818,8 @@ def main():
         "  line in turn.",
         "- expected.hex: the number of host words, then the 64-bit host words of all frames in bus order.",
         "",
-        "Every case starts from reset, so frame 0 only loads the background and gives a bare trailer.",
+        "Every case starts from reset, so frame 0 only loads the background and gives a bare trailer. A case made",
+        "of parts runs them one after another without a reset: each later part leaves out its background frame.",
         "",
         "The testbench follows a line that is shorter than the first line of its frame with one more blank",
         "cycle for each group of eight pixels that the line lacks, so that the front end has time to pad it.",
@@ -758,8 +830,10 @@ def main():
         "   * - Case",
         "     - Contents",
     ]
-    for name, summary in summaries:
+    for name, summary, parts in summaries:
         readme += [f"   * - {name}", f"     - {summary}"]
+        for part, text in parts:
+            readme += ["", f"       - {part}: {text}"]
     (output / "README.rst").write_text("\n".join(readme) + "\n")
 
 

@@ -5,11 +5,14 @@ patience = 3
 # the scan chains cross from the pixel clock tree to the core clock tree in shift and capture
 related_clocks = [["cam_clk", "core_clk"]]
 
-# the bench run whose activity gives power, and its mode; the dense-frame run is measured with
-# -D power_run=test=workload -D power_mode=func
+# the bench run whose activity gives power, its mode, and the window of the run that is averaged (figures
+# that the run prints): the BIST from its start to done; the dense-frame run is measured with
+# -D power_run=test=workload -D power_mode=func -D power_from=dense_start_ns -D power_to=dense_end_ns
 [vars]
-power_run = "test=bist,case=overlap,frame_period=20000"
+power_run = "test=bist,case=small_frames"
 power_mode = "bist"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
 
 [files]
 synth = "build/kirkconnel/synth/kirkconnel.v"
@@ -75,6 +78,8 @@ sdc = ["constraints/capture.sdc"]
 [power]
 mode = "$power_mode"
 workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[allow]]
 what = "latch"
@@ -104,7 +109,7 @@ reason = "in test mode every internal reset follows the rst_n pin past its synch
 # BIST's pass through the functional ports finds it
 [[fault]]
 patch = "tests/faults/bg0_write_enable_stuck.patch"
-fails = "bench:run/test=bist,case=overlap,frame_period=20000"
+fails = "bench:run/test=bist,case=small_frames"
 
 # Crossings of the functional modes
 [[crossing]]

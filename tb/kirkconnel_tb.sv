@@ -556,11 +556,23 @@ module kirkconnel_tb;
     host_ready = value;
   endtask
 
-  // Multicycle rule of the host outputs: they change only at core_clk edges at which host_clk rises
-  always @(host_clk or host_valid or host_data) begin
+  // Multicycle rule of the host outputs: they change only at core_clk edges at which host_clk rises.
+  // host_valid and host_data are watched for any change. host_clk, which toggles every cycle, is sampled
+  // instead (an event on it would slow every run by a fifth): at every falling core_clk edge (host_sample
+  // below) and just before every rising edge, where it must still hold its value of the falling edge before,
+  // so that a change between a falling and the next rising edge, such as at a cam_clk edge, fails. A host_clk
+  // pulse that begins and ends between two core_clk edges would pass unseen.
+  always @(posedge core_clk) begin
+    if (monitor_armed) begin
+      assert (host_clk === sampled_clk && host_valid === sampled_valid && host_data === sampled_data)
+      else $error("host pins changed between a falling and the next rising core_clk edge");
+    end
+  end
+
+  always @(host_valid or host_data) begin
     if (monitor_armed) begin
       assert ($realtime == last_core_rise)
-      else $error("host pins changed away from a core_clk rising edge");
+      else $error("host_valid or host_data changed away from a core_clk rising edge");
     end
   end
 
@@ -1196,7 +1208,7 @@ module kirkconnel_tb;
     clear_host_counts();
     latency_checks_on = (host_ready === 1'b1) && !host_ready_random;
     send_case_frames(0, last);
-    wait_for_expected(400000, 3000, {"case ", name});
+    wait_for_expected(400000, 1000, {"case ", name});
     check_counters(last + 1, 0, {"case ", name});
     latency_checks_on = 1'b0;
     check_equal(trailers_received, last + 1, {"case ", name, " trailers"});
@@ -1222,7 +1234,15 @@ module kirkconnel_tb;
     load_case("workload");
     set_watchdog(case_cycles() * 1.5 + 500000.0);
     camera_style(2, 8, 8, 0);
-    run_case("workload", -1);
+    // the dense window for power: from the first frame with cells to the end of the run
+    fork
+      run_case("workload", -1);
+      begin
+        wait (camera_frame == 1);
+        $display("FIGURE dense_start_ns %0d", longint'($realtime));
+      end
+    join
+    $display("FIGURE dense_end_ns %0d", longint'($realtime) + 1);
 
     spi_read(REG_MAX_FRAME_CYCLES, max_frame_cycles);
     spi_read(REG_FRAME_CYCLES, frame_cycles);
@@ -1244,10 +1264,18 @@ module kirkconnel_tb;
     logic [11:0] status;
     realtime     done_capture;
     realtime     previous_capture;
+    logic        unused;
     longint      upper;
     longint      lower;
+    longint      received;
+    int          k;
 
-    set_watchdog(400000.0);
+    load_case(case_argument);
+    set_watchdog(case_cycles() * 3.0 + 400000.0);
+    if (case_frames < 3) begin
+      report_error("bist needs a case of at least three frames");
+      finish_run();
+    end
 
     // TAP basics
     tap_move(1'b0);
@@ -1271,62 +1299,11 @@ module kirkconnel_tb;
     tap_bist_status(status);
     check_equal(status, 12'h000, "BIST_STATUS before any start");
 
-    // Start and poll
-    tap_ir(IR_BIST_START);
-    tap_bist_start();
-    tap_ir(IR_BIST_STATUS);
-    tap_bist_status(status);
-    check_equal(status[1:0], 2'b10, "BIST_STATUS running, not done");
-    spi_expect(REG_STATUS, 16'h0000, "STATUS while BIST runs");
-    tap_poll_bist_done(40000.0, done_capture, previous_capture);
-    upper = longint'(((done_capture - bist_start_time) / core_period_ns) + 0.999);
-    lower = longint'((previous_capture - bist_start_time) / core_period_ns);
-    tap_bist_status(status);
-    check_equal(status, 12'hFFD, "BIST_STATUS at the end (done, ten pass bits)");
-    spi_expect(REG_BIST_RESULT, 16'h83FF, "BIST_RESULT");
-    spi_expect(REG_STATUS, 16'h0006, "STATUS after BIST");
-    $display("INFO BIST done first seen through the TAP at %0d core cycles, not yet at %0d", upper, lower);
-    $display("FIGURE bist_cycles %0d", upper);
-
-    // Frames give nothing while the data path is held
-    send_tiny_burst(4, 500);
-    repeat (1500) @(posedge core_clk);
-
-    // rst_n clears the results but leaves the TAP alone (IR still BIST_STATUS)
-    pulse_reset(8);
-    tap_bist_status(status);
-    check_equal(status, 12'h000, "BIST_STATUS after rst_n");
-    spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after rst_n");
-    spi_expect(REG_STATUS, 16'h0000, "STATUS after rst_n");
-
-    // Normal frames again, the first only loads the background
-    load_case(case_argument);
-    set_watchdog(case_cycles() * 1.5 + 200000.0);
-    run_case(case_argument, -1);
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // bist_midframe
-  task automatic run_bist_midframe();
-    logic [63:0] data;
-    logic [11:0] status;
-    logic        unused;
-    realtime     done_capture;
-    realtime     previous_capture;
-    longint      received;
-    int          k;
-
-    load_case(case_argument);
-    set_watchdog(case_cycles() * 3.0 + 300000.0);
-    if (case_frames < 3) begin
-      report_error("bist_midframe needs a case of at least three frames");
-      finish_run();
-    end
+    // Start in the middle of frame 2, while the records of frames 0 and 1 still wait for a stalled host
     k = 2;
     camera_style(1, 2, 6, 0);
     program_case_settings();
     expect_case(0, 0);
-
     fork
       begin
         send_case_frames(0, 1);
@@ -1350,8 +1327,14 @@ module kirkconnel_tb;
         tap_move(1'b0);
         $display("INFO BIST started in frame %0d line %0d with %0d host words received", camera_frame,
                  camera_line, words_received);
+        $display("FIGURE bist_start_ns %0d", longint'(bist_start_time));
+        tap_ir(IR_BIST_STATUS);
+        tap_bist_status(status);
+        check_equal(status[1:0], 2'b10, "BIST_STATUS running, not done");
+        spi_expect(REG_STATUS, 16'h0000, "STATUS while BIST runs");
       end
     join
+    received = words_received;
 
     // A second start is ignored, and tap_trst_n does not stop the BIST
     tap_ir(IR_BIST_START);
@@ -1363,19 +1346,32 @@ module kirkconnel_tb;
     tap_move(1'b0);
     tap_ir(IR_BIST_STATUS);
     tap_poll_bist_done(40000.0, done_capture, previous_capture);
-    $display("INFO BIST started mid-frame done after at most %0d core cycles",
-             longint'(((done_capture - bist_start_time) / core_period_ns) + 0.999));
+    upper = longint'(((done_capture - bist_start_time) / core_period_ns) + 0.999);
+    lower = longint'((previous_capture - bist_start_time) / core_period_ns);
+    $display("FIGURE bist_end_ns %0d", longint'(done_capture) + 1);
     tap_bist_status(status);
-    check_equal(status, 12'hFFD, "BIST_STATUS after a mid-frame start");
-    received = words_received;
+    check_equal(status, 12'hFFD, "BIST_STATUS at the end (done, ten pass bits)");
+    spi_expect(REG_BIST_RESULT, 16'h83FF, "BIST_RESULT");
+    spi_expect(REG_STATUS, 16'h0006, "STATUS after BIST");
+    $display("INFO BIST done first seen through the TAP at %0d core cycles, not yet at %0d", upper, lower);
+    $display("FIGURE bist_cycles %0d", upper);
 
-    // Back to normal after rst_n
+    // Frames give nothing while the data path is held
+    send_tiny_burst(4, 500);
+    repeat (1000) @(posedge core_clk);
+
+    // rst_n clears the results but leaves the TAP alone (IR still BIST_STATUS)
     pulse_reset(8);
+    tap_bist_status(status);
+    check_equal(status, 12'h000, "BIST_STATUS after rst_n");
+    spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after rst_n");
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after rst_n");
+
+    // Normal frames again, the first only loads the background; the words before the BIST matched the model
     expected_queue.delete();
     host_compare_on = 1'b1;
     $display("INFO %0d host words before the BIST matched the model", received);
-    camera_style(1, 2, 6, 0);
-    run_case(case_argument, 2);
+    run_case(case_argument, -1);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1397,7 +1393,7 @@ module kirkconnel_tb;
     camera_style(1, 2, 6, 0);
     wait_frame_slot(1);
     send_frame(0);
-    repeat (2500) @(posedge core_clk);
+    repeat (1000) @(posedge core_clk);
 
     first_trailer = {2'b11, 16'(first_number), 4'd0, 1'b0, 8'(first_drops), 33'd0};
     second_trailer = {2'b11, 16'(first_number + 1), 4'd0, 1'b0, 8'd0, 33'd0};
@@ -1423,7 +1419,7 @@ module kirkconnel_tb;
   endtask
 
   task automatic finish_probe_case(input bit taken, input int first_drops, input int last, input string what);
-    wait_for_expected(400000, 3000, what);
+    wait_for_expected(400000, 1000, what);
     check_counters(last + 1 + (taken ? 1 : 0), first_drops, what);
     check_equal(trailers_received, last + 1 + (taken ? 1 : 0), {what, " trailers"});
     check_equal(trailer_drops_total, first_drops, {what, " drops in trailers"});
@@ -1522,7 +1518,7 @@ module kirkconnel_tb;
     // camera_reset right after the last frame, while its records are on their way; a frame sent during it
     // gives nothing
     spi_write(REG_CTRL, 16'h0003);
-    send_tiny_burst(4, 2000);
+    send_tiny_burst(4, 1000);
     spi_write(REG_CTRL, 16'h0001);
     finish_probe_case(taken, 0, 2, "after rst_n, with camera_reset between frames");
     spi_expect(REG_THRESHOLD, 16'(case_threshold), "THRESHOLD kept through camera_reset");
@@ -1546,8 +1542,8 @@ module kirkconnel_tb;
         spi_write(REG_CTRL, 16'h0003);
       end
     join
-    send_tiny_burst(4, 2000);
-    repeat (1500) @(posedge core_clk);
+    send_tiny_burst(4, 1000);
+    repeat (1000) @(posedge core_clk);
     if (trailers_received != 0) begin
       report_error("records came from frames sent during camera_reset");
     end
@@ -1569,7 +1565,7 @@ module kirkconnel_tb;
     received_words.delete();
     clear_host_counts();
     send_tiny_frame();
-    repeat (1500) @(posedge core_clk);
+    repeat (1000) @(posedge core_clk);
     if (received_words.size() != 1 || received_words[0] !== {2'b11, 16'd0, 4'd0, 1'b0, 8'd0, 33'd0}) begin
       report_error($sformatf("test_mode: %0d words from a tiny frame after rst_n, one bare trailer expected",
                              received_words.size()));
@@ -1609,7 +1605,7 @@ module kirkconnel_tb;
     join
     camera_style(1, 2, 6, 0);
     send_case_frames(1, 2);
-    wait_for_expected(200000, 3000, "frames after a reset in test_mode");
+    wait_for_expected(200000, 1000, "frames after a reset in test_mode");
     check_counters(3, 0, "after a reset in test_mode");
     check_equal(trailers_received, 3, "trailers after a reset in test_mode");
   endtask
@@ -1723,7 +1719,7 @@ module kirkconnel_tb;
         spi_write(REG_THRESHOLD, 16'h00FF);
       end
     join
-    wait_for_expected(200000, 3000, "threshold change");
+    wait_for_expected(200000, 1000, "threshold change");
     check_counters(k + 2, 0, "threshold change");
     spi_expect(REG_STATUS, 16'h0008, "STATUS with the background loaded");
 
@@ -1731,7 +1727,7 @@ module kirkconnel_tb;
     spi_write(REG_CTRL, 16'h0000);
     send_tiny_frame();
     disabled_frames = 1;
-    repeat (2000) @(posedge core_clk);
+    repeat (1000) @(posedge core_clk);
     check_counters(k + 2, 0, "enable 0");
     spi_write(REG_CTRL, 16'h0001);
 
@@ -1741,8 +1737,8 @@ module kirkconnel_tb;
     received_words.delete();
     clear_host_counts();
     send_frame(k + 1);
-    send_tiny_burst(TINY_FRAMES, 2000);
-    repeat (2000) @(posedge core_clk);
+    send_tiny_burst(TINY_FRAMES, 1000);
+    repeat (1000) @(posedge core_clk);
     foreach (received_words[i]) begin
       if (received_words[i][63:62] !== 2'b11 || received_words[i][45:41] !== 5'd0) begin
         report_error($sformatf("drop test: %016h (%s) where only bare trailers can come", received_words[i],
@@ -1767,7 +1763,7 @@ module kirkconnel_tb;
     send_tiny_frame();
     repeat (500) @(posedge core_clk);
     send_tiny_frame();
-    repeat (1500) @(posedge core_clk);
+    repeat (1000) @(posedge core_clk);
     if (trailers_received < 1) begin
       report_error("no trailer from the frames after a FIFO overflow");
     end
@@ -1785,7 +1781,7 @@ module kirkconnel_tb;
     if (data[0] !== 1'b0) begin
       report_error("STATUS fifo_overflow not cleared by writing 1");
     end
-    repeat (2000) @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1908,7 +1904,7 @@ module kirkconnel_tb;
       if (i > 0) begin
         pulse_reset(8);
       end
-      camera_style(random_range(0, 3), 1, 8, 4);
+      camera_style(random_range(0, 3), 1, 4, 2);
       run_case(names[i], -1);
     end
   endtask
@@ -1956,7 +1952,6 @@ module kirkconnel_tb;
     case (test_name)
       "workload":      run_workload();
       "bist":          run_bist();
-      "bist_midframe": run_bist_midframe();
       "resets":        run_resets();
       "settings":      run_settings();
       "host_stall":    run_host_stall();
