@@ -9,7 +9,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/kirkconnel.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases model-test bench signoff-early floorplan-check equivalence ci signoff scan-sim-final routing-layers-check
+.PHONY: all cases model-test bench signoff-early floorplan-check equivalence ci signoff scan-sim-final routing-layers-check fill-timing-check
 
 all: place picture
 
@@ -42,10 +42,17 @@ scan-sim-final: $(KIRKCONNEL)/final/kirkconnel.gds
 routing-layers-check: $(KIRKCONNEL)/final/kirkconnel.gds
 	python3 scripts/check_routing_layers.py $(KIRKCONNEL)/final/kirkconnel.def
 
+# The density fill is added to the GDS after extraction: this times the routed chip with the fill as
+# grounded metal, an upper bound on its coupling, by the sign-off's own parasitics and slack checks
+FILL_GROUND_DEF = $(KIRKCONNEL)/final/kirkconnel_fill_ground.def
+fill-timing-check: $(KIRKCONNEL)/final/kirkconnel.gds
+	$(PYTHON_EXE) scripts/fill_as_ground.py --gds $< --def $(KIRKCONNEL)/final/kirkconnel.def --out $(FILL_GROUND_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only parasitics,slack -D layout_def=$(FILL_GROUND_DEF) --out build/signoff/fill_timing
+
 runs/kirkconnel_routed.png: $(KIRKCONNEL)/final/kirkconnel.png
 	convert $< -resize 1000x -strip -colors 64 $@
 
-OWN_SIGNOFF_CHECKS = floorplan-check scan-sim-final reset-x-final routing-layers-check clock-report
+OWN_SIGNOFF_CHECKS = floorplan-check scan-sim-final reset-x-final routing-layers-check clock-report fill-timing-check
 
 # Whole sign-off: the chip from the RTL to the GDS, the sign-off command and the own checks.
 # Every step runs even when an earlier one fails, and the exit status reports them all.

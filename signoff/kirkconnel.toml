@@ -13,10 +13,12 @@ power_run = "test=bist,case=small_frames"
 power_mode = "bist"
 power_from = "bist_start_ns"
 power_to = "bist_end_ns"
+# the routed layout; make fill-timing-check times a copy that holds the density fill as grounded metal
+layout_def = "build/kirkconnel/final/kirkconnel.def"
 
 [files]
 synth = "build/kirkconnel/synth/kirkconnel.v"
-def = "build/kirkconnel/final/kirkconnel.def"
+def = "$layout_def"
 gds = "build/kirkconnel/final/kirkconnel.gds"
 
 # pads are timed by the kit's I/O library at each corner
