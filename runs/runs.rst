@@ -84,3 +84,12 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 929,016
      - 6d92a42
+   * - `bench run time <bench_time.rst>`_, shorter bench, power over the BIST, fill timing
+     - GDS, whole sign-off
+     - +0.213 (+0.208 with fill)
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 929,016
+     - 26dd790

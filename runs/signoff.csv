@@ -1,5 +1,9 @@
 name,figure,value
-kirkconnel,bench_bist_cycles,36932
+kirkconnel,bench_bist_cycles,36925
+kirkconnel,bench_bist_end_ns,429060
+kirkconnel,bench_bist_start_ns,121369
+kirkconnel,bench_dense_end_ns,1.12302e+06
+kirkconnel,bench_dense_start_ns,160752
 kirkconnel,bench_dropped_frames,0
 kirkconnel,bench_trace_cycles,5491
 kirkconnel,cell_area_um2,929016
@@ -11,7 +15,7 @@ kirkconnel,hold_slack_ns,0.107884
 kirkconnel,max_delays_ns,84.333
 kirkconnel,multicycles,3
 kirkconnel,period_ns,8.333
-kirkconnel,power_mw,65.6245
+kirkconnel,power_mw,100.696
 kirkconnel,setup_slack_ns,0.213387
 kirkconnel,synth_cells,34646
 kirkconnel,timed_endpoints,121310

@@ -1,0 +1,145 @@
+===============
+Bench run time
+===============
+
+The bench's ten runs took 71 s of simulation in a run of the bench alone and 55 to 65 s in other
+runs, against the specification's 40 s for all runs together. This record covers how the bench was
+brought under the target without dropping a check, and two sign-off figures that the same work
+corrected or added: power averaged over the BIST itself, and timing with the density fill.
+
+Where the time goes
+===================
+
+A profile of the workload run (``perf`` on the simulator's binary, as the sign-off builds it) put
+about 60% of the time in the evaluation that the simulator repeats at each time step before it
+updates registers, most of it the latches of the design's clock gates (the moments unit alone has
+one per row) and the triggers of the gated clocks. The speed was about 25,000 core cycles a second
+whatever the chip was doing, idle or tracing, and aligning the ``cam_clk`` edges with ``core_clk``
+edges changed nothing. Run time therefore follows the core cycles that the bench runs. The one
+cost that the bench itself added was its event watch on ``host_clk``, which toggles every cycle:
+about a fifth of every run.
+
+Changes
+=======
+
+- Cases that share their settings run as one case of parts, without a reset between them, and each
+  later part leaves out its background frame: ``geometry`` (``small_region``, ``edges``,
+  ``hull_cases``, ``overlap``), ``specks_long``, ``linking_ragged`` and ``blobs_pixels``. Objects of
+  different parts that lie clear of each other share a frame. ``small_region`` runs at
+  ``MIN_AREA`` 1 and ``long_contour`` at 120, with the same records as before.
+- ``long_contour`` has one frame fewer (its L = 513 object is a thin rectangle beside the two combs),
+  ``specks`` lost its frame of too many cells (``small_region`` fills the object table in two frames),
+  ``linking`` runs in a region of 256 x 32 with the same link decisions, and ``small_region`` has one
+  200 x 48 frame fewer.
+- The workload has four frames of ``MAX_OBJECTS`` cells at 4,000 frames per second (was six); the
+  first follows the background frame at once.
+- Shape runs send full frames back to back (``frame_period`` 16384) with less line blanking; small
+  frames wait 256 core cycles between frames (was 768); waits for quiet after the last record went
+  from 3,000 to 1,000 cycles.
+- ``test=bist`` starts the BIST in the middle of a frame with records still queued for a stalled
+  host, and then checks a second start and ``tap_trst_n`` during the BIST, which were the checks of
+  ``test=bist_midframe``; the bench runs one BIST instead of two.
+- ``host_valid`` and ``host_data`` are still watched for every change; ``host_clk`` is sampled at both
+  ``core_clk`` edges instead (see below).
+
+.. list-table:: Core cycles of each run (the run's last INFO line)
+   :header-rows: 1
+
+   * - Run before
+     - Cycles
+     - Run after
+     - Cycles
+   * - ``test=workload``
+     - 210,131
+     - ``test=workload``
+     - 135,651
+   * - ``test=bist,case=overlap``
+     - 90,240
+     - ``test=bist,case=small_frames``
+     - 73,483
+   * - ``test=bist_midframe``
+     - 64,441
+     - (in ``test=bist``)
+     - 0
+   * - ``test=resets``
+     - 78,664
+     - ``test=resets``
+     - 63,079
+   * - ``test=settings``
+     - 59,626
+     - ``test=settings``
+     - 51,304
+   * - ``test=host_stall``
+     - 133,126
+     - ``test=host_stall``
+     - 123,908
+   * - four ``test=shapes`` runs
+     - 780,012
+     - three ``test=shapes`` runs
+     - 441,750
+   * - all
+     - 1,416,240
+     - all
+     - 889,175
+
+What was run on the new bench
+=============================
+
+- The whole sign-off on commit 26dd790 (layout of commit 6d92a42, unchanged): SIGNOFF OPEN, 29
+  checks pass and ``routing:top_layer`` is open as before. The bench runs took 28.5 s in all
+  (``rtl_simulation_s``); coverage 99.24% of lines and 99.15% of branches, with the same 18 lines and
+  9 branches uncovered as before; mutants 28 of 30 and 17 of 20, with the same five survivors as
+  before (3, 13, 94, 101, 104: see the first pass); the planted fault on ``bg0`` fails
+  ``test=bist,case=small_frames``; ``gatesim`` passes every run on the synthesized and the final
+  netlist; BIST 36,925 cycles, worst frame 5,491 cycles, no dropped frame.
+- Sign-off ``lock,design,bench,coverage,mutants,faults`` on the same cases with the host check before
+  its last change (all of ``host_clk``, ``host_valid`` and ``host_data`` sampled): the runs took
+  30.2 s, with the same coverage and survivors. A CI run of the bench beside three DRC jobs took 41 s:
+  the figure follows the machine's load.
+- The host-pin checks were seen to fail on RTL copies made for the purpose: with ``host_valid``
+  toggled at ``cam_clk`` edges, the event watch failed ("host_valid or host_data changed away from a
+  core_clk rising edge"); with ``host_clk`` toggled at ``cam_clk`` edges, the sampled check failed
+  ("host pins changed between a falling and the next rising core_clk edge").
+
+A weakness of the new host check: ``host_clk`` is seen only at ``core_clk`` edges, so a pulse on it
+that begins and ends between two edges would pass. Watching it for every change costs a fifth of
+every run (measured at 10 to 25% with a watch on its falling edge alone).
+
+Power over the BIST and over the dense frames
+=============================================
+
+Until now the sign-off's power figure averaged the whole BIST run, of which the BIST was under half:
+65.6 mW. The bench now prints the BIST's start and end (``FIGURE bist_start_ns``, ``bist_end_ns``)
+and the workload's dense window (``dense_start_ns``, ``dense_end_ns``), and the sign-off configuration
+averages power over them. On the final netlist (BIST: the whole sign-off on commit 26dd790; dense
+frames: sign-off ``power`` and ``ir`` alone with ``-D power_run=test=workload -D power_mode=func
+-D power_from=dense_start_ns -D power_to=dense_end_ns``, on the same cases with the host check before
+its last change, which drives the chip the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Window
+     - Power
+     - Static IR drop (limit 1.6%)
+   * - BIST, ``bist`` mode
+     - 121,369 to 429,060 ns
+     - 100.7 mW (macros 56.0, registers 28.5, clock 11.3)
+     - 0.462% (5.5 mV)
+   * - dense frames, ``func`` mode
+     - 160,752 to 1,123,020 ns
+     - 41.4 mW
+     - 0.245% (2.9 mV)
+
+Timing with the density fill
+============================
+
+The density fill goes into the GDS after the layout database is written, so the sign-off's
+extraction does not see it. ``make fill-timing-check`` writes a copy of the routed DEF whose VSS
+net also holds every Metal1 to Metal4 fill shape of the GDS (616,259 rectangles), and times it with
+the sign-off's own ``parasitics`` and ``slack`` checks. Grounded fill bounds the coupling of the real
+floating fill from above. Total net capacitance rose 2.7% at the slow corner (538.4 to 552.7 in the
+extraction's units), setup slack went from +0.213 to +0.208 ns and hold slack from +0.108 to
++0.108 ns (0.1077): all 78 slack items pass. The script fails on a GDS without fill (seen on the
+flow's GDS before the fill step).

@@ -17,31 +17,32 @@ the camera and host pads on the south edge, and the core ring with its straps to
 
 The chip is **not signed off**. It is routed to a GDS with density fill and seal ring, and the whole
 sign-off has run on it in the `func`, `bist`, `shift` and `capture` modes at every corner (commit
-6d92a42). That run passed 29 checks and failed one, `routing:top_layer`, whose limit counts the
-pads' ports; the row for it was added to `signoff/pending` after the run, and the routing check
-alone then reads OPEN. RTL freeze is declared (below). The figures below come from that run unless
-the row names another.
+26dd790; its layout is that of commit 6d92a42, since no RTL, constraint or flow file changed in
+between). That run read OPEN: 29 checks passed and `routing:top_layer`, whose limit counts the pads'
+ports, failed and is on `signoff/pending`. RTL freeze is declared (below). The figures below come from
+that run unless the row names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output); +1.104 ns register to register | whole sign-off, commit 6d92a42 |
-| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.108 ns | whole sign-off, commit 6d92a42 |
+| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output); +1.104 ns register to register (commit 6d92a42) | whole sign-off, commit 26dd790 |
+| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.108 ns; net capacitance +2.7% | `make fill-timing-check`, commit 9c99dc6 |
+| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.108 ns | whole sign-off, commit 26dd790 |
 | Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.042 ns `cam_clk`, 0.114 ns `core_clk`, 0.294 ns `tap_tck` (the TDO register on its own inverter) | sign-off `clocks`, commit 6d92a42 |
 | Memory clock lead over the wrapper registers | about 1.2 ns | 1.21 to 1.30 ns | clock report, commit 6d92a42 |
 | Cells | about 33,000 | 32,964 logic cells; 44,144 standard cells routed | sign-off `size`, commit 6d92a42 |
 | Core utilization | 52% at RTL freeze | 52.0% placed, 53.0% routed | floorplan check and sign-off, commit 6d92a42 |
-| Frame processing, worst frame of the workload | 21,808 cycles | 5,491 cycles | sign-off bench, commit 6d92a42 |
-| Dropped frames in the workload | 0 | 0 | sign-off bench, commit 6d92a42 |
-| BIST length | 40,000 cycles | 36,932 cycles (through the TAP) | sign-off bench, commit 6d92a42 |
-| Bench run time, all runs | 40 s | 71 s of simulation (52 to 65 s in runs beside other jobs) | sign-off bench, commit 6d92a42 |
-| Coverage of lines and branches | 90% | 99.2% and 99.1% | sign-off `coverage`, commit 6d92a42 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 (five survivors, see the run record) | sign-off `mutants`, commit 6d92a42 |
+| Frame processing, worst frame of the workload | 21,808 cycles | 5,491 cycles | sign-off bench, commit 26dd790 |
+| Dropped frames in the workload | 0 | 0 | sign-off bench, commit 26dd790 |
+| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench, commit 26dd790 |
+| Bench run time, all runs | 40 s | 28.5 s (8 runs, 889,175 core cycles); 30.2 s in a run of the function checks alone; 41 s once, in a run beside three DRC jobs | whole sign-off, commit 26dd790 |
+| Coverage of lines and branches | 90% | 99.2% and 99.1% | sign-off `coverage`, commit 26dd790 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 (five survivors, see the first pass record) | sign-off `mutants`, commit 26dd790 |
 | Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation, commit 6d92a42 |
-| Static IR drop | 1.6% at the workload's power | 0.333% at the BIST workload (65.6 mW); 0.244% at the dense-frame workload (41.0 mW) | sign-off `power` and `ir`, commit 6d92a42 |
-| DRC | no violation | none (main and density rules; the kit's extra rules not run) | whole sign-off, commit 6d92a42 |
-| LVS | clean | 26 of 26 items pass | whole sign-off, commit 6d92a42 |
+| Static IR drop | 1.6% at the workload's power | 0.462% over the BIST (100.7 mW); 0.245% over the dense frames (41.4 mW) | sign-off `power` and `ir` (BIST: whole sign-off, commit 26dd790; dense frames: run of `power` and `ir` alone on the same files) |
+| DRC | no violation | none (main and density rules; the kit's extra rules are not part of the sign-off run) | whole sign-off, commit 26dd790 |
+| LVS | clean | 26 of 26 items pass | whole sign-off, commit 26dd790 |
 | Signal routing layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5; the 52 signal pads' ports on TopMetal2 fail `routing:top_layer` | routing-layer check and sign-off, commit 6d92a42 |
-| BIST read through the TAP on the final netlist | passes on every macro | passes (bench `test=bist` in `gatesim`) | whole sign-off, commit 6d92a42 |
+| BIST read through the TAP on the final netlist | passes on every macro | passes (bench `test=bist` in `gatesim`) | whole sign-off, commit 26dd790 |
 | Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final`, commit 6d92a42 |
 
 What is open stands in `signoff/pending`, a row each with its figure:
@@ -49,12 +50,12 @@ What is open stands in `signoff/pending`, a row each with its figure:
 | Item | Figure | Reason |
 |---|---|---|
 | `routing:top_layer` (sign-off) | 52 ports on TopMetal2 | the limit also counts ports, and the signal pads' ports are the kit's bond pads on TopMetal2; every signal wire is on Metal1 to Metal5, which `make routing-layers-check` confirms |
-| bench run time (own) | 71 s of simulation | the ten runs together are over the 40 s target on this machine |
 | extra DRC rules (own) | not run | over an hour on one core; the sign-off leaves them out as at a release |
 | event-queue mutant (own) | up to 3 cycles later | a surviving mutant changes only a latency that no figure bounds, so no bench check sees it |
 
-The density fill is added to the GDS after extraction, so the sign-off's timing does not yet
-include its coupling capacitance.
+The density fill is added to the GDS after extraction, so the sign-off's own timing does not see
+it; `make fill-timing-check` times a copy of the layout that holds the fill as grounded metal (an
+upper bound on its coupling), and it passes (row above; run record: bench run time).
 
 ## RTL freeze
 
@@ -109,7 +110,7 @@ design and the floorplan check.
 `make signoff` builds the chip to the GDS, runs `signoff run signoff/kirkconnel.toml` in full, and
 then the project's own checks of the routed chip: the floorplan, scan chain balance and utilization
 check, the shift simulation through every chain of the final netlist, the four-state reset
-simulation of the final netlist, the routing-layer check and the clock skew and insertion-delay
-report. The BIST read back through the TAP on the final netlist is the bench's `test=bist` run,
+simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
+report, and the timing with the density fill as grounded metal. The BIST read back through the TAP on the final netlist is the bench's `test=bist` run,
 which the sign-off's `gatesim` check runs on the final netlist. `build/` may be a link to a folder
 elsewhere; every result is rebuilt from the committed files.
