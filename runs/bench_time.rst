@@ -143,3 +143,20 @@ floating fill from above. Total net capacitance rose 2.7% at the slow corner (53
 extraction's units), setup slack went from +0.213 to +0.208 ns and hold slack from +0.108 to
 +0.108 ns (0.1077): all 78 slack items pass. The script fails on a GDS without fill (seen on the
 flow's GDS before the fill step).
+
+DRC with the kit's extra rules
+==============================
+
+The sign-off configuration leaves the kit's extra DRC rules out, as a release of over 10,000 cells
+does. They were run once on the GDS of this layout with the sign-off's own ``drc`` check, from a copy
+of the configuration with ``[decks] extra_rules = true`` and ``--only drc -j 4``, in 11,007 s (3.1
+hours):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11007 s
+           deck: ran 863 KLayout rules, density
+           note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The front-end, well, density and six extra rule sets gave no marker; the back-end set gave only the
+886 Pad.fR markers inside the kit's black boxes, as in every run.

@@ -39,7 +39,7 @@ that run unless the row names another.
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 (five survivors, see the first pass record) | sign-off `mutants`, commit 26dd790 |
 | Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation, commit 6d92a42 |
 | Static IR drop | 1.6% at the workload's power | 0.462% over the BIST (100.7 mW); 0.245% over the dense frames (41.4 mW) | sign-off `power` and `ir` (BIST: whole sign-off, commit 26dd790; dense frames: run of `power` and `ir` alone on the same files) |
-| DRC | no violation | none (main and density rules; the kit's extra rules are not part of the sign-off run) | whole sign-off, commit 26dd790 |
+| DRC | no violation | none (main and density rules); none with the kit's extra rules too | whole sign-off, commit 26dd790; extra rules: sign-off `drc` alone with `extra_rules = true`, same GDS |
 | LVS | clean | 26 of 26 items pass | whole sign-off, commit 26dd790 |
 | Signal routing layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5; the 52 signal pads' ports on TopMetal2 fail `routing:top_layer` | routing-layer check and sign-off, commit 6d92a42 |
 | BIST read through the TAP on the final netlist | passes on every macro | passes (bench `test=bist` in `gatesim`) | whole sign-off, commit 26dd790 |
@@ -50,7 +50,6 @@ What is open stands in `signoff/pending`, a row each with its figure:
 | Item | Figure | Reason |
 |---|---|---|
 | `routing:top_layer` (sign-off) | 52 ports on TopMetal2 | the limit also counts ports, and the signal pads' ports are the kit's bond pads on TopMetal2; every signal wire is on Metal1 to Metal5, which `make routing-layers-check` confirms |
-| extra DRC rules (own) | not run | over an hour on one core; the sign-off leaves them out as at a release |
 | event-queue mutant (own) | up to 3 cycles later | a surviving mutant changes only a latency that no figure bounds, so no bench check sees it |
 
 The density fill is added to the GDS after extraction, so the sign-off's own timing does not see
