@@ -8,6 +8,8 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/kirkconnel.toml
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 .PHONY: all cases model-test bench signoff-early floorplan-check equivalence ci signoff scan-sim-final routing-layers-check fill-timing-check
 
@@ -52,13 +54,16 @@ fill-timing-check: $(KIRKCONNEL)/final/kirkconnel.gds
 runs/kirkconnel_routed.png: $(KIRKCONNEL)/final/kirkconnel.png
 	convert $< -resize 1000x -strip -colors 64 $@
 
+runs/kirkconnel_placed.png: $(KIRKCONNEL)/place/kirkconnel.png
+	cp $(KIRKCONNEL)/place/kirkconnel_small.png $@
+
 OWN_SIGNOFF_CHECKS = floorplan-check scan-sim-final reset-x-final routing-layers-check clock-report fill-timing-check
 
 # Whole sign-off: the chip from the RTL to the GDS, the sign-off command and the own checks.
 # Every step runs even when an earlier one fails, and the exit status reports them all.
 signoff: gds final-picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || { echo "own check $$check failed"; status=1; }; \
 	done; \

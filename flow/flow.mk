@@ -75,8 +75,10 @@ $(KIRKCONNEL)/place/kirkconnel.def: $(KIRKCONNEL)/floorplan/kirkconnel.def
 	test -s $(SCAN)/kirkconnel.scandef
 	sed -i '/^END NETS/r $(SCAN)/kirkconnel.scandef' $@
 
+# The full-size picture, and a small copy for the run records
 $(KIRKCONNEL)/place/kirkconnel.png: $(KIRKCONNEL)/place/kirkconnel.def flow/picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) flow/picture.tcl
+	convert $@ -resize 1000x -strip -colors 64 $(@D)/kirkconnel_small.png
 
 # Scan shift and capture through every chain of the placed netlist
 SCAN_SIMULATION_DIR = $(SCAN)/simulation
