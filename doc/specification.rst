@@ -612,7 +612,10 @@ The ``core_clk`` pad feeds a trunk down the north channel to the centre of the l
 along the band drives the leaf clusters. The memories hang on a tree of their own that leads the
 register tree by about 1.2 ns, partly through delay buffers on the register trunk, which puts the
 register tree's insertion delay near 2.5 ns at the slow corner. The ``cam_clk`` tree stays small (about
-1.1 ns of insertion delay at the slow corner) for the 1 ns camera hold budget. ``tap_tck`` has a small tree near the west pads,
+1.1 ns of insertion delay at the slow corner) for the 1 ns camera hold budget. The clock report of the
+routed chip fails unless, at the slow corner, every memory leads the mean insertion delay of its
+wrapper registers by 1.0 to 1.4 ns and no ``cam_clk`` flip-flop has more than 1.3 ns of insertion
+delay. ``tap_tck`` has a small tree near the west pads,
 and the ``tap_tdo`` register is clocked through one inverter taken straight from the ``tap_tck`` pad,
 placed beside the ``tap_tdo`` pad, because TDO changes on the falling edge and has only 5 ns of its
 20 ns budget left.

@@ -153,7 +153,8 @@ $(KIRKCONNEL)/final/kirkconnel.png: $(KIRKCONNEL)/final/kirkconnel.gds flow/rout
 	DEF_FILE=$(@D)/kirkconnel.def IMAGE_FILE=$@ CLOCK_IMAGE_FILE=$(@D)/kirkconnel_clocks.png \
 		$(PICTURE) flow/routed_picture.tcl
 
-# Skew and insertion delay of every clock, and of the registers at each port group
+# Skew and insertion delay of every clock, and of the registers at each port group, held to the
+# specification's memory lead and cam_clk insertion delay
 clock-report: $(KIRKCONNEL)/final/kirkconnel.gds
 	for corner in slow fast; do \
 		DEF_FILE=$(KIRKCONNEL)/final/kirkconnel.def SPEF_FILE=$(KIRKCONNEL)/final/kirkconnel.spef CORNER=$$corner \

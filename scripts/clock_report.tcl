@@ -1,5 +1,5 @@
 # Clock insertion delay and skew of the routed chip at one corner: DEF_FILE, SPEF_FILE, CORNER,
-# REPORT_FILE
+# REPORT_FILE. Exits 1 when the figures miss the specification's bar.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -37,9 +37,12 @@ proc insertion_delay {pin clock falling} {
     set delays {}
     foreach property {arrival_max_rise arrival_max_fall} {
         set delay [expr {[get_property $pin $property] - $half}]
-        if {$delay >= 0.0} {
+        if {[finite $delay] && $delay >= 0.0} {
             lappend delays $delay
         }
+    }
+    if {![llength $delays]} {
+        return ""
     }
     return [tcl::mathfunc::min {*}$delays]
 }
@@ -55,17 +58,21 @@ proc clock_sinks {clock} {
     return $sinks
 }
 
+proc finite {value} {
+    expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}
+}
+
 # Least, mean and largest insertion delay and their spread over a list of {pin falling}
 proc delay_figures {sinks clock} {
     set delays {}
     foreach sink $sinks {
         lassign $sink pin falling
         set delay [insertion_delay $pin $clock $falling]
-        if {$delay ne "" && $delay ne "INF" && $delay ne "-INF"} {
+        if {[finite $delay]} {
             lappend delays $delay
         }
     }
-    if {![llength $delays]} {
+    if {![llength $delays] || [llength $delays] != [llength $sinks]} {
         return ""
     }
     set least [tcl::mathfunc::min {*}$delays]
@@ -73,6 +80,12 @@ proc delay_figures {sinks clock} {
     set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     set from_mean [expr {max($most - $mean, $mean - $least)}]
     return [list [llength $delays] $least $mean $most [expr {$most - $least}] $from_mean]
+}
+
+# Every failure of the bar, printed at the end
+set ::failures {}
+proc fail {text} {
+    lappend ::failures $text
 }
 
 set report [open $::env(REPORT_FILE) w]
@@ -84,6 +97,7 @@ puts $report [format $row group clock pins least mean most skew from_mean]
 proc report_row {report name clock figures} {
     if {$figures eq ""} {
         puts $report [format "%-28s %-9s %6s" $name $clock none]
+        fail "$name of $clock: no clock pin, or a pin without an arrival"
         return
     }
     lassign $figures count least mean most spread from_mean
@@ -91,8 +105,11 @@ proc report_row {report name clock figures} {
         $name $clock $count $least $mean $most $spread $from_mean]
 }
 
-# Every clock: flip-flops, with the memories and the scan lockup latches apart from them
+# Every clock: flip-flops, with the memories and the scan lockup latches apart from them. The
+# specification bounds the cam_clk flip-flops' insertion delay at the slow corner.
+set camera_insertion_most 1.3
 set memory_pins {}
+set expected_groups {core_clk {flip-flops memories} cam_clk {flip-flops "lockup latches"} tap_tck flip-flops}
 foreach clock {core_clk cam_clk tap_tck} {
     set groups [dict create flip-flops {} "lockup latches" {} memories {}]
     foreach sink [clock_sinks [get_clocks $clock]] {
@@ -106,8 +123,16 @@ foreach clock {core_clk cam_clk tap_tck} {
         }
     }
     dict for {name sinks} $groups {
-        if {[llength $sinks]} {
-            report_row $report $name $clock [delay_figures $sinks [get_clocks $clock]]
+        if {[llength $sinks] || $name in [dict get $expected_groups $clock]} {
+            set figures [delay_figures $sinks [get_clocks $clock]]
+            report_row $report $name $clock $figures
+            if {$corner eq "slow" && $clock eq "cam_clk" && $name eq "flip-flops" && $figures ne ""} {
+                set camera_insertion [lindex $figures 3]
+                if {$camera_insertion > $camera_insertion_most} {
+                    fail [format "cam_clk flip-flops reach %.3f ns of insertion delay, over %.1f ns" \
+                        $camera_insertion $camera_insertion_most]
+                }
+            }
         }
     }
     if {[llength [dict get $groups memories]]} {
@@ -161,16 +186,26 @@ foreach {name clock ports direction} {
     report_row $report $name $clock [delay_figures [group_sinks $pins [get_clocks $clock]] [get_clocks $clock]]
 }
 
-# Each memory's lead over its wrapper registers, which share the hierarchy above the macro
+# Each memory's lead over its wrapper registers, which share the hierarchy above the macro, within
+# the specification's band at the slow corner
+set lead_least 1.0
+set lead_most 1.4
 puts $report ""
 puts $report [format "%-52s %7s %9s %7s" memory clock wrapper lead]
 set registers [all_registers -rise_clock [get_clocks core_clk] -clock_pins]
+set macros {}
+foreach instance [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] {
+    lappend macros [get_full_name $instance]
+}
+set reported {}
+set leads {}
 foreach sink $memory_pins {
     lassign $sink pin falling
     if {[get_property $pin lib_pin_name] ne "A_CLK"} {
         continue
     }
     set macro [get_full_name [$pin instance]]
+    lappend reported $macro
     set prefix [join [lrange [split $macro .] 0 end-2] .].
     set wrapper {}
     foreach register $registers {
@@ -180,14 +215,51 @@ foreach sink $memory_pins {
         }
     }
     set memory [insertion_delay $pin [get_clocks core_clk] 0]
-    lassign [delay_figures $wrapper [get_clocks core_clk]] count least mean
-    puts $report [format "%-52s %7.3f %9.3f %7.3f" $macro $memory $mean [expr {$mean - $memory}]]
+    set figures [delay_figures $wrapper [get_clocks core_clk]]
+    if {$figures eq "" || ![finite $memory]} {
+        puts $report [format "%-52s %7s %9s %7s" $macro $memory none none]
+        fail "$macro: no arrival at its clock pin or at its wrapper registers"
+        continue
+    }
+    lassign $figures count least mean
+    set lead [expr {$mean - $memory}]
+    lappend leads $lead
+    puts $report [format "%-52s %7.3f %9.3f %7.3f" $macro $memory $mean $lead]
+    if {$corner eq "slow" && ($lead < $lead_least || $lead > $lead_most)} {
+        fail [format "%s leads its wrapper registers by %.3f ns, outside %.1f to %.1f ns" \
+            $macro $lead $lead_least $lead_most]
+    }
+}
+foreach macro $macros {
+    if {!($macro in $reported)} {
+        fail "$macro: no core_clk arrival at its clock pin"
+    }
+}
+if {![llength $leads]} {
+    fail "no memory lead found"
 }
 
 # The timer's own skew, with derates, uncertainty and common path credit. For core_clk it pairs
 # a memory with its wrapper registers, so it shows the lead on purpose.
 puts $report ""
 with_output_to_variable skew { report_clock_skew -setup }
-puts $report $skew
+puts $report [string trimright $skew]
+puts $report ""
+
+# Verdict
+if {[llength $::failures]} {
+    foreach failure $::failures {
+        puts $report "FAIL clock_report: $failure"
+    }
+} elseif {$corner eq "slow"} {
+    puts $report [format "PASS clock_report: every group found; %d memories lead by %.3f to %.3f ns (bar %.1f to %.1f),\
+        cam_clk flip-flops at most %.3f ns (bar %.1f)" [llength $leads] [tcl::mathfunc::min {*}$leads] \
+        [tcl::mathfunc::max {*}$leads] $lead_least $lead_most $camera_insertion $camera_insertion_most]
+} else {
+    puts $report "PASS clock_report: every group found; the bar on lead and insertion delay applies at the slow corner"
+}
 close $report
 puts [exec cat $::env(REPORT_FILE)]
+if {[llength $::failures]} {
+    exit 1
+}

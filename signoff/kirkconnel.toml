@@ -113,6 +113,36 @@ reason = "in test mode every internal reset follows the rst_n pin past its synch
 patch = "tests/faults/bg0_write_enable_stuck.patch"
 fails = "bench:run/test=bist,case=small_frames"
 
+# The own checks of the routed chip, run as make runs them. Each fault's build damages the built file
+# itself in the project copy, because the clean run reads the same path.
+[[fault]]
+name = "floorplan_scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py build/kirkconnel/place/kirkconnel.def build/kirkconnel/scan/kirkconnel_scan.json build/kirkconnel/place/kirkconnel.def"
+command = "python3 scripts/check_floorplan.py build/kirkconnel/place/kirkconnel.def"
+says = "chain3: scan_out_mux_3/A1 not driven by the last element"
+needs = ["build/kirkconnel/place/kirkconnel.def", "build/kirkconnel/scan/kirkconnel_scan.json"]
+
+[[fault]]
+name = "routing_wire_on_top_metal"
+build = "python3 tests/faults/wire_on_top_metal.py build/kirkconnel/final/kirkconnel.def build/kirkconnel/final/kirkconnel.def"
+command = "python3 scripts/check_routing_layers.py build/kirkconnel/final/kirkconnel.def"
+says = "FAIL routing_layers: 1 signal nets wired outside Metal1 to Metal5"
+needs = ["build/kirkconnel/final/kirkconnel.def"]
+
+[[fault]]
+name = "clock_memory_tree_removed"
+build = "python3 tests/faults/memory_tree_removed.py build/kirkconnel/final/kirkconnel.def build/kirkconnel/final/kirkconnel.def"
+command = "mkdir -p build/own_faults/clock_report && DEF_FILE=build/kirkconnel/final/kirkconnel.def SPEF_FILE=build/kirkconnel/final/kirkconnel.spef CORNER=slow REPORT_FILE=build/own_faults/clock_report/clocks.slow.rpt openroad -exit -no_splash scripts/clock_report.tcl"
+says = "FAIL clock_report: u_core.g_bg[0].u_bg.g_512x64.u_macro leads its wrapper registers by"
+needs = ["build/kirkconnel/final/kirkconnel.def", "build/kirkconnel/final/kirkconnel.spef"]
+
+[[fault]]
+name = "fill_gds_without_fill"
+build = "python3 tests/faults/gds_without_fill.py build/kirkconnel/orfs/results/ihp-sg13g2/kirkconnel/base/6_final.gds build/kirkconnel/final/kirkconnel.gds"
+command = "mkdir -p build/own_faults/fill_timing && ${PYTHON_EXE:-python3} scripts/fill_as_ground.py --gds build/kirkconnel/final/kirkconnel.gds --def build/kirkconnel/final/kirkconnel.def --out build/own_faults/fill_timing/kirkconnel_fill_ground.def"
+says = "no fill on Metal1; is this the GDS after the density fill?"
+needs = ["build/kirkconnel/final/kirkconnel.gds", "build/kirkconnel/final/kirkconnel.def", "build/kirkconnel/orfs/results/ihp-sg13g2/kirkconnel/base/6_final.gds"]
+
 # Crossings of the functional modes
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,144 @@
+=========================
+Own checks on bad inputs
+=========================
+
+We ran each of the project's own checks of the routed chip once on an input damaged for it. These
+are the six checks that ``make signoff`` runs after the sign-off command. The runs used the working
+tree after commit 333c4a0, which follows 1e20cbd, and the layout of commit 6d92a42 in
+``build/kirkconnel``. A script under ``tests/faults/`` writes every bad input from a built file.
+The checksums of the routed chip's files were the same after the runs as before them.
+
+The clock report had no bar until now. It now fails unless, at the slow corner, every memory leads
+the mean of its wrapper registers by 1.0 to 1.4 ns and no ``cam_clk`` flip-flop has more than 1.3 ns
+of insertion delay (specification, "Clock tree and power grid"). These are the specification's
+1.2 ns and 1.1 ns with 0.2 ns either way. The lower end stays clear of the 0.8 ns that left memory
+inputs short of hold. At both corners a group, a port group or a memory without figures also fails,
+and so does a clock pin without an arrival. ``make clock-report`` on the routed chip (2 min 4 s,
+both corners):
+
+.. code-block:: text
+
+   PASS clock_report: every group found; 10 memories lead by 1.209 to 1.299 ns (bar 1.0 to 1.4), cam_clk flip-flops at most 1.085 ns (bar 1.3)
+   PASS clock_report: every group found; the bar on lead and insertion delay applies at the slow corner
+
+How the faults run
+==================
+
+Four faults are ``[[fault]]`` entries in the sign-off configuration, so every whole sign-off runs
+them. Each command runs the check's script on the built file that make gives it (the clock report at
+the slow corner only). The sign-off first runs the command on a clean copy of the project, then runs
+the fault's build and the command again. The build therefore replaces the built file inside that
+copy. A damaged copy in ``build/own_faults/`` would leave the clean run without its input, and the
+sign-off says so ("the command fails without the fault"). The scripts refuse to replace an existing
+file through a symbolic link, because ``build/`` here is a link to the team's build.
+
+The shift and reset simulations were run once by hand, on netlists written into
+``build/own_faults/``, from a make file that includes ``tools/tools.mk`` so that the simulator
+commands are those of the checks' own targets:
+
+.. code-block:: text
+
+   python3 tests/faults/scan_chain_swap.py build/kirkconnel/final/kirkconnel.v \
+       build/kirkconnel/scan/kirkconnel_scan.json build/own_faults/shift_sim/kirkconnel.v
+   python3 scripts/shift_sim.py --netlist build/own_faults/shift_sim/kirkconnel.v \
+       --description build/kirkconnel/scan/kirkconnel_scan.json --work $(SCAN_SIMULATION_DIR) \
+       --build "$(SCAN_SIMULATION_BUILD)" --run "$(SCAN_SIMULATION_RUN)"
+       # SCAN_SIMULATION_DIR=build/own_faults/shift_sim/simulation NUM_CORES=4
+   python3 tests/faults/tdo_reset_tied_off.py build/kirkconnel/final/kirkconnel.v \
+       build/own_faults/reset_x/kirkconnel.v
+   $(RESET_X) --work build/own_faults/reset_x/fault --netlist build/own_faults/reset_x/kirkconnel.v
+
+The same commands on the final netlist itself passed (work folders ``shift_sim/clean`` and
+``reset_x/clean``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input (script)
+     - Run
+     - Line printed
+   * - floorplan-check
+     - placed DEF with ``chain3`` cut short after 592 of 1,183 flops: ``scan_out_mux_3/A1`` moved to
+       the middle flop's output (``scan_chain_cut.py``)
+     - ``[[fault]]``
+     - ``FAIL chain_order: ... 1 fault(s), such as chain3: scan_out_mux_3/A1 not driven by the last element``
+   * - scan-sim-final
+     - final netlist with the scan inputs of ``chain5`` flops 295 and 886 swapped
+       (``scan_chain_swap.py``)
+     - by hand, once
+     - ``chain 5: 1182 flops, 1 lockup latches, errors: shift 30, load 28774, unload 375``, then
+       ``scan shift simulation FAILED: build 7 s, run 0 s``
+   * - reset-x-final
+     - final netlist with ``RESET_B`` of the TAP's ``tdo`` register tied to 1
+       (``tdo_reset_tied_off.py``)
+     - by hand, once
+     - ``cycle 0 after release: tap_tdo is x`` (and cycle 1), then ``reset X check failed: 2 errors
+       in 401 samples``
+   * - routing-layers-check
+     - final DEF with one Metal3 wire of net ``_00001_`` on TopMetal1 (``wire_on_top_metal.py``)
+     - ``[[fault]]``
+     - ``FAIL routing_layers: 1 signal nets wired outside Metal1 to Metal5: _00001_ on TopMetal1``
+   * - clock-report
+     - final DEF with the ten memories' clock pins moved from their own tree onto a leaf net of
+       their wrapper registers (``memory_tree_removed.py``), with the routed SPEF
+     - ``[[fault]]``, slow corner
+     - ``FAIL clock_report: u_core.g_bg[0].u_bg.g_512x64.u_macro leads its wrapper registers by
+       0.010 ns, outside 1.0 to 1.4 ns``, one line for each memory (-0.052 to +0.038 ns)
+   * - fill-timing-check
+     - the flow's GDS before the density fill in place of the final GDS (``gds_without_fill.py``)
+     - ``[[fault]]``
+     - ``error: no fill on Metal1; is this the GDS after the density fill?``
+
+Results
+=======
+
+``signoff run signoff/kirkconnel.toml -j 4 --only faults --out build/signoff/own_faults`` took
+4 min 20 s:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 259 s
+
+The existing ``bg0`` write-enable fault and its clean bench take most of that (121 s and 132 s). Of
+the new faults, the clock report takes longest, 73 s on the clean copy and 50 s on the fault. The
+others take 2 to 6 s each. An earlier run of the same faults took 256 s. The clock report read the
+SPEF with 41 warnings (STA-1651) for the moved pins, as expected.
+
+.. list-table:: Clean and damaged inputs
+   :header-rows: 1
+
+   * - Check
+     - Clean input
+     - Bad input
+   * - floorplan-check
+     - 0 items failed
+     - 1 item failed (``chain_order``)
+   * - scan-sim-final
+     - passed, every chain without error (7 s)
+     - FAILED, ``chain5`` only
+   * - reset-x-final
+     - passed, 401 samples (1 s)
+     - FAILED, 2 errors
+   * - routing-layers-check
+     - 1,637,686 segments and vias on Metal1 to Metal5
+     - 1 net outside
+   * - clock-report, slow corner
+     - leads 1.209 to 1.299 ns
+     - leads -0.052 to +0.038 ns
+   * - fill-timing-check, fill DEF
+     - 616,259 fill rectangles written
+     - refused, no fill on Metal1
+
+What was not checked
+====================
+
+The fill fault damages only the project's part of fill-timing-check, which writes the DEF with the
+fill as grounded metal. The sign-off's own parasitics and slack checks that follow it were not run
+on a damaged input, and no fault here changes timing. The floorplan fault reaches only the
+scan-chain item, and the clock fault only the slow corner's lead. The missing-group path of the
+clock report was seen once by hand, on a final DEF with the memories' clock pins left unconnected.
+It printed ``FAIL clock_report: memories of core_clk: no clock pin, or a pin without an arrival``,
+one line for each memory and ``no memory lead found``. The two simulations are not among the
+sign-off's faults, although each takes seconds. As ``[[fault]]`` entries their commands would name
+the simulator, so they would need a make file in ``tools/``.
