@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/pads.mk
 
 SIGNOFF_CONFIG = signoff/kirkconnel.toml
 SIGNOFF_CORES ?= 8

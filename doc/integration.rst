@@ -1,0 +1,568 @@
+=================================
+Kirkconnel-RTDC integration notes
+=================================
+
+Kirkconnel-RTDC is a die of 4,520 x 1,719.90 um in IHP SG13G2, as wide as its 47 south pads need.
+Its core, with ten SRAM macros and about 33,000 logic cells, runs from 1.2 V, and a ring of 72 pads
+talks to the board at 3.3 V. The camera and host buses share the south edge in the pin order of the
+previous analyzer's board. The core clock, reset and scan control pads are on the north edge, the
+SPI slave on the east edge and the TAP on the west edge. How the chip works is in the design
+specification, and its pins, registers and records are in the interface specification. These notes
+add what package, board and test engineers need from the routed chip.
+
+Every figure below comes from the routed layout of commit 6d92a42 unless its table names another
+run. The whole sign-off ran on that layout at commit 26dd790, since no RTL, constraint or flow file
+changed in between.
+
+Die
+===
+
+.. list-table:: Die
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Item
+     - Value
+     - Run
+   * - Die outline
+     - 4,520 x 1,719.90 um (7.774 mm2), lower-left corner at (0, 0)
+     - routed DEF, commit 6d92a42
+   * - Core area
+     - (360, 362.88) to (4,159.68, 1,357.02) um
+     - routed DEF, commit 6d92a42
+   * - Seal ring
+     - a band from 25 to 36.4 um inside the die edge, all round
+     - seal-ring GDS of the same build
+   * - Pad cells
+     - 80 x 180 um, from 140 to 320 um inside the die edge (corner cells 180 x 180 um)
+     - routed DEF, commit 6d92a42
+   * - Bond pads
+     - 72 of 70 x 70 um with their ports on TopMetal2, centres 105 um inside the die edge
+     - routed DEF, commit 6d92a42
+   * - Bond pad pitch
+     - 80 um, and 90 um on either side of a supply pad
+     - routed DEF, commit 6d92a42
+
+The seal ring comes from the kit's own script, sized to the die, so it lies inside the die outline
+and the outline is the edge of the layout. The 140 um between the die edge and the pad cells holds
+the seal ring and the bond pads.
+
+All coordinates in these notes are in um from the die's lower-left corner, seen from above as in the
+layout (top metal towards the viewer). Seen that way the south edge is at the bottom, its 47 pads
+run west to east in the board order, and ``cam_clk`` is the leftmost pad. The layout carries no
+orientation mark or logo. The port names are pin labels on TopMetal2 at the bond pad centres, which
+do not show on silicon, so the die is told apart by its pad ring. Only the south edge is full of
+pads, and the six-pad clock group on the north edge sits just west of the centre.
+
+Pad ring
+========
+
+The pad ring script places the pads edge by edge as the design specification's section Floorplan
+lays out. It puts a 10 um spacer on both sides of every supply pad, because a supply pad breaks the
+kit's spacing rules where it abuts another pad. Each pad gets a bond pad just outside it, centred on
+the pad, and the bond pad is the chip's port for that signal or supply. Signal inputs are
+sg13g2_IOPadIn cells and outputs sg13g2_IOPadOut16mA cells. There are no bidirectional pads.
+
+The table is generated from the routed DEF by ``make pad-table``, which reads the layout as it
+stands (``make gds`` builds it). The script pairs every pad with the bond pad beside it, checks that
+the bond pad lies under a port of the same net, and fails on any pad without exactly one bond pad.
+Pads are numbered counter-clockwise from the south-west corner, seen from above. The numbers belong
+to this table and are not a package pin numbering, which has not been made.
+
+.. include:: pads.rst
+
+Supplies
+========
+
+.. list-table:: Supplies (pads from the routed DEF of commit 6d92a42, voltage ranges from the
+   sign-off corners of the whole sign-off, commit 26dd790)
+   :header-rows: 1
+   :widths: 12 12 18 28 30
+
+   * - Net
+     - Nominal
+     - Timed over
+     - Pads
+     - Feeds
+   * - ``VDD``
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - 6: south 1, north 3, east 1, west 1
+     - core cells, SRAM macros, the core side of the pad cells
+   * - ``VSS``
+     - 0 V
+     - 
+     - 6, paired with the ``VDD`` pads
+     - core ground
+   * - ``IOVDD``
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - 4: south 3, north 1
+     - output drivers and input protection of the pad cells
+   * - ``IOVSS``
+     - 0 V
+     - 
+     - 4: south 3, north 1
+     - I/O ground
+
+The pad cells join four supply rings round the die by abutment, so every supply pad feeds its ring
+all the way round. The core ring inside the pads is strapped to the six ``VDD`` and six ``VSS`` pads
+only. Timing is signed off at ``slow_1p08V_125C`` (I/O at 3.0 V), ``typ_1p20V_25C`` (3.3 V) and
+``fast_1p32V_m40C`` (3.6 V), which sets the voltage ranges above and a temperature range from -40 C
+to 125 C. The core has no decoupling cells, because the kit's decap cells break the Metal1 spacing
+rule beside some cells. Its on-chip decoupling is only what the cells, macros and grid hold by
+themselves.
+
+No power-up order has been analysed. We bring both supplies up with ``rst_n`` held low and release
+it only once both are stable and ``core_clk`` runs.
+
+The input cells have no pull-up or pull-down, so the board must drive or tie every input. In
+operation ``scan_en`` and ``test_mode`` are tied low. A board without a JTAG probe should hold
+``tap_trst_n`` low, which keeps the TAP in Test-Logic-Reset with ``tap_tdo`` low. The kit's netlist
+of sg13g2_IOPadIn supplies the cell's first inverter from ``VDD``, so its switching point follows
+the 1.2 V core supply and not ``IOVDD``. Its input thresholds have not been simulated.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - Clock
+     - Source
+     - Frequency
+     - Clocks inside the chip
+   * - ``core_clk``
+     - board clock (north pad), or the tester in scan and BIST
+     - 120 MHz (25 MHz in scan)
+     - every register of the core and the memories
+   * - ``cam_clk``
+     - the camera's Camera Link deserializer (south pad), or the tester in scan
+     - at most 60 MHz (25 MHz in scan)
+     - the camera interface and the write side of the pixel FIFO
+   * - ``tap_tck``
+     - JTAG probe or tester (west pad)
+     - at most 20 MHz
+     - the TAP
+   * - ``host_clk``
+     - ``core_clk`` / 2, generated inside (south output pad)
+     - 60 MHz
+     - none, it is forwarded to the host with the data
+   * - ``spi_sclk``
+     - SPI master (east pad)
+     - at most 10 MHz
+     - none, ``core_clk`` oversamples it
+
+``core_clk``, ``cam_clk`` and ``tap_tck`` are asynchronous to each other, and the board may run them
+from unrelated sources. Each is timed with a 50% duty cycle and 250 ps of setup uncertainty. There
+is no separate jitter budget, so board clock jitter must fit inside that uncertainty. The duty cycle
+of ``tap_tck`` matters more than the others, because ``tap_tdo`` is launched on the falling edge
+(see Board budgets). ``host_clk`` stops low after a reset and when a BIST starts, as the interface
+specification's section Host port describes.
+
+Resets
+======
+
+The four resets act on different parts of the chip, and each can be used alone. The design
+specification's section Resets gives their full effect. In short:
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Driven by
+     - Effect alone
+   * - ``rst_n``
+     - board, active low, at least 4 ``core_clk`` cycles
+     - Resets everything but the TAP. Settings return to their reset values, BIST results clear, a
+       frame in flight is lost, and the next frame only loads the background.
+   * - ``tap_trst_n``
+     - board or JTAG probe, active low
+     - Resets the TAP alone (Test-Logic-Reset, IDCODE selected). A running BIST and the data path go
+       on.
+   * - ``CTRL.camera_reset``
+     - SPI write to ``CTRL`` bit 1
+     - Holds the camera interface and the pixel FIFO in reset. The frame in flight is dropped and
+       counted, and the background is kept.
+   * - BIST hold
+     - a BIST start through the TAP
+     - Holds the data path from the FIFO's read side to the host interface in reset until the next
+       ``rst_n``.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain. The
+host interface takes its reset synchronously, so ``core_clk`` must run while ``rst_n`` is low. After
+the release the SPI port takes a transfer whose ``spi_cs_n`` falls 3 or more ``core_clk`` cycles
+later, and the camera port a frame whose ``cam_fval`` rises 4 ``core_clk`` and 3 ``cam_clk`` cycles
+or more later (interface specification, section SPI registers). When ``tap_trst_n`` is released,
+``tap_tms`` must be high so that the TAP stays in Test-Logic-Reset. In test mode every internal
+reset follows the ``rst_n`` pad directly, so the tester holds ``rst_n`` high through shift and
+capture.
+
+Board budgets
+=============
+
+Every budget is at the chip's pins. The interface specification's section Pin timing states them,
+and the constraints of each mode hold them at every sign-off corner.
+
+.. list-table:: Pin budgets (slack: whole sign-off, commit 26dd790)
+   :header-rows: 1
+   :widths: 22 16 36 26
+
+   * - Pins
+     - Reference
+     - Budget at the pins
+     - Sign-off slack
+   * - ``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``
+     - ``cam_clk`` rising
+     - change no earlier than 1 ns and settle no later than 7 ns after the edge
+     - at least +1.104 ns setup and +0.108 ns hold (worst paths of the chip)
+   * - ``host_data``, ``host_valid``
+     - ``host_clk`` rising
+     - valid 7.5 ns after the edge at most, and held until the next rising edge (0 ns hold)
+     - output hold +0.318 ns (``host_valid``, fast corner)
+   * - ``tap_tms``, ``tap_tdi``
+     - ``tap_tck`` rising
+     - settle 20 ns after the edge at most
+     - at least +1.104 ns setup
+   * - ``tap_tdo``
+     - ``tap_tck`` falling
+     - valid 5 ns after the falling edge at most (20 ns after the rising edge)
+     - +0.213 ns setup, the chip's worst path
+   * - tester inputs in scan (``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``, ``scan_en``,
+       ``test_mode``)
+     - the 25 MHz tester clock
+     - 16 ns
+     - at least +0.108 ns hold
+   * - tester outputs in scan (``host_data``, ``host_valid``, ``host_clk``)
+     - the 25 MHz tester clock
+     - 16 ns
+     - output hold +2.167 ns (fast corner)
+   * - ``rst_n``, ``host_ready``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - asynchronous
+     - none at the pins (see below)
+     - 
+
+The budgets include no board skew. At the fast corner the host outputs change only 0.318 ns after
+``host_clk`` at the pins, and that margin must cover the host's own hold time and any skew between
+the ``host_clk`` trace and the data traces, so we route the host bus as a matched group. Skew
+between ``cam_clk`` and the camera bus likewise comes out of the camera's 1 ns hold budget.
+
+Every output is timed into 2 pF, the most that the 16 mA output pad's slow-corner Liberty allows
+(2.095 pF at a 1.2 ns transition). The worst output transition in the sign-off is 1.175 ns on
+``host_data[4]``. A heavier board net needs a buffer on the board. ``tap_tdo`` keeps only 0.213 ns
+of its 5 ns, so at 20 MHz a TDO net over 2 pF, or a ``tap_tck`` high phase longer than half the
+period, takes more than that margin.
+
+The sign-off models every input as driven by a strong buffer (sg13g2_buf_4), that is with sharp
+edges. Board drivers with slow edges, long unterminated traces or series resistors that slow the
+edge are not covered, and the camera and TAP budgets assume edges at least as fast.
+
+The SPI pins pass through two-flop synchronizers on ``core_clk``, so their timing is set by the
+oversampling and not by a constraint. Reading the RTL and the constraints gives the following.
+``spi_mosi`` must be stable from one ``core_clk`` cycle before to two cycles after each rising
+``spi_sclk`` edge, which a mode 0 master meets by changing it on the falling edge. ``spi_miso``
+changes two to three ``core_clk`` cycles after the falling ``spi_sclk`` edge, plus at most 8.333 ns
+of output path and about 2.5 ns of clock insertion delay at the slow corner, so it is valid about 36
+ns after the falling edge. At 10 MHz that leaves the master about 14 ns for its own setup and the
+board. ``spi_cs_n`` must stay high for at least 4 ``core_clk`` cycles between transfers. These SPI
+figures are derived, not measured by a timing run.
+
+``host_ready`` is synchronized too. When the host lowers it, up to 8 more transfers (two queue
+words) can follow, so the host must still have room for them. A camera line shorter than the first
+line of its frame needs a longer line blanking, as the interface specification's section Camera port
+explains.
+
+Bring-up
+========
+
+The steps below take a new board from power-up to its first records. The settings' meaning and the
+record formats are in the interface specification, sections SPI registers and Records.
+
+#. Tie ``scan_en`` and ``test_mode`` low, hold ``rst_n`` and ``tap_trst_n`` low with ``tap_tms``
+   high, and apply ``VDD`` and ``IOVDD``.
+#. Start ``core_clk`` at 120 MHz, and ``cam_clk`` if the camera is ready. Keep ``rst_n`` low for at
+   least 4 ``core_clk`` cycles once the clock runs, then release it. Release ``tap_trst_n``.
+#. Check the TAP. An IR scan captures 0001, and a 32-bit DR scan after Test-Logic-Reset reads the
+   IDCODE.
+#. Check the SPI port (mode 0, at most 10 MHz) by reading ``ID`` and the reset values of the
+   settings.
+#. Write ``THRESHOLD``, ``MIN_AREA`` and ``LINK_DISTANCE`` if the reset values do not suit the
+   optics. A write takes effect at the next frame. ``CTRL.enable`` is 1 after reset.
+#. Raise ``host_ready`` and start the camera. The first frame after any reset or BIST only loads
+   the background, so its only record is a trailer with no objects, and ``STATUS`` bit 3 sets.
+#. From the second frame on, objects give records. ``FRAME_COUNT`` counts trailers, and
+   ``DROP_COUNT`` should stay at 0 at up to 4,000 frames per second while the host keeps up.
+   ``MAX_FRAME_CYCLES`` shows the worst frame's tracing time against the 21,808 cycles that the
+   frame budget allows.
+
+.. list-table:: Expected readings at bring-up
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Reading
+     - Value
+     - Checked by
+   * - TAP IR capture
+     - 0001
+     - bench ``test=bist``
+   * - TAP ``IDCODE``
+     - 0x14B43001
+     - bench ``test=bist``
+   * - SPI read of ``ID``: command byte 0x80, then 16 bits
+     - 0x4B43
+     - bench ``test=settings``
+   * - ``CTRL``, ``THRESHOLD``, ``MIN_AREA``, ``LINK_DISTANCE`` after reset
+     - 0x0001, 0x0014, 0x0010, 0x0010
+     - bench ``test=settings``
+   * - ``STATUS`` after reset
+     - 0x0000
+     - bench ``test=settings``
+   * - first queue word (trailer of frame 0, no objects)
+     - 0xC000000000000000, sent as 0xC000, 0x0000, 0x0000, 0x0000
+     - frame 0 of every bench case
+   * - trailer of frame 1 with no objects
+     - 0xC000400000000000
+     - from the trailer format
+
+An SPI write is the command byte with bit 7 clear followed by the 16-bit value, most significant bit
+first. For example, a threshold of 30 is written as the bytes 0x02, 0x00, 0x1E.
+
+Production test
+===============
+
+Production test has two parts. Scan covers the logic, and the memory BIST covers the ten SRAM macros
+with their wrappers. The TAP has no boundary-scan register, so the board's connections to the chip
+cannot be tested through it.
+
+Scan
+----
+
+Full scan has eight chains of every flip-flop in the core and pixel domains except the TAP's. Each
+chain starts on pixel-clock flops, passes one lockup latch, and ends on core-clock flops. The scan
+description in the hand-off views gives every element in order, the scan pins and the lockup
+latches.
+
+.. list-table:: Scan chains (scan description of the layout of commit 6d92a42)
+   :header-rows: 1
+   :widths: 12 20 20 16 16 16
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - of which on ``cam_clk``
+     - Lockup latches
+   * - 0
+     - ``cam_data[0]``
+     - ``host_data[0]``
+     - 1,182
+     - 59
+     - 1
+   * - 1
+     - ``cam_data[1]``
+     - ``host_data[1]``
+     - 1,182
+     - 80
+     - 1
+   * - 2
+     - ``cam_data[2]``
+     - ``host_data[2]``
+     - 1,182
+     - 85
+     - 1
+   * - 3
+     - ``cam_data[3]``
+     - ``host_data[3]``
+     - 1,183
+     - 86
+     - 1
+   * - 4
+     - ``cam_data[4]``
+     - ``host_data[4]``
+     - 1,182
+     - 41
+     - 1
+   * - 5
+     - ``cam_data[5]``
+     - ``host_data[5]``
+     - 1,182
+     - 1
+     - 1
+   * - 6
+     - ``cam_data[6]``
+     - ``host_data[6]``
+     - 1,182
+     - 1
+     - 1
+   * - 7
+     - ``cam_data[7]``
+     - ``host_data[7]``
+     - 1,183
+     - 1
+     - 1
+   * - all
+     -
+     -
+     - 9,458
+     - 354
+     - 8
+
+The tester sets ``test_mode`` to 1 and drives ``core_clk`` and ``cam_clk`` from one 25 MHz clock
+with the same waveform, because the chains cross from one clock tree to the other. ``scan_en`` is 1
+for shift and 0 for the capture cycle, ``rst_n`` stays high, and ``tap_trst_n`` stays low (the TAP
+is not in the chains). A lockup latch adds no shift cycle, so a load or unload takes 1,183 cycles,
+47.3 us at 25 MHz. Shift and capture through every chain pass in the shift simulation of the final
+netlist (``make scan-sim-final``, commit 6d92a42). No test patterns have been generated yet, so the
+pattern count, the test time and the fault coverage are open.
+
+Memory BIST
+-----------
+
+The BIST runs at speed, so the tester supplies ``core_clk`` at 120 MHz, holds ``test_mode`` and
+``scan_en`` low, and releases ``rst_n`` before it starts. It is started and read through the TAP
+with ``tap_tck`` at up to 20 MHz. Data shift least significant bit first, and the 4-bit instruction
+codes are those of the interface specification's section TAP.
+
+.. list-table:: BIST through the TAP
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Step
+     - TAP action
+     - Expected
+   * - 1
+     - ``tap_trst_n`` low then high with ``tap_tms`` high, then to Run-Test/Idle
+     - 
+   * - 2
+     - IR scan of ``BIST_START`` (0x8), then a 1-bit DR scan with ``tap_tdi`` = 1
+     - the DR captures 0, and the BIST starts at Update-DR
+   * - 3
+     - IR scan of ``BIST_STATUS`` (0x9), 12-bit DR scan
+     - 0x002 (running) while the BIST runs
+   * - 4
+     - repeat the DR scan until bit 0 (done, the first bit out) reads 1
+     - done within 40,000 ``core_clk`` cycles (333 us)
+   * - 5
+     - 12-bit DR scan of ``BIST_STATUS``
+     - 0xFFD: done, not running, ten pass bits
+   * - 6
+     - pulse ``rst_n`` low
+     - ``BIST_STATUS`` reads 0x000 again
+
+A tester may also wait 40,000 ``core_clk`` cycles and read once. A failing macro shows as a 0 in its
+pass bit, ``BIST_STATUS`` bit 2 for ``bg0`` up to bit 11 for ``event``, in the order of the
+interface specification's ``BIST_RESULT`` register. Over SPI, ``BIST_RESULT`` reads 0x83FF and
+``STATUS`` 0x0006 after a passing BIST, and ``STATUS`` reads 0x0000 while it runs. A second
+``BIST_START`` during a BIST is ignored, and ``tap_trst_n`` does not stop it. The data path stays
+held until ``rst_n``, after which the first frame only loads the background.
+
+.. list-table:: BIST results
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Figure
+     - Value
+     - Run
+   * - BIST length, start to done seen through the TAP
+     - 36,925 cycles (307.7 us), limit 40,000
+     - whole sign-off, commit 26dd790
+   * - Readout of the steps above, on the RTL and on the final netlist
+     - as expected, every macro passes
+     - bench ``test=bist`` and sign-off ``gatesim``, whole sign-off, commit 26dd790
+   * - Planted fault: ``A_WEN`` of ``bg0`` stuck at 0
+     - caught by the BIST
+     - sign-off ``faults``, whole sign-off, commit 26dd790
+
+Power and IR drop
+=================
+
+Power was measured at ``typ_1p20V_25C`` with activity from the bench on the final netlist, for both
+workloads that the design review names. Full-parallel BIST, with all ten macros accessed every
+cycle, sets the grid's load. Dense frames are the normal worst case in operation. The IR drop is the
+static drop from the ``VDD`` and ``VSS`` bond pads to the worst cell, against the specification's
+1.6%.
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+   :widths: 20 22 16 18 24
+
+   * - Workload
+     - Window
+     - Core power
+     - Static IR drop
+     - Run
+   * - BIST, ``bist`` mode
+     - 121,369 to 429,060 ns of bench ``test=bist``
+     - 100.7 mW (macros 56.0, registers 28.5, clock 11.3)
+     - 0.462% (5.54 mV) on ``VDD``, 0.460% on ``VSS``
+     - sign-off ``power`` and ``ir``, whole sign-off, commit 26dd790
+   * - dense frames, ``func`` mode
+     - 160,752 to 1,123,020 ns of bench ``test=workload``
+     - 41.4 mW
+     - 0.245% (2.9 mV)
+     - sign-off ``power`` and ``ir`` alone on the same layout (run record: bench run time)
+
+For the board these give an average ``VDD`` current of 84 mA during a BIST and 34.5 mA in dense
+operation, or 14.0 mA and 5.8 mA for each of the six ``VDD`` pads if they share it evenly. The
+``IOVDD`` current was not analysed. The host bus sets an upper estimate: 17 data and valid outputs
+that change at most once per ``host_clk`` cycle and ``host_clk`` itself, each into 2 pF at 3.3 V,
+draw at most 17 x 2 pF x (3.3 V)^2 x 30 MHz + 2 pF x (3.3 V)^2 x 60 MHz = 12.4 mW, or 3.8 mA. This
+is an estimate and not a run, and it leaves out the pad cells' own current.
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views of the routed chip in ``build/handoff/``, the scan
+description among them. Their list is kept with that target and is not repeated here.
+
+Known limits
+============
+
+.. list-table:: Known limits and what was not run
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Sign-off verdict
+     - The whole sign-off of commit 26dd790 reads OPEN, because ``routing:top_layer`` counted the 52
+       signal ports, which are the bond pads on TopMetal2. The limits revised at commit aff812b drop
+       that bar, and the routing-layer check holds every signal wire to Metal1 to Metal5. The whole
+       sign-off has not run on the revised limits yet.
+   * - Density fill in timing
+     - The fill goes into the GDS after extraction, so the sign-off's timing does not see it. Timing
+       with the fill as grounded metal gives +0.208 ns setup and +0.108 ns hold
+       (``make fill-timing-check``, commit 9c99dc6).
+   * - DRC
+     - Clean with the main, density and extra rules, but the macros, bond pads, corner and filler
+       cells are black boxes, not checked inside. The kit's extra rules ran once, outside the whole
+       sign-off (sign-off ``drc`` alone on the same GDS), and gave only 886 markers inside the black
+       boxes where a bond pad meets its pad cell.
+   * - Antenna
+     - Not checked at the inputs of bondpad_70x70 and sg13g2_IOPadOut16mA, whose LEF has no gate
+       area.
+   * - IR drop
+     - Static only, with ideal supplies at the bond pads, so bond wires and package are left out.
+       ``IOVDD`` and ``IOVSS`` are not analysed, nor the pads' own current, nor the drop during scan
+       shift.
+   * - Power
+     - At the typical corner only, from activity without cell delays, so glitch power is left out.
+       Scan shift power has not been measured.
+   * - Output switching
+     - Simultaneous switching of the 18 host outputs (16 mA pads) has not been analysed.
+   * - Inputs
+     - Modelled as driven by a strong buffer. Slow board edges and the input cell's thresholds are
+       not covered.
+   * - Supplies
+     - No power-up order or decoupling analysis has been run.
+   * - ESD and latch-up
+     - Rest on the kit's pad cells. No check of our own has been run.
+   * - Scan
+     - No test patterns, pattern count or fault coverage yet. Only the shift and capture simulation
+       has been run.
+   * - Event queue
+     - A surviving mutant delays an open grant by up to 3 cycles, which no specified figure bounds.
+   * - Package and silicon
+     - No package, bonding diagram or package model has been chosen, and there is no silicon.
