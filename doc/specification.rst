@@ -255,9 +255,19 @@ The event queue keeps records in the ``event`` macro as a circular FIFO of 64-bi
 engine opens a record, the queue reserves its three header words and the chain-code words, fills the
 chain codes as they arrive, writes the header once the linker has finished the object, and only then
 makes the record visible to the host interface. A record is therefore never sent half-written, and
-the hull does not wait for the linker before streaming codes. If the host stalls until the queue is
-full, the queue grants no new record, the hull and tracer stop, and the front end drops frames until
-space returns. Dropped frames are counted, never lost silently.
+the hull does not wait for the linker before streaming codes.
+
+After the few cycles it needs to size a record, the queue grants an open as soon as the whole record
+fits, no other record is open, the linker holds no token and three cycles have passed since the last
+linked token. The last two conditions keep a trailer that is still in the linker ahead of the next
+frame's first record. Nothing else holds a grant back, in particular not the host interface or the
+time since the previous frame. The trace interval of a frame (``FRAME_CYCLES``, see Frame budget) is
+therefore fixed by its mask and settings, as long as its mask buffer reaches an idle tracer and the
+queue has room for its records. The testbench sends one mask four times, each time one core cycle
+later against the frame before, and requires the same ``FRAME_CYCLES`` from all four.
+
+If the host stalls until the queue is full, the queue grants no new record, the hull and tracer stop,
+and the front end drops frames until space returns. Dropped frames are counted, never lost silently.
 
 Frame budget
 ============
@@ -266,6 +276,9 @@ At 4,000 frames per second a frame lasts 30,000 core cycles. Subtraction takes 8
 pixels, two a cycle), which leaves 21,808 cycles for tracing, hull, linking and queuing, measured from
 the frame's last mask write to its trailer being queued. The ``FRAME_CYCLES`` and
 ``MAX_FRAME_CYCLES`` registers measure exactly this interval in hardware, and the testbench reads them.
+
+The tracer and the hull engine form a pipeline, so each object costs the slower of the two. For the
+contours of real cells that is the hull engine.
 
 .. list-table::
    :header-rows: 1
@@ -281,12 +294,34 @@ the frame's last mask write to its trailer being queued. The ``FRAME_CYCLES`` an
    * - clearing
      - one write per tile the object covers
    * - hull pass and Melkman, overlapped with the next walk
-     - ``L`` plus about 6 per polygon point
-   * - 12 objects of 512 moves, worst case
-     - about 12,000
+     - ``L`` plus about 8 per polygon point
 
-Discarded specks cost their own walk and clearing only once, so 60 specks of 10 x 10 pixels add about
-3,000 cycles. The host bus drains a full frame of records in about 2,700 core cycles.
+The worst case that the specification allows is ``MAX_OBJECTS`` (11) objects whose walks fill the
+512-word contour buffer, with as much debris below ``MIN_AREA`` as the region holds beside them. A
+256 x 64 region only has room for such walks in thin shapes, so the workload run of the testbench
+(``+test=workload``) uses combs of 31 lines, each a spine two pixels wide with 16 teeth of 15 pixels
+(``L`` = 512, 62 polygon points). It sends them alone and then below 60 specks of 10 x 10 pixels,
+which ``MIN_AREA`` = 120 discards, and it prints ``FRAME_CYCLES`` for every frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame of the workload run
+     - ``FRAME_CYCLES``
+   * - first frame, background load only
+     - 269
+   * - 11 elliptical cells of 50 to 64 moves, the worst of four
+     - 5,491
+   * - 11 combs of 512 moves
+     - 11,848
+   * - the same combs with 60 specks of 10 x 10
+     - 17,808
+
+After the scan and the first walk each comb takes about 1,000 cycles, which is the hull pass of 512
+moves and 62 polygon points. Discarded specks cost their own walk, moments and clearing once and never
+reach the hull, so the 60 specks add 5,960 cycles, about 100 each. The worst frame leaves 4,000 of the
+21,808 cycles to spare. Its 11 records of 28 words and its trailer make 309 queue words, which the
+host bus drains at eight core cycles a word, in 2,472 cycles.
 
 Clocks
 ======

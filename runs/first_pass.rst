@@ -198,8 +198,11 @@ in the mutated netlist and run by hand against scratch cases outside the bench:
    * - 3, ``event_queue`` ``holdoff != 0`` stuck at 1
      - Not caught, and a real change: the counter wraps and an open is granted up to 3 cycles later.
        On the workload ``trace_cycles`` went from 5,491 to 5,493. No specified figure bounds this
-       latency below the 21,808-cycle frame budget, so the bench has no check that sees it. Listed
-       as a weakness of the bench.
+       latency below the 21,808-cycle frame budget, so the bench had no check that sees it. Caught
+       since: the specification now bounds the grant (section Linker and records), and the
+       ``specks_long`` run sends one mask four times, one core cycle apart, and requires the same
+       ``FRAME_CYCLES`` from all four (the mutant gives 1,199, 1,199, 1,198 and 1,200; the design
+       1,198 every time).
    * - 13, ``u_event`` ``pin_address[1]`` inverted
      - Equivalent: it permutes the word addresses of the functional port only, and the queue reads
        only words written through that port since reset. The BIST's March uses the BIST address

@@ -102,12 +102,22 @@ module kirkconnel_tb;
     end
   end
 
+  // A frame that must start at a given core_clk edge holds cam_clk low until camera_rise_ns
+  real camera_rise_ns;
+
   initial begin
     cam_clk = 1'b0;
+    camera_rise_ns = 0.0;
     #3.1;
     forever begin
       #(CAM_PERIOD_NS / 2.0);
-      cam_clk = ~cam_clk;
+      cam_clk = 1'b1;
+      #(CAM_PERIOD_NS / 2.0);
+      cam_clk = 1'b0;
+      if (camera_rise_ns > $realtime + CAM_PERIOD_NS / 2.0) begin
+        #(camera_rise_ns - $realtime - CAM_PERIOD_NS / 2.0);
+      end
+      camera_rise_ns = 0.0;
     end
   end
 
@@ -285,12 +295,20 @@ module kirkconnel_tb;
   endfunction
 
   // Frame k starts a gap after frame k-1 ends, or a frame period (30,000 core cycles unless the run sets
-  // another) after it started for a gap of 0
+  // another) after it started for a gap of 0. Bit 15 of a gap marks a frame with the mask of the frame before.
   longint frame_period;
+
+  function automatic int frame_gap(input int k);
+    return int'(settings_memory[4 + k][14:0]);
+  endfunction
+
+  function automatic bit same_mask(input int k);
+    return k > 0 && k < case_frames && settings_memory[4 + k][15];
+  endfunction
 
   function automatic longint frame_start_after(input int k, input longint previous_start, input longint previous_end);
     int gap;
-    gap = int'(settings_memory[4 + k]);
+    gap = frame_gap(k);
     if (gap == 0) begin
       return (previous_start + frame_period > previous_end) ? previous_start + frame_period : previous_end;
     end
@@ -415,12 +433,92 @@ module kirkconnel_tb;
     end
   endtask
 
+  // A frame with the mask of the frame before it must take the same FRAME_CYCLES, because the trace interval
+  // depends on the mask alone. Such a group goes out with a fixed camera timing, each frame first sampled mid-way
+  // between two core_clk edges. Repeat j starts 16 * gap + j core cycles after the frame before, so that from
+  // one repeat to the next the first record is opened one cycle later against the trailer before it. Frame
+  // numbers are case frame numbers here, since run_case starts from reset.
   task automatic send_case_frames(input int first, input int last);
+    int          saved_porch;
+    int          saved_blank_min;
+    int          saved_blank_max;
+    int          saved_gap_percent;
+    int          repeat_index;
+    longint      group_start;
+    logic [15:0] group_cycles;
+
+    repeat_index = 0;
+    group_start = 0;
+    group_cycles = '0;
     for (int k = first; k <= last; k++) begin
-      if (k > 0) begin
-        wait_frame_slot(k);
+      if (!same_mask(k) && !same_mask(k + 1)) begin
+        if (k > 0) begin
+          wait_frame_slot(k);
+        end
+        send_frame(k);
+        continue;
       end
+
+      if (same_mask(k)) begin
+        repeat_index = repeat_index + 1;
+        group_start = group_start + 16 * frame_gap(k) + repeat_index;
+      end else begin
+        if (k > 0) begin
+          wait_frame_slot(k);
+        end
+        repeat_index = 0;
+        @(negedge core_clk);
+        group_start = core_cycle + 8;
+      end
+      camera_start_at(group_start);
+
+      saved_porch = camera_front_porch;
+      saved_blank_min = camera_blank_min;
+      saved_blank_max = camera_blank_max;
+      saved_gap_percent = camera_dval_gap_percent;
+      camera_style(1, 4, 4, 0);
       send_frame(k);
+      camera_style(saved_porch, saved_blank_min, saved_blank_max, saved_gap_percent);
+      check_group_cycles(k, repeat_index, group_cycles);
+    end
+  endtask
+
+  // The next frame is first sampled mid-way after the core_clk rise that makes core_cycle equal to start_cycle
+  task automatic camera_start_at(input longint start_cycle);
+    @(negedge core_clk);
+    if (core_cycle > start_cycle - 4) begin
+      report_error($sformatf("frame start at core cycle %0d missed, now %0d", start_cycle, core_cycle));
+    end
+    while (core_cycle < start_cycle - 4) begin
+      @(negedge core_clk);
+    end
+    camera_rise_ns = $realtime + 4.0 * core_period_ns;
+  endtask
+
+  task automatic check_group_cycles(input int k, input int repeat_index, inout logic [15:0] group_cycles);
+    logic [15:0] cycles;
+    longint      limit;
+
+    limit = core_cycle + 200000;
+    while (last_trailer_number < k && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (last_trailer_number < k) begin
+      report_error($sformatf("no trailer of frame %0d, so its FRAME_CYCLES was not read", k));
+      return;
+    end
+
+    spi_read(REG_FRAME_CYCLES, cycles);
+    if (repeat_index == 0) begin
+      $display("INFO frame %0d: FRAME_CYCLES %0d", k, cycles);
+      group_cycles = cycles;
+    end else begin
+      $display("INFO frame %0d: FRAME_CYCLES %0d, the mask of frame %0d, repeat %0d", k, cycles, k - repeat_index,
+               repeat_index);
+      if (cycles !== group_cycles) begin
+        report_error($sformatf("FRAME_CYCLES %0d for the mask of frame %0d, which took %0d", cycles,
+                               k - repeat_index, group_cycles));
+      end
     end
   endtask
 
@@ -739,12 +837,17 @@ module kirkconnel_tb;
     end
   endtask
 
-  // SPI master, mode 0
+  // SPI master, mode 0; one transfer at a time when several processes share it
   realtime spi_deselect_time;
+  bit      spi_busy;
 
   task automatic spi_transfer(input logic read, input logic [6:0] address, input logic [15:0] write_data,
                               input int bits, output logic [15:0] read_data);
     logic [23:0] command;
+    while (spi_busy) begin
+      @(posedge core_clk);
+    end
+    spi_busy = 1'b1;
     command = {read, address, write_data};
     read_data = 16'h0000;
     if ($realtime - spi_deselect_time < spi_half_ns) begin
@@ -767,6 +870,7 @@ module kirkconnel_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     spi_deselect_time = $realtime;
+    spi_busy = 1'b0;
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
@@ -1218,28 +1322,55 @@ module kirkconnel_tb;
     real total;
     total = 0.0;
     for (int k = 0; k < case_frames; k++) begin
-      total = total + ((settings_memory[4 + k] == 0) ? real'(frame_period)
-                                                      : 20000.0 + 16.0 * real'(settings_memory[4 + k]));
+      total = total + ((frame_gap(k) == 0) ? real'(frame_period) : 20000.0 + 16.0 * real'(frame_gap(k)));
     end
     return total + 40000.0;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
   // workload
+  bit workload_sent;
+
   task automatic run_workload();
     logic [15:0] max_frame_cycles;
     logic [15:0] frame_cycles;
     logic [15:0] drop_count;
+    logic [15:0] worst_cycles;
 
     load_case("workload");
     set_watchdog(case_cycles() * 1.5 + 500000.0);
     camera_style(2, 8, 8, 0);
+    workload_sent = 1'b0;
+    worst_cycles = '0;
+
     // the dense window for power: from the first frame with cells to the end of the run
     fork
-      run_case("workload", -1);
+      begin
+        run_case("workload", -1);
+        workload_sent = 1'b1;
+      end
       begin
         wait (camera_frame == 1);
         $display("FIGURE dense_start_ns %0d", longint'($realtime));
+      end
+
+      // FRAME_CYCLES of every frame, read while the next frame comes in; frames start 30,000 cycles apart
+      begin
+        for (int k = 0; k < case_frames && !workload_sent; k++) begin
+          wait (last_trailer_number >= k || workload_sent);
+          if (last_trailer_number >= k) begin
+            spi_read(REG_FRAME_CYCLES, frame_cycles);
+            $display("INFO frame %0d: FRAME_CYCLES %0d", k, frame_cycles);
+            if (frame_cycles > worst_cycles) begin
+              worst_cycles = frame_cycles;
+            end
+            if (real'(frame_cycles) > latency_last
+                || real'(frame_cycles) < latency_last - real'(FRAME_CYCLES_SLACK)) begin
+              report_error($sformatf("frame %0d: FRAME_CYCLES %0d against %0.0f cycles at the pins", k, frame_cycles,
+                                     latency_last));
+            end
+          end
+        end
       end
     join
     $display("FIGURE dense_end_ns %0d", longint'($realtime) + 1);
@@ -1248,6 +1379,7 @@ module kirkconnel_tb;
     spi_read(REG_FRAME_CYCLES, frame_cycles);
     spi_read(REG_DROP_COUNT, drop_count);
     check_equal(drop_count, trailer_drops_total, "DROP_COUNT against the trailers' drops");
+    check_equal(max_frame_cycles, worst_cycles, "MAX_FRAME_CYCLES against the largest FRAME_CYCLES read");
     if (latency_count > 0) begin
       $display("INFO last pixel to trailer at the pins: mean %0.0f, worst %0.0f core cycles over %0d frames",
                latency_sum / latency_count, latency_max, latency_count);
