@@ -2,10 +2,10 @@ name,figure,value
 kirkconnel,bench_bist_cycles,36925
 kirkconnel,bench_bist_end_ns,429060
 kirkconnel,bench_bist_start_ns,121369
-kirkconnel,bench_dense_end_ns,1.12302e+06
+kirkconnel,bench_dense_end_ns,1.72718e+06
 kirkconnel,bench_dense_start_ns,160752
 kirkconnel,bench_dropped_frames,0
-kirkconnel,bench_trace_cycles,5491
+kirkconnel,bench_trace_cycles,17808
 kirkconnel,cell_area_um2,929016
 kirkconnel,core_area_um2,3.77741e+06
 kirkconnel,die_area_um2,7.77395e+06
