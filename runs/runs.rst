@@ -93,3 +93,21 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 929,016
      - 26dd790
+   * - `closure <closure.rst>`_, revised limits, worst frame, own checks' faults; clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.213 (+0.208 with fill)
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 929,016
+     - 77fc594
+   * - `release 1.0 <release_1_0.rst>`_, release run and hand-off views, same clean checkout
+     - whole sign-off with ``--release``: SIGNOFF PASS
+     - +0.213
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 929,016
+     - 77fc594

@@ -15,46 +15,49 @@ the camera and host pads on the south edge, and the core ring with its straps to
 
 ## Status
 
-The chip is **not signed off**. It is routed to a GDS with density fill and seal ring, and the whole
-sign-off has run on it in the `func`, `bist`, `shift` and `capture` modes at every corner (commit
-26dd790; its layout is that of commit 6d92a42, since no RTL, constraint or flow file changed in
-between). That run read OPEN: 29 checks passed and `routing:top_layer`, whose limit counts the pads'
-ports, failed and is on `signoff/pending`. RTL freeze is declared (below). The figures below come from
-that run unless the row names another.
+The chip is **signed off**. From a clean checkout of commit 77fc594 with an empty `build/`,
+`make signoff` rebuilt the chip to its GDS (the same layout as commit 6d92a42), and the whole
+sign-off read SIGNOFF PASS in the `func`, `bist`, `shift` and `capture` modes at every corner, with
+every own check passing. The release run of the sign-off (`--release`) on the same files also read
+SIGNOFF PASS, and `signoff/pending` is empty. The figures below come from that clean run unless the
+row names another (run records: closure, release 1.0).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output); +1.104 ns register to register (commit 6d92a42) | whole sign-off, commit 26dd790 |
-| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.108 ns; net capacitance +2.7% | `make fill-timing-check`, commit 9c99dc6 |
-| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.108 ns | whole sign-off, commit 26dd790 |
-| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.042 ns `cam_clk`, 0.114 ns `core_clk`, 0.294 ns `tap_tck` (the TDO register on its own inverter) | sign-off `clocks`, commit 6d92a42 |
-| Memory clock lead over the wrapper registers | about 1.2 ns | 1.21 to 1.30 ns | clock report, commit 6d92a42 |
-| Cells | about 33,000 | 32,964 logic cells; 44,144 standard cells routed | sign-off `size`, commit 6d92a42 |
-| Core utilization | 52% at RTL freeze | 52.0% placed, 53.0% routed | floorplan check and sign-off, commit 6d92a42 |
-| Frame processing, worst frame of the workload | 21,808 cycles | 5,491 cycles | sign-off bench, commit 26dd790 |
-| Dropped frames in the workload | 0 | 0 | sign-off bench, commit 26dd790 |
-| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench, commit 26dd790 |
-| Bench run time, all runs | 40 s | 28.5 s (8 runs, 889,175 core cycles); 30.2 s in a run of the function checks alone; 41 s once, in a run beside three DRC jobs | whole sign-off, commit 26dd790 |
-| Coverage of lines and branches | 90% | 99.2% and 99.1% | sign-off `coverage`, commit 26dd790 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 (five survivors, see the first pass record) | sign-off `mutants`, commit 26dd790 |
-| Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation, commit 6d92a42 |
-| Static IR drop | 1.6% at the workload's power | 0.462% over the BIST (100.7 mW); 0.245% over the dense frames (41.4 mW) | sign-off `power` and `ir` (BIST: whole sign-off, commit 26dd790; dense frames: run of `power` and `ir` alone on the same files) |
-| DRC | no violation | none (main and density rules); none with the kit's extra rules too | whole sign-off, commit 26dd790; extra rules: sign-off `drc` alone with `extra_rules = true`, same GDS |
-| LVS | clean | 26 of 26 items pass | whole sign-off, commit 26dd790 |
-| Signal routing layers | Metal1 to Metal5 | every signal wire on Metal1 to Metal5; the 52 signal pads' ports on TopMetal2 fail `routing:top_layer` | routing-layer check and sign-off, commit 6d92a42 |
-| BIST read through the TAP on the final netlist | passes on every macro | passes (bench `test=bist` in `gatesim`) | whole sign-off, commit 26dd790 |
-| Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final`, commit 6d92a42 |
+| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output); +1.104 ns register to register | clean run, commit 77fc594 |
+| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.108 ns | `make fill-timing-check`, clean run |
+| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.108 ns | clean run |
+| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.294 ns at most (`tap_tck`, the TDO register on its own inverter) | sign-off `clocks`, clean run |
+| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.209 to 1.299 ns | clock report, clean run |
+| Cells | about 33,000 (size check: at most 66,000) | 32,964 logic cells; 44,144 standard cells routed | sign-off `size`, clean run |
+| Die area at RTL freeze | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um) | sign-off `goals`, clean run |
+| Core utilization | 52% at RTL freeze | 52.0% placed, 53.0% routed | floorplan check and sign-off, clean run |
+| Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | sign-off bench, clean run |
+| Dropped frames in the workload | 0 | 0 | sign-off bench, clean run |
+| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench, clean run |
+| Bench run time, all runs | 40 s | 37.9 s beside the release run; 35.4 s in the release run; 27.9 s on a quiet machine | clean run; quiet: run of lock, design and bench alone, commit 2842924 |
+| Coverage of lines and branches | 90% | 99.24% and 99.15% | sign-off `coverage`, clean run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (four survivors argued equivalent in the first pass record) | sign-off `mutants`, clean run |
+| Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation, clean run |
+| Static IR drop | 1.6% at the workload's power | 0.462% over the BIST (100.7 mW); 0.245% over the dense frames (41.9 mW) | sign-off `power` and `ir`: BIST in the clean run; dense frames in the run of `power` and `ir` alone that `make views` makes on the same layout |
+| DRC | no violation | none (main and density rules); none with the kit's extra rules too | clean run; extra rules: sign-off `drc` alone with `extra_rules = true`, GDS of commit 6d92a42 |
+| LVS | clean | 26 of 26 items pass | clean run |
+| Signal routing layers | Metal1 to Metal5 | 1,637,686 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check`, clean run |
+| BIST read through the TAP on the final netlist | passes on every macro | passes: status 0xFFD (done, ten pass bits), from four start states | bench `test=bist` in sign-off `gatesim`, clean run |
+| Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final`, clean run |
 
-What is open stands in `signoff/pending`, a row each with its figure:
-
-| Item | Figure | Reason |
-|---|---|---|
-| `routing:top_layer` (sign-off) | 52 ports on TopMetal2 | the limit also counts ports, and the signal pads' ports are the kit's bond pads on TopMetal2; every signal wire is on Metal1 to Metal5, which `make routing-layers-check` confirms |
-| event-queue mutant (own) | up to 3 cycles later | a surviving mutant changes only a latency that no figure bounds, so no bench check sees it |
+The specification's rule that signals route on Metal1 to Metal5 is measured by the project's own
+routing-layer check, since the sign-off's top-layer bar would also count the bond pads' ports on
+TopMetal2. Each own check of the routed chip has been seen to fail on a bad input made for it (run
+record: own checks on bad inputs); four of them are faults in every whole sign-off.
 
 The density fill is added to the GDS after extraction, so the sign-off's own timing does not see
 it; `make fill-timing-check` times a copy of the layout that holds the fill as grounded metal (an
-upper bound on its coupling), and it passes (row above; run record: bench run time).
+upper bound on its coupling), and it passes (row above).
+
+Known weaknesses: the bench's run time has little room under its target when the machine is busy;
+a `host_clk` pulse that begins and ends between two `core_clk` edges would pass the bench's host
+check unseen (run record: bench run time); four mutants survive, argued equivalent but not proved.
 
 ## RTL freeze
 
@@ -70,6 +73,28 @@ from a report, a review or a failing test.
 | Core at 52% utilization | 3,799.68 x 994.14 um (263 rows), 3.777 mm2 | placed at 52.0% |
 | Die | 4,520 x 1,719.90 um, 7.774 mm2 | floorplan |
 
+## Release 1.0
+
+Release 1.0 is commit 77fc594, signed off as above: `make signoff` and the sign-off's release run
+both read SIGNOFF PASS from a clean checkout, with every own check passing and nothing pending (run
+record: release 1.0). `make views` then builds the hand-off views in `build/handoff/` from the layout
+and parasitics that the sign-off judged; they are not committed.
+
+| File in `build/handoff/` | Contents |
+|---|---|
+| `kirkconnel.gds` | the GDS with seal ring and density fill |
+| `kirkconnel.lef` | abstract: outline, bond-pad pins, obstructions |
+| `kirkconnel_CORNER.lib` | timing model at `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C` |
+| `kirkconnel.v`, `kirkconnel_pg.v` | final netlist, without and with supply pins |
+| `kirkconnel_CORNER.spef` | the sign-off's parasitics at each corner |
+| `kirkconnel_MODE.sdc` | constraints of `func`, `bist`, `shift` and `capture` as the sign-off applied them |
+| `kirkconnel_scan.rst`, `.json` | scan description: chains, pins, order, lockup latches, test settings and clocking |
+| `kirkconnel_bist.rst`, `.json` | BIST description: TAP codes, start and readout sequence, pass bits, expected readout |
+| `kirkconnel_ir.rst`, `kirkconnel_timing.rst` | IR drop at both workloads and timing of every mode, from the sign-off run |
+| `manifest.json` | size and SHA-256 of each file, and the commit it was built from |
+
+The notes for chip integration, the board and production test are in `doc/integration.rst`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -80,9 +105,9 @@ from a report, a review or a failing test.
 | `tests/` | model tests, generated cases, scan and reset simulations, planted faults |
 | `constraints/` | one SDC per mode (`func`, `bist`, `shift`, `capture`) built from shared parts |
 | `flow/` | floorplan, pad ring, macro placement, power grid, scan, clock tree, routing and finishing scripts |
-| `scripts/` | the project's own checks (floorplan and scan, shift and reset simulation, routing layers, clock report) and the density fill |
+| `scripts/` | the project's own checks (floorplan and scan, shift and reset simulation, routing layers, clock report), the density fill, the pad table and the hand-off views' generators and check |
 | `signoff/` | the sign-off configuration, the specification's limits, the pending list |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, integration notes and the pad table |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 
@@ -99,6 +124,9 @@ make place       # synthesis, floorplan, scan and global placement into build/ki
 make gds         # on through clock trees, routing, fill and seal ring to the GDS
 make signoff     # the GDS, the whole sign-off and the project's own checks of the routed chip
 make cases       # regenerate tests/cases from the model
+make views       # the hand-off views in build/handoff, after make signoff
+make views-check # every view loaded in its tool and compared with the flat sign-off
+make pad-table   # regenerate doc/pads.rst from the routed layout
 ```
 
 `make ci` runs the model tests, the sign-off function checks (lock, design rules, the testbench,
@@ -110,6 +138,7 @@ design and the floorplan check.
 then the project's own checks of the routed chip: the floorplan, scan chain balance and utilization
 check, the shift simulation through every chain of the final netlist, the four-state reset
 simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
-report, and the timing with the density fill as grounded metal. The BIST read back through the TAP on the final netlist is the bench's `test=bist` run,
-which the sign-off's `gatesim` check runs on the final netlist. `build/` may be a link to a folder
+report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`. The BIST read back through the TAP on the final netlist is the bench's
+`test=bist` run, which the sign-off's `gatesim` check runs on the final netlist. `build/` may be a link to a folder
 elsewhere; every result is rebuilt from the committed files.
