@@ -11,8 +11,9 @@ specification, and its pins, registers and records are in the interface specific
 add what package, board and test engineers need from the routed chip.
 
 Every figure below comes from the routed layout of commit 6d92a42 unless its table names another
-run. The whole sign-off ran on that layout at commit 26dd790, since no RTL, constraint or flow file
-changed in between.
+run. The clean run of commit 77fc594 rebuilt that same layout from an empty build folder and signed
+it off (SIGNOFF PASS in every mode and corner, with every own check passing), since no RTL,
+constraint or flow file changed in between.
 
 Die
 ===
@@ -75,7 +76,7 @@ Supplies
 ========
 
 .. list-table:: Supplies (pads from the routed DEF of commit 6d92a42, voltage ranges from the
-   sign-off corners of the whole sign-off, commit 26dd790)
+   sign-off corners of the clean run, commit 77fc594)
    :header-rows: 1
    :widths: 12 12 18 28 30
 
@@ -206,7 +207,7 @@ Board budgets
 Every budget is at the chip's pins. The interface specification's section Pin timing states them,
 and the constraints of each mode hold them at every sign-off corner.
 
-.. list-table:: Pin budgets (slack: whole sign-off, commit 26dd790)
+.. list-table:: Pin budgets (slack: clean run, commit 77fc594)
    :header-rows: 1
    :widths: 22 16 36 26
 
@@ -467,13 +468,13 @@ held until ``rst_n``, after which the first frame only loads the background.
      - Run
    * - BIST length, start to done seen through the TAP
      - 36,925 cycles (307.7 us), limit 40,000
-     - whole sign-off, commit 26dd790
+     - clean run, commit 77fc594
    * - Readout of the steps above, on the RTL and on the final netlist
      - as expected, every macro passes
-     - bench ``test=bist`` and sign-off ``gatesim``, whole sign-off, commit 26dd790
+     - bench ``test=bist`` and sign-off ``gatesim``, clean run, commit 77fc594
    * - Planted fault: ``A_WEN`` of ``bg0`` stuck at 0
      - caught by the BIST
-     - sign-off ``faults``, whole sign-off, commit 26dd790
+     - sign-off ``faults``, clean run, commit 77fc594
 
 Power and IR drop
 =================
@@ -497,14 +498,15 @@ static drop from the ``VDD`` and ``VSS`` bond pads to the worst cell, against th
      - 121,369 to 429,060 ns of bench ``test=bist``
      - 100.7 mW (macros 56.0, registers 28.5, clock 11.3)
      - 0.462% (5.54 mV) on ``VDD``, 0.460% on ``VSS``
-     - sign-off ``power`` and ``ir``, whole sign-off, commit 26dd790
+     - sign-off ``power`` and ``ir``, clean run, commit 77fc594
    * - dense frames, ``func`` mode
-     - 160,752 to 1,123,020 ns of bench ``test=workload``
-     - 41.4 mW
-     - 0.245% (2.9 mV)
-     - sign-off ``power`` and ``ir`` alone on the same layout (run record: bench run time)
+     - 160,752 to 1,727,180 ns of bench ``test=workload``
+     - 41.9 mW
+     - 0.245% (2.95 mV) on ``VDD``, 0.228% on ``VSS``
+     - sign-off ``power`` and ``ir`` alone on the same layout, made by ``make views`` after the clean
+       run, commit 77fc594
 
-For the board these give an average ``VDD`` current of 84 mA during a BIST and 34.5 mA in dense
+For the board these give an average ``VDD`` current of 84 mA during a BIST and 34.9 mA in dense
 operation, or 14.0 mA and 5.8 mA for each of the six ``VDD`` pads if they share it evenly. The
 ``IOVDD`` current was not analysed. The host bus sets an upper estimate: 17 data and valid outputs
 that change at most once per ``host_clk`` cycle and ``host_clk`` itself, each into 2 pF at 3.3 V,
@@ -526,15 +528,14 @@ Known limits
 
    * - Item
      - State
-   * - Sign-off verdict
-     - The whole sign-off of commit 26dd790 reads OPEN, because ``routing:top_layer`` counted the 52
-       signal ports, which are the bond pads on TopMetal2. The limits revised at commit aff812b drop
-       that bar, and the routing-layer check holds every signal wire to Metal1 to Metal5. The whole
-       sign-off has not run on the revised limits yet.
+   * - Signal routing layers
+     - The sign-off has no top-layer bar, because it would count the bond pads' ports on TopMetal2.
+       The project's routing-layer check holds every signal wire to Metal1 to Metal5 and passes in
+       the clean run, commit 77fc594.
    * - Density fill in timing
      - The fill goes into the GDS after extraction, so the sign-off's timing does not see it. Timing
        with the fill as grounded metal gives +0.208 ns setup and +0.108 ns hold
-       (``make fill-timing-check``, commit 9c99dc6).
+       (``make fill-timing-check``, clean run, commit 77fc594).
    * - DRC
      - Clean with the main, density and extra rules, but the macros, bond pads, corner and filler
        cells are black boxes, not checked inside. The kit's extra rules ran once, outside the whole
@@ -562,7 +563,7 @@ Known limits
    * - Scan
      - No test patterns, pattern count or fault coverage yet. Only the shift and capture simulation
        has been run.
-   * - Event queue
-     - A surviving mutant delays an open grant by up to 3 cycles, which no specified figure bounds.
+   * - Mutants
+     - Four mutants survive the bench. Each is argued to change no port, but none is proved.
    * - Package and silicon
      - No package, bonding diagram or package model has been chosen, and there is no silicon.
