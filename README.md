@@ -35,7 +35,7 @@ row names another (run records: closure, release 1.0).
 | Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | sign-off bench, clean run |
 | Dropped frames in the workload | 0 | 0 | sign-off bench, clean run |
 | BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench, clean run |
-| Bench run time, all runs | 40 s | 37.9 s beside the release run; 35.4 s in the release run; 27.9 s on a quiet machine | clean run; quiet: run of lock, design and bench alone, commit 2842924 |
+| Bench run time, all runs | 40 s | 37.9 s beside the release run; 35.4 s in the release run; 30.4 s in CI; 27.9 s on a quiet machine | clean run; CI on a clean clone of 77fc594; quiet: run of lock, design and bench alone, commit 2842924 |
 | Coverage of lines and branches | 90% | 99.24% and 99.15% | sign-off `coverage`, clean run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (four survivors argued equivalent in the first pass record) | sign-off `mutants`, clean run |
 | Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation, clean run |
