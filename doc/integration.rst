@@ -207,7 +207,7 @@ Board budgets
 Every budget is at the chip's pins. The interface specification's section Pin timing states them,
 and the constraints of each mode hold them at every sign-off corner.
 
-.. list-table:: Pin budgets (slack: clean run, commit 77fc594)
+.. list-table:: Pin budgets (slack in the ``func`` mode: clean run, commit 77fc594)
    :header-rows: 1
    :widths: 22 16 36 26
 
@@ -218,15 +218,16 @@ and the constraints of each mode hold them at every sign-off corner.
    * - ``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``
      - ``cam_clk`` rising
      - change no earlier than 1 ns and settle no later than 7 ns after the edge
-     - at least +1.104 ns setup and +0.108 ns hold (worst paths of the chip)
+     - setup +6.944 ns (``cam_data[11]``, slow corner), hold +1.141 ns (``cam_dval``, fast corner)
    * - ``host_data``, ``host_valid``
      - ``host_clk`` rising
      - valid 7.5 ns after the edge at most, and held until the next rising edge (0 ns hold)
-     - output hold +0.318 ns (``host_valid``, fast corner)
+     - output setup +3.698 ns (``host_data[6]``, slow corner), output hold +0.318 ns
+       (``host_valid``, fast corner)
    * - ``tap_tms``, ``tap_tdi``
      - ``tap_tck`` rising
      - settle 20 ns after the edge at most
-     - at least +1.104 ns setup
+     - setup +26.761 ns, hold +0.167 ns (``tap_tms``, fast corner)
    * - ``tap_tdo``
      - ``tap_tck`` falling
      - valid 5 ns after the falling edge at most (20 ns after the rising edge)
