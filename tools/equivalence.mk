@@ -1,8 +1,14 @@
 # Equivalence of the placed netlist with the RTL
 
+# The placed chip against design.json's RTL; make eco1-equivalence sets these for the ECO's routed
+# netlist against the patched copy
 EQUIVALENCE_DIR = build/kirkconnel/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
-EQUIVALENCE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIVALENCE_DESIGN = design.json
+EQUIVALENCE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIVALENCE_DESIGN)"))["files"]))')
+EQUIVALENCE_ODB = $(ORFS_RESULTS)/3_3_place_gp.odb
+EQUIVALENCE_HINTS = $(KIRKCONNEL)/synth/stages
+EQUIVALENCE_SYNTH_DIGEST = $(KIRKCONNEL)/synth/inputs.sha256
 EQUIVALENCE_LOG = $(EQUIVALENCE_DIR)/reference.log
 comma := ,
 
@@ -22,17 +28,25 @@ SCAN_OUTPUTS = host_data
 define equivalence_job
 	sed -e "s|@REFERENCE@|$(2)|g" -e "s|@NETLIST@|$(3)|" -e "s|@CONSTANTS@|$(4)|" \
 		-e "s|@LIBERTY@|$(foreach file,$(EQUIVALENCE_KIT_LIBERTY),'$(file)'$(comma)) 'inputs/pads.lib'|" \
-		-e "s|@HINTS@|$$(realpath $(KIRKCONNEL)/synth/stages)|" -e "s|@THREADS@|$(NUM_CORES)|" \
+		-e "s|@HINTS@|$$(realpath $(EQUIVALENCE_HINTS))|" -e "s|@THREADS@|$(NUM_CORES)|" \
 		-e "s|@JOB@|$(1)|g" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/$(1).yaml
 endef
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-run eco1-equivalence
 equivalence: build/kirkconnel/place/kirkconnel.def
+	$(MAKE) --no-print-directory equivalence-run
+
+eco1-equivalence: build/eco1/layout/3_repair.odb
+	$(MAKE) --no-print-directory equivalence-run EQUIVALENCE_DIR=build/eco1/equivalence \
+		EQUIVALENCE_DESIGN=build/eco1/design.json EQUIVALENCE_ODB=build/eco1/layout/3_repair.odb \
+		EQUIVALENCE_HINTS=build/eco1/synth/stages EQUIVALENCE_SYNTH_DIGEST=build/eco1/synth/inputs.sha256
+
+equivalence-run:
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_INPUTS)
 
 # Placed netlist, and a copy without the scan outputs
-	ODB_FILE=$(ORFS_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(EQUIVALENCE_INPUTS)/placed.v \
+	ODB_FILE=$(EQUIVALENCE_ODB) NETLIST_FILE=$(EQUIVALENCE_INPUTS)/placed.v \
 		$(PLACE_AND_ROUTE) flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1 \
 		|| { tail -20 $(EQUIVALENCE_DIR)/write_netlist.log; exit 1; }
 	perl -0pe 's{^(module\s+\w+\s*\()([^;]*?)\);}{$$1 . join(",\n    ", grep { $$_ ne "$(SCAN_OUTPUTS)" } split /\s*,\s*/, $$2 =~ s/^\s+|\s+$$//gr) . ");"}me; \
@@ -59,7 +73,7 @@ equivalence: build/kirkconnel/place/kirkconnel.def
 		| sed 's/^/equivalence: left open in the reference: /' || true
 
 # The reference has to come from the RTL that was synthesized
-	sha256sum --quiet --check $(KIRKCONNEL)/synth/inputs.sha256 \
+	sha256sum --quiet --check $(EQUIVALENCE_SYNTH_DIGEST) \
 		|| { echo "equivalence: sources changed since synthesis, run again"; exit 1; }
 
 	$(call equivalence_job,mission,reference.v,placed.v,scan_en: 0$(comma) test_mode: 0)
