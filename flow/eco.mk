@@ -39,7 +39,7 @@ $(ECO1)/design.json: $(ECO1)/source.sha256
 
 # Synthesis of the patched RTL, exactly as the base's
 $(ECO1)/synth/inputs.sha256: $(ECO1)/design.json always
-	$(call input_digest,$< $(CONSTRAINTS) tools/synthesis.tcl tools/tools.mk)
+	$(call input_digest,$(ECO1)/source.sha256 $< $(CONSTRAINTS) tools/synthesis.tcl tools/tools.mk)
 
 $(ECO1)/synth/kirkconnel.v: $(ECO1)/synth/inputs.sha256
 	$(SYNTHESIS) $@ constraints/func.sdc $$(python3 scripts/eco_design.py --files $(ECO1)/design.json) \
@@ -162,3 +162,18 @@ eco1-fill-timing-check: $(ECO1_FINAL)/kirkconnel.gds
 	$(PYTHON_EXE) scripts/fill_as_ground.py --gds $< --def $(ECO1_FINAL)/kirkconnel.def --out $(ECO1_FILL_GROUND_DEF)
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j 4 --only parasitics,slack -D layout_def=$(ECO1_FILL_GROUND_DEF) \
 		--out build/signoff/eco1_fill_timing
+
+# Hand-off views of revision 1.1, beside those of 1.0, from the ECO's layout and its whole sign-off
+ECO1_VIEW_SETTINGS = VIEWS=build/handoff_eco1 VIEWS_WORK=build/views_work_eco1 SIGNOFF_RUN=build/signoff/kirkconnel_eco1 \
+	DENSE_RUN=build/signoff/power_dense_eco1 SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) FINAL_DEF=$(ECO1_FINAL)/kirkconnel.def \
+	FINAL_GDS=$(ECO1_FINAL)/kirkconnel.gds UNFILLED_GDS=$(ECO1_RESULTS)/6_final.gds VIEW_RTL_DIR=$(ECO1_SOURCE)/rtl \
+	VIEW_BENCH=$(ECO1_SOURCE)/tb/kirkconnel_tb.sv
+
+.PHONY: eco1-views eco1-views-check
+views: eco1-views
+eco1-views:
+	$(MAKE) --no-print-directory $(ECO1_VIEW_SETTINGS) views-one
+
+views-check: eco1-views-check
+eco1-views-check: eco1-views
+	$(MAKE) --no-print-directory $(ECO1_VIEW_SETTINGS) views-check-one

@@ -10,6 +10,9 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func bist shift capture
 REPORT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 VIEW_SOURCE = $(VIEWS_WORK)/source.sha256
+UNFILLED_GDS = $(ORFS_RESULTS)/6_final.gds
+VIEW_RTL_DIR = rtl
+VIEW_BENCH = tb/kirkconnel_tb.sv
 
 VIEW_FILES = $(VIEWS)/kirkconnel.gds $(VIEWS)/kirkconnel.lef $(VIEWS)/kirkconnel.v $(VIEWS)/kirkconnel_pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kirkconnel_$(corner).lib $(VIEWS)/kirkconnel_$(corner).spef) \
@@ -17,8 +20,9 @@ VIEW_FILES = $(VIEWS)/kirkconnel.gds $(VIEWS)/kirkconnel.lef $(VIEWS)/kirkconnel
 	$(VIEWS)/kirkconnel_scan.json $(VIEWS)/kirkconnel_scan.rst $(VIEWS)/kirkconnel_bist.json \
 	$(VIEWS)/kirkconnel_bist.rst $(VIEWS)/kirkconnel_ir.rst $(VIEWS)/kirkconnel_timing.rst
 
-.PHONY: views views-check
-views: $(VIEWS)/manifest.json
+.PHONY: views views-check views-one views-check-one
+views: views-one
+views-one: $(VIEWS)/manifest.json
 
 # The sign-off run must be a whole one and must have judged the layout as it stands
 $(VIEW_SOURCE): always
@@ -64,8 +68,8 @@ $(VIEWS)/kirkconnel_scan.json $(VIEWS)/kirkconnel_scan.rst &: $(VIEWS)/kirkconne
 		--document $(VIEWS)/kirkconnel_scan.rst
 
 $(VIEWS)/kirkconnel_bist.json $(VIEWS)/kirkconnel_bist.rst &: $(VIEWS)/kirkconnel.v $(VIEW_SOURCE) \
-		scripts/bist_description.py $(RTL_SOURCES) tb/kirkconnel_tb.sv
-	python3 scripts/bist_description.py --rtl rtl --bench tb/kirkconnel_tb.sv --netlist $(VIEWS)/kirkconnel.v \
+		scripts/bist_description.py $(wildcard $(VIEW_RTL_DIR)/*.sv) $(VIEW_BENCH)
+	python3 scripts/bist_description.py --rtl $(VIEW_RTL_DIR) --bench $(VIEW_BENCH) --netlist $(VIEWS)/kirkconnel.v \
 		--report $(SIGNOFF_RUN)/report.json --json $(VIEWS)/kirkconnel_bist.json --document $(VIEWS)/kirkconnel_bist.rst
 
 # Power and IR drop over the workload's dense frames, on the layout that the whole run judged
@@ -99,8 +103,9 @@ $(VIEWS)/manifest.json: $(VIEW_FILES) scripts/views_manifest.py
 # Every view loaded in the tool that uses it. VIEWS_FAULT=arc, spef, lef, sdc, manifest or gds checks
 # a broken copy of that view instead (see scripts/check_views.py), which must fail.
 VIEWS_FAULT ?=
-views-check: $(VIEWS)/manifest.json
+views-check: views-check-one
+views-check-one: $(VIEWS)/manifest.json
 	python3 scripts/check_views.py --views $(VIEWS) --work $(VIEWS_WORK)/check$(if $(VIEWS_FAULT),_$(VIEWS_FAULT)) \
 		--run $(SIGNOFF_RUN) --def $(FINAL_DEF) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 		--session "$(OPENROAD_SESSION)" --python "$(PYTHON_EXE)" --threads $(NUM_CORES) \
-		--unfilled-gds $(ORFS_RESULTS)/6_final.gds $(if $(VIEWS_FAULT),--fault $(VIEWS_FAULT))
+		--unfilled-gds $(UNFILLED_GDS) $(if $(VIEWS_FAULT),--fault $(VIEWS_FAULT))
