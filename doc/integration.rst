@@ -310,8 +310,8 @@ record formats are in the interface specification, sections SPI registers and Re
      - 0001
      - bench ``test=bist``
    * - TAP ``IDCODE``
-     - 0x14B43001
-     - bench ``test=bist``
+     - 0x14B43001 in revision 1.0, 0x24B43001 in revision 1.1
+     - bench ``test=bist`` of each revision
    * - SPI read of ``ID``: command byte 0x80, then 16 bits
      - 0x4B43
      - bench ``test=settings``
@@ -566,5 +566,8 @@ Known limits
        has been run.
    * - Mutants
      - Four mutants survive the bench. Each is argued to change no port, but none is proved.
+   * - Spare cells
+     - The 1.0 layout holds no spare cells. Every ECO on it, revision 1.1's among them, therefore adds
+       cells to the base layers, and no change can be made in metal alone.
    * - Package and silicon
      - No package, bonding diagram or package model has been chosen, and there is no silicon.

@@ -136,7 +136,7 @@ runs/kirkconnel_eco1_routed.png: $(ECO1_FINAL)/kirkconnel.png
 ECO1_SIGNOFF_CONFIG = signoff/kirkconnel_eco1.toml
 ECO1_FILL_GROUND_DEF = $(ECO1_FINAL)/kirkconnel_fill_ground.def
 ECO1_OWN_CHECKS = eco1-floorplan-check eco1-scan-sim eco1-reset-x eco1-routing-layers-check eco1-clock-report \
-	eco1-fill-timing-check
+	eco1-fill-timing-check eco1-equivalence
 
 .PHONY: $(ECO1_OWN_CHECKS)
 eco1-floorplan-check: $(ECO1_FINAL)/kirkconnel.gds
