@@ -77,8 +77,8 @@ $(ECO1_LAYOUT)/2_route.odb: $(ECO1_LAYOUT)/1_edit.odb flow/eco/route.tcl flow/ro
 	echo "router violations: $$(grep -c '^violation type' $(@D)/route_drc.rpt)"
 	ODB_FILE=$@ DEF_FILE=$(@D)/2_route.def $(PLACE_AND_ROUTE) flow/write_def.tcl > /dev/null
 
-# Stage 3: the paths through the touched nets in every mode at both corners, with the sign-off's
-# extraction; those that fail are repaired on the new cells alone
+# Stage 3: the paths and loads of the touched nets in every mode at both corners, with the
+# sign-off's extraction; if any fails, timing and design rules are repaired on the new cells alone
 $(ECO1_LAYOUT)/3_repair.odb: $(ECO1_LAYOUT)/2_route.odb flow/eco/timing.tcl flow/eco/repair.tcl flow/stage_report.tcl
 	rm -f $(@D)/2_route.*.spef $(@D)/touched.*.rpt
 	for corner in slow fast; do \
@@ -93,14 +93,14 @@ $(ECO1_LAYOUT)/3_repair.odb: $(ECO1_LAYOUT)/2_route.odb flow/eco/timing.tcl flow
 		test -s $(@D)/touched.$$mode.$$corner.rpt || { tail -20 $(@D)/touched.$$mode.$$corner.log; exit 1; }; \
 		cat $(@D)/touched.$$mode.$$corner.rpt; \
 	done; done
-	if grep -q 'worst -' $(@D)/touched.*.rpt; then \
+	if grep -q -E 'worst -|fanout 8: [1-9]|violations: [1-9]' $(@D)/touched.*.rpt; then \
 		INPUT_ODB=$< TOUCHED_FILE=$(@D)/touched_nets.txt PREFIX=$(ECO1_PREFIX) OUTPUT_ODB=$@ \
 			PROJECT_FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 			CONSTRAINTS_FILE=$(CURDIR)/constraints/func.sdc FILL_CELLS="$(ECO1_FILL_CELLS)" \
 			DRC_REPORT=$(@D)/repair_drc.rpt $(PLACE_AND_ROUTE) flow/eco/repair.tcl > $(@D)/repair.log 2>&1 \
 			|| { tail -20 $(@D)/repair.log; exit 1; }; \
 	else \
-		echo "no touched path fails: nothing to repair"; cp $< $@; \
+		echo "no touched path or net fails: nothing to repair"; cp $< $@; \
 	fi
 
 # Finishing by the base's own steps: metal fill, reports, seal ring, GDS and density fill

@@ -242,6 +242,8 @@ def main():
     parser.add_argument('--prefix', default='eco1')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--summary', required=True)
+    parser.add_argument('--max-fanout', type=int, default=8, help="Liberty's fanout limit")
+    parser.add_argument('--buffer', default='sg13g2_buf_1', help='buffer for new loads of a full layout net')
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -276,10 +278,22 @@ def main():
         sys.exit(f'sinks gone from the new netlist: {vanished[:5]}')
     same = sorted(key for key in listed if new.signature(new_sinks[key]) == old.signature(old_sinks[key]))
 
-    edits = []
-    created_cells = []
-    created_nets = {}
-    mapped = {}
+    # Cells of the layout by function and input nets: a new gate with the same function of the same
+    # layout nets is that cell, so its output net serves as it is
+    layout_gates = {}
+    for name, (master, pins) in layout.instances.items():
+        cell = library.get(master)
+        if cell is None or layout.is_leaf(name):
+            continue
+        outputs = [p for p in pins if cell['pins'].get(p) == 'output']
+        if len(outputs) != 1:
+            continue
+        key = (cell['functions'][outputs[0]],
+               tuple(sorted((p, n) for p, n in pins.items() if cell['pins'].get(p) != 'output')))
+        layout_gates.setdefault(key, pins[outputs[0]])
+
+    def layout_loads(net):
+        return len(layout.loads.get(net, []))
 
     def existing(name, pin):
         if name == '<port>':
@@ -287,6 +301,12 @@ def main():
         if name not in layout.instances or pin not in layout.instances[name][1]:
             sys.exit(f'{name}/{pin} is not in the layout')
         return layout.instances[name][1][pin]
+
+    # The cone as cells of the layout: a target is ('old', layout net) or ('new', new net)
+    cells = []
+    drivers = {}
+    mapped = {}
+    reused = set()
 
     def map_net(net):
         todo = [net]
@@ -310,29 +330,133 @@ def main():
                 mapped[current] = mapped[inputs[0][1]]
                 todo.pop()
                 continue
-            cell = f'{arguments.prefix}_cell_{len(created_cells)}'
-            created_cells.append((cell, master, name))
-            edits.append(f'inst {cell} {master}')
-            for p, n in sorted(pins.items()):
-                if library[master]['pins'][p] == 'output':
-                    net_name = f'{arguments.prefix}_net_{len(created_nets)}'
-                    created_nets[net_name] = n
-                    edits.append(f'net {net_name}')
-                    edits.append(f'connect {cell} {p} {net_name}')
-                    mapped[n] = ('new', net_name)
-            for p, n in inputs:
-                kind, target = mapped[n]
-                edits.append(f'connect {cell} {p} {layout_name(target) if kind == "old" else target}')
+            outputs = [p for p in sorted(pins) if library[master]['pins'][p] == 'output']
+            if len(outputs) == 1 and all(mapped[n][0] == 'old' for _, n in inputs):
+                key = (library[master]['functions'][outputs[0]], tuple(sorted((p, mapped[n][1]) for p, n in inputs)))
+                found = layout_gates.get(key)
+                if found is not None and layout_loads(found) + len(new.loads[current]) <= arguments.max_fanout:
+                    mapped[current] = ('old', found)
+                    reused.add(found)
+                    todo.pop()
+                    continue
+            cell = {'name': f'{arguments.prefix}_cell_{len(cells)}', 'master': master, 'synthesis': name,
+                    'inputs': {p: mapped[n] for p, n in inputs}, 'outputs': {}}
+            cells.append(cell)
+            for p in outputs:
+                net_name = f'{arguments.prefix}_net_{len(drivers)}'
+                drivers[net_name] = (cell, p)
+                cell['outputs'][p] = net_name
+                mapped[pins[p]] = ('new', net_name)
             todo.pop()
         return mapped[net]
 
-    sink_rows = []
+    sinks = []
     for name, pin in sorted(listed):
-        kind, target = map_net(new_sinks[(name, pin)])
-        old_net = existing(name, pin)
-        target_name = layout_name(target) if kind == 'old' else target
-        edits.append(f'sink {layout_name(name)} {pin} {target_name}')
-        sink_rows.append({'instance': name, 'pin': pin, 'old_net': old_net, 'new_net': target})
+        sinks.append({'instance': name, 'pin': pin, 'old_net': existing(name, pin),
+                      'target': map_net(new_sinks[(name, pin)])})
+
+    # Liberty's fanout limit: a new net with more loads is split over copies of its driver
+    def loads_of():
+        loads = defaultdict(list)
+        for cell in cells:
+            for p, target in sorted(cell['inputs'].items()):
+                loads[target].append((cell, p))
+        for sink in sinks:
+            loads[sink['target']].append((sink, None))
+        return loads
+
+    # Loads of the layout's nets once the sinks have moved and the dead gates are swept, as the
+    # layout script sweeps them
+    def layout_loads_after(loads):
+        removed = defaultdict(int)
+        for sink in sinks:
+            removed[sink['old_net']] += 1
+        gained = defaultdict(int)
+        for target, users in loads.items():
+            if target[0] == 'old':
+                gained[target[1]] += len(users)
+        dead = set()
+        pending = [sink['old_net'] for sink in sinks]
+        while pending:
+            net = pending.pop()
+            if net in dead or layout_loads(net) - removed[net] + gained[net] > 0 or net in layout.ports:
+                continue
+            dead.add(net)
+            driver = layout.driver.get(net)
+            if driver is None or driver[0] == '<port>' or layout.is_leaf(driver[0]):
+                continue
+            master, pins = layout.instances[driver[0]]
+            for p, n in pins.items():
+                if library[master]['pins'].get(p) == 'input':
+                    removed[n] += 1
+                    pending.append(n)
+        return {net: layout_loads(net) - removed[net] + gained[net] for net in gained}
+
+    # Liberty's fanout limit: a new net with more loads is split over copies of its driver, and a
+    # layout net that would have too many gets a buffer for the new loads
+    copies = 0
+    buffers = 0
+    while True:
+        loads = loads_of()
+        after = layout_loads_after(loads)
+        over_old = [net for net, count in sorted(after.items()) if count > arguments.max_fanout]
+        if over_old:
+            net = over_old[0]
+            users = loads[('old', net)]
+            if len(users) > arguments.max_fanout or layout_loads(net) >= arguments.max_fanout + len(users):
+                sys.exit(f'layout net {net} would have {after[net]} loads')
+            buffer = {'name': f'{arguments.prefix}_cell_{len(cells)}', 'master': arguments.buffer,
+                      'synthesis': None, 'inputs': {'A': ('old', net)}, 'outputs': {}}
+            cells.append(buffer)
+            buffers += 1
+            net_name = f'{arguments.prefix}_net_{len(drivers)}'
+            drivers[net_name] = (buffer, 'X')
+            buffer['outputs']['X'] = net_name
+            for user, user_pin in users:
+                if user_pin is None:
+                    user['target'] = ('new', net_name)
+                else:
+                    user['inputs'][user_pin] = ('new', net_name)
+            continue
+        over = [(target, users) for target, users in loads.items()
+                if target[0] == 'new' and len(users) > arguments.max_fanout]
+        if not over:
+            break
+        target, users = over[0]
+        original, pin = drivers[target[1]]
+        for start in range(arguments.max_fanout, len(users), arguments.max_fanout):
+            clone = {'name': f'{arguments.prefix}_cell_{len(cells)}', 'master': original['master'],
+                     'synthesis': original['synthesis'], 'inputs': dict(original['inputs']), 'outputs': {}}
+            cells.append(clone)
+            copies += 1
+            net_name = f'{arguments.prefix}_net_{len(drivers)}'
+            drivers[net_name] = (clone, pin)
+            clone['outputs'][pin] = net_name
+            for user, user_pin in users[start:start + arguments.max_fanout]:
+                if user_pin is None:
+                    user['target'] = ('new', net_name)
+                else:
+                    user['inputs'][user_pin] = ('new', net_name)
+
+    def target_name(target):
+        return layout_name(target[1]) if target[0] == 'old' else target[1]
+
+    edits = []
+    for cell in cells:
+        edits.append(f"inst {cell['name']} {cell['master']}")
+        for p, net_name in sorted(cell['outputs'].items()):
+            edits.append(f'net {net_name}')
+            edits.append(f"connect {cell['name']} {p} {net_name}")
+    for cell in cells:
+        for p, target in sorted(cell['inputs'].items()):
+            edits.append(f"connect {cell['name']} {p} {target_name(target)}")
+    sink_rows = []
+    for sink in sinks:
+        edits.append(f"sink {layout_name(sink['instance'])} {sink['pin']} {target_name(sink['target'])}")
+        sink_rows.append({'instance': sink['instance'], 'pin': sink['pin'], 'old_net': sink['old_net'],
+                          'new_net': sink['target'][1]})
+    created_cells = [(cell['name'], cell['master'], cell['synthesis']) for cell in cells]
+    created_nets = drivers
 
     with open(arguments.edits, 'w') as out:
         out.write('\n'.join(edits) + '\n')
@@ -345,12 +469,16 @@ def main():
         'cells_created': len(created_cells),
         'cells_by_master': dict(sorted(masters.items())),
         'nets_created': len(created_nets),
+        'driver_copies_for_fanout': copies,
+        'buffers_for_fanout': buffers,
+        'layout_nets_reused': sorted(reused),
         'sinks': sink_rows,
         'cells': [{'layout': c, 'master': m, 'synthesis': s} for c, m, s in created_cells],
     }
     with open(arguments.summary, 'w') as out:
         json.dump(summary, out, indent=1)
-    print(f'changed registers {len(listed)}, cells created {len(created_cells)}, nets created {len(created_nets)}')
+    print(f'changed registers {len(listed)}, cells created {len(created_cells)} ({copies} driver copies and {buffers} buffers for fanout), '
+          f'nets created {len(created_nets)}, layout nets reused {len(reused)}')
     if same:
         print(f'note: {len(same)} of {len(listed)} listed registers read alike on {WIDTH} random words; '
               'their change needs inputs that random words seldom give')

@@ -116,25 +116,24 @@ reason = "in test mode every internal reset follows the rst_n pin past its synch
 start = "build/kirkconnel/final/kirkconnel.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "_46880_", "_46881_", "_46886_", "_46889_", "_46892_", "_46896_", "_46900_", "_46901_",
-    "_46902_", "_46903_", "_46904_", "_46905_", "_46906_", "_46907_", "_46908_", "_46909_",
-    "_46911_", "_46912_", "_46914_", "_46915_", "_46916_", "_46917_", "_46918_", "_46919_",
-    "_46920_", "_46921_", "_46922_", "_46923_", "_46924_", "_46925_", "_46926_", "_46927_",
-    "_46928_", "_46931_", "_46932_", "_46935_", "_46936_", "_46937_", "_46938_", "_46939_",
-    "_46940_", "_46941_", "_46942_", "_46943_", "_46944_", "_46945_", "_46946_", "_46947_",
-    "_46948_", "_46949_", "_46950_", "_46951_", "_46952_", "_46953_", "_46954_", "_46955_",
-    "_46956_", "_46957_", "_46958_", "_46959_", "_46960_", "_46961_", "_46962_", "_46963_",
-    "_47078_", "_47079_", "_47080_", "_47081_", "_47082_", "_47083_", "_47084_", "_47085_",
-    "_47086_", "_47087_", "_47088_", "_47089_", "_47090_", "_47091_", "_47092_", "_47093_",
-    "_47094_", "_47095_", "_47096_", "_47097_", "_47098_", "_47099_", "_47100_", "_47101_",
-    "_47102_", "_47103_", "_47104_", "_47105_", "_47106_", "_47107_", "_47108_", "_47109_",
-    "_47110_", "_47111_", "_47112_", "_47113_", "_47114_", "_48766_", "_48767_", "_48768_",
-    "_48769_", "rebuffer7520", "rebuffer7521", "rebuffer7522"
+    "_46886_", "_46902_", "_46903_", "_46904_", "_46905_", "_46906_", "_46907_", "_46908_",
+    "_46909_", "_46911_", "_46912_", "_46916_", "_46917_", "_46918_", "_46919_", "_46920_",
+    "_46921_", "_46922_", "_46923_", "_46924_", "_46925_", "_46926_", "_46927_", "_46928_",
+    "_46931_", "_46932_", "_46935_", "_46936_", "_46937_", "_46938_", "_46939_", "_46940_",
+    "_46941_", "_46942_", "_46943_", "_46944_", "_46945_", "_46946_", "_46947_", "_46948_",
+    "_46949_", "_46950_", "_46951_", "_46952_", "_46953_", "_46954_", "_46955_", "_46956_",
+    "_46957_", "_46958_", "_46959_", "_46960_", "_46961_", "_46962_", "_46963_", "_47078_",
+    "_47079_", "_47080_", "_47081_", "_47082_", "_47083_", "_47084_", "_47085_", "_47086_",
+    "_47087_", "_47088_", "_47089_", "_47090_", "_47091_", "_47092_", "_47093_", "_47094_",
+    "_47095_", "_47096_", "_47097_", "_47098_", "_47099_", "_47100_", "_47101_", "_47102_",
+    "_47103_", "_47104_", "_47105_", "_47106_", "_47107_", "_47108_", "_47109_", "_47110_",
+    "_47111_", "_47112_", "_47113_", "_47114_", "_48766_", "_48767_", "_48768_", "_48769_",
+    "rebuffer7520", "rebuffer7521", "rebuffer7522"
 ]
 reason = "a functional ECO adds cells only; the excepted cells are the gates and repair buffers that fed nothing but the old next-state cones of DROP_COUNT, MAX_FRAME_CYCLES and IDCODE bits 28 and 29, swept once those cones were replaced"
 
-# From the patch, before the first run: 183 cells in the new cones, no start cell moved, and the
-# nets whose pins change (183 new, 98 that gain or lose pins, 108 of the swept gates)
+# Set from the patch before the first run, by the first copy of its cones: 183 cells, no start cell
+# moved, and the nets whose pins change (183 new, 98 that gain or lose pins, 108 of swept gates)
 [[goal]]
 figure = "cells_added"
 max = 183

@@ -48,6 +48,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
+repair_design
+
 # Ends outside the change cannot be mended here, so each end within reach is closed on its own
 set_opt_config -close_reachable 1
 repair_timing -setup -hold -hold_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer"

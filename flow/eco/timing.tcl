@@ -1,5 +1,6 @@
-# Timing of an ECO layout as flow/stage_report.tcl gives it, and the worst setup and hold slack
-# of the paths through the nets whose pins changed: TOUCHED_FILE, TOUCHED_REPORT
+# Timing of an ECO layout as flow/stage_report.tcl gives it, the worst setup and hold slack of the
+# paths through the nets whose pins changed, and their loads against Liberty's fanout limit of 8,
+# with the design's slew and capacitance violations: TOUCHED_FILE, TOUCHED_REPORT
 
 source $::env(PROJECT_FLOW_DIR)/stage_report.tcl
 
@@ -25,5 +26,16 @@ foreach {kind limit} {max setup min hold} {
         [get_property $path slack] [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
 }
+
+# Counted by hand: the timer's own fanout check crashes on this design
+set over_fanout {}
+foreach net $nets {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 8} {
+        lappend over_fanout [get_full_name $net]
+    }
+}
+puts $report [format "%s %s: touched nets over fanout 8: %d %s; slew violations: %d; capacitance violations: %d" \
+    $::env(MODE) $::env(CORNER) [llength $over_fanout] [lrange $over_fanout 0 4] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 close $report
 puts [exec cat $::env(TOUCHED_REPORT)]
