@@ -10,6 +10,13 @@ SPI slave on the east edge and the TAP on the west edge. How the chip works is i
 specification, and its pins, registers and records are in the interface specification. These notes
 add what package, board and test engineers need from the routed chip.
 
+Two revisions exist. Revision 1.0 (release 1.0) is the layout described here. Revision 1.1 (release
+1.1) is an ECO on it that clears ``DROP_COUNT`` and ``MAX_FRAME_CYCLES`` on an SPI write and reads
+IDCODE 0x24B43001. It adds 154 cells among the logic, leaves pads, pins, outline, the clock tree and
+every other cell's place as they are, and meets the same timing in every mode (ECO 1 run record),
+so the figures below hold for both unless a row names a revision. Its hand-off views are built in
+``build/handoff_eco1/``.
+
 Every figure below comes from the routed layout of commit 6d92a42 unless its table names another
 run. The clean run of commit 77fc594 rebuilt that same layout from an empty build folder and signed
 it off (SIGNOFF PASS in every mode and corner, with every own check passing), since no RTL,
@@ -297,7 +304,8 @@ record formats are in the interface specification, sections SPI registers and Re
 #. From the second frame on, objects give records. ``FRAME_COUNT`` counts trailers, and
    ``DROP_COUNT`` should stay at 0 at up to 4,000 frames per second while the host keeps up.
    ``MAX_FRAME_CYCLES`` shows the worst frame's tracing time against the 21,808 cycles that the
-   frame budget allows.
+   frame budget allows. On revision 1.1 a write of any value to either register clears it, which
+   starts a new measurement without a reset.
 
 .. list-table:: Expected readings at bring-up
    :header-rows: 1

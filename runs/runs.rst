@@ -111,3 +111,22 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 929,016
      - 77fc594
+   * - `ECO 1 <eco1.rst>`_, revision 1.1 on the routed 1.0 database; clean checkout
+     - GDS, whole sign-off of ``kirkconnel_eco1``: SIGNOFF PASS
+     - +0.213
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 929,377
+     - dcf0017
+   * - `release 1.1 <release_1_1.rst>`_, release run and hand-off views of both revisions, same
+       clean checkout
+     - whole sign-off of ``kirkconnel_eco1`` with ``--release``
+     - +0.213
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 929,377
+     - dcf0017
