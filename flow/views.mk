@@ -106,6 +106,6 @@ VIEWS_FAULT ?=
 views-check: views-check-one
 views-check-one: $(VIEWS)/manifest.json
 	python3 scripts/check_views.py --views $(VIEWS) --work $(VIEWS_WORK)/check$(if $(VIEWS_FAULT),_$(VIEWS_FAULT)) \
-		--run $(SIGNOFF_RUN) --def $(FINAL_DEF) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+		--run $(SIGNOFF_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 		--session "$(OPENROAD_SESSION)" --python "$(PYTHON_EXE)" --threads $(NUM_CORES) \
 		--unfilled-gds $(UNFILLED_GDS) $(if $(VIEWS_FAULT),--fault $(VIEWS_FAULT))

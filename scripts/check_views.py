@@ -181,6 +181,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the sessions' scripts' logs")
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF that the run judged")
+    parser.add_argument("--gds", dest="gds_path", default="build/kirkconnel/final/kirkconnel.gds",
+                        help="the GDS that the run judged, as its report names it")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--session", required=True, help="command that runs an OpenROAD script")
@@ -230,7 +232,7 @@ def main():
             fields = output.split()
             top_ok = fields[:3] == ["GDS", "1", "kirkconnel_chip"]
             box = [float(value) for value in fields[3:7]]
-            judged = report["inputs"].get("build/kirkconnel/final/kirkconnel.gds") == digest(gds)
+            judged = report["inputs"].get(args.gds_path) == digest(gds)
             result(top_ok and box == [0.0, 0.0, width, height] and judged, "GDS",
                    f"top cell {fields[2]}, {fields[7]} cells, extent {box[2]:g} x {box[3]:g} um against a die of "
                    f"{width:g} x {height:g}, {'the' if judged else 'not the'} file the sign-off judged")
