@@ -15,36 +15,40 @@ the camera and host pads on the south edge, and the core ring with its straps to
 
 ## Status
 
-The chip is **signed off**. From a clean checkout of commit 77fc594 with an empty `build/`,
-`make signoff` rebuilt the chip to its GDS (the same layout as commit 6d92a42), and the whole
-sign-off read SIGNOFF PASS in the `func`, `bist`, `shift` and `capture` modes at every corner, with
-every own check passing. The release run of the sign-off (`--release`) on the same files also read
-SIGNOFF PASS, and `signoff/pending` is empty. The figures below come from that clean run unless the
-row names another (run records: closure, release 1.0).
+Two revisions of the chip are **signed off**. Revision 1.0 is release 1.0, commit 77fc594.
+Revision 1.1 is ECO 1 on the routed 1.0 database: a write to `DROP_COUNT` or `MAX_FRAME_CYCLES`
+clears it, and IDCODE carries version 2 (0x24B43001). From a clean checkout of commit dcf0017 with
+an empty `build/`, `make signoff` rebuilt the 1.0 layout (the same as in release 1.0) and the ECO's
+layout, and both sign-offs read SIGNOFF PASS in the `func`, `bist`, `shift` and `capture` modes at
+every corner, with every own check passing on each layout. `signoff/pending` is empty. In the table,
+1.0 figures come from the clean run of 77fc594 and 1.1 figures from the clean run of dcf0017 unless
+the row names another run (run records: closure, release 1.0, ECO 1, release 1.1).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output); +1.104 ns register to register | clean run, commit 77fc594 |
-| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.108 ns | `make fill-timing-check`, clean run |
-| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.108 ns | clean run |
-| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.294 ns at most (`tap_tck`, the TDO register on its own inverter) | sign-off `clocks`, clean run |
-| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.209 to 1.299 ns | clock report, clean run |
-| Cells | about 33,000 (size check: at most 66,000) | 32,964 logic cells; 44,144 standard cells routed | sign-off `size`, clean run |
-| Die area at RTL freeze | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um) | sign-off `goals`, clean run |
-| Core utilization | 52% at RTL freeze | 52.0% placed, 53.0% routed | floorplan check and sign-off, clean run |
-| Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | sign-off bench, clean run |
-| Dropped frames in the workload | 0 | 0 | sign-off bench, clean run |
-| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench, clean run |
-| Bench run time, all runs | 40 s | 37.9 s beside the release run; 35.4 s in the release run; 30.4 s in CI; 27.9 s on a quiet machine | clean run; CI on a clean clone of 77fc594; quiet: run of lock, design and bench alone, commit 2842924 |
-| Coverage of lines and branches | 90% | 99.24% and 99.15% | sign-off `coverage`, clean run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (four survivors argued equivalent in the first pass record) | sign-off `mutants`, clean run |
-| Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation, clean run |
-| Static IR drop | 1.6% at the workload's power | 0.462% over the BIST (100.7 mW); 0.245% over the dense frames (41.9 mW) | sign-off `power` and `ir`: BIST in the clean run; dense frames in the run of `power` and `ir` alone that `make views` makes on the same layout |
-| DRC | no violation | none (main and density rules); none with the kit's extra rules too | clean run; extra rules: sign-off `drc` alone with `extra_rules = true`, GDS of commit 6d92a42 |
-| LVS | clean | 26 of 26 items pass | clean run |
-| Signal routing layers | Metal1 to Metal5 | 1,637,686 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check`, clean run |
-| BIST read through the TAP on the final netlist | passes on every macro | passes: status 0xFFD (done, ten pass bits), from four start states | bench `test=bist` in sign-off `gatesim`, clean run |
-| Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final`, clean run |
+| Target | Limit | 1.0 | 1.1 | Run |
+|---|---|---|---|---|
+| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output); +1.104 ns register to register | +0.213 ns, the same path | sign-off `slack` |
+| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.108 ns | passes | `make fill-timing-check`, `make eco1-fill-timing-check` |
+| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.108 ns | +0.108 ns | sign-off `slack` |
+| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.294 ns at most (`tap_tck`, the TDO register on its own inverter) | 0.294 ns | sign-off `clocks` |
+| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.209 to 1.299 ns | 1.209 to 1.297 ns | clock report |
+| Cells | about 33,000 (size check: at most 66,000) | 32,964 logic cells; 44,144 standard cells routed | 33,098 logic cells (synthesis of the patched RTL); 44,199 routed | sign-off `size` |
+| ECO: cells added, start cells moved, nets rerouted | at most 183, 0, 389 (the ECO's goals) | | 154, 0, 359 (99 cells removed, none resized) | sign-off `frozen` and `goals` |
+| Die area at RTL freeze | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um) | the same | sign-off `goals` |
+| Core utilization | 52% at RTL freeze | 52.0% placed, 53.0% routed | 53.0% routed | floorplan check and sign-off |
+| Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | 17,808 cycles | sign-off bench |
+| Dropped frames in the workload | 0 | 0 | 0 | sign-off bench |
+| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | 36,925 cycles | sign-off bench |
+| Bench run time, all runs | 40 s | 37.9 s beside the release run; 30.4 s in CI; 27.9 s on a quiet machine | 30.7 s beside two other sign-offs (1.0 bench 28.8 s in the same run) | clean runs; quiet: commit 2842924 |
+| Coverage of lines and branches | 90% | 99.24% and 99.15% | 99.24% and 99.15% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (four survivors argued equivalent in the first pass record) | 29 of 30, 17 of 20, the same survivors | sign-off `mutants` |
+| Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | the same chains; shift simulation passes on the ECO's final netlist | floorplan check and shift simulation |
+| Static IR drop | 1.6% at the workload's power | 0.462% over the BIST (100.7 mW); 0.245% over the dense frames (41.9 mW) | 0.462% over the BIST (100.7 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
+| DRC | no violation | none (main and density rules); none with the kit's extra rules too | none (main and density rules) | sign-off `drc`; extra rules: GDS of commit 6d92a42 only |
+| LVS | clean | 26 of 26 items pass | 26 of 26 | sign-off `lvs` |
+| Signal routing layers | Metal1 to Metal5 | 1,637,686 signal segments and vias, all on Metal1 to Metal5 | 1,640,262, all on Metal1 to Metal5 | `make routing-layers-check`, `make eco1-routing-layers-check` |
+| BIST read through the TAP on the final netlist | passes on every macro | passes: status 0xFFD (done, ten pass bits), from four start states | passes, from four start states | bench `test=bist` in sign-off `gatesim` |
+| Four-state reset simulation of the final netlist | no control output unknown after reset | passes | passes | `make reset-x-final`, `make eco1-reset-x` |
+| Equivalence of the routed netlist with the RTL | proved | placed netlist proved in CI | ECO's routed netlist proved against the patched RTL | `make equivalence`, `make eco1-equivalence` |
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's own
 routing-layer check, since the sign-off's top-layer bar would also count the bond pads' ports on
@@ -55,9 +59,12 @@ The density fill is added to the GDS after extraction, so the sign-off's own tim
 it; `make fill-timing-check` times a copy of the layout that holds the fill as grounded metal (an
 upper bound on its coupling), and it passes (row above).
 
-Known weaknesses: the bench's run time has little room under its target when the machine is busy;
+Known weaknesses: the bench's run time has little room under its target when the machine is busy
+(1.1 adds about 1 s);
 a `host_clk` pulse that begins and ends between two `core_clk` edges would pass the bench's host
-check unseen (run record: bench run time); four mutants survive, argued equivalent but not proved.
+check unseen (run record: bench run time); four mutants survive, argued equivalent but not proved. In 1.1, the list of changed registers comes
+from the patch and rests on the equivalence proofs, and none of the drawn mutants falls on the new
+logic, whose checks were shown instead on broken copies of the RTL (run record: ECO 1).
 
 ## RTL freeze
 
@@ -95,6 +102,27 @@ and parasitics that the sign-off judged; they are not committed.
 
 The notes for chip integration, the board and production test are in `doc/integration.rst`.
 
+## Release 1.1 (ECO 1)
+
+Release 1.1 is commit dcf0017. The change came as an ECO on the routed 1.0 database, so `rtl/`,
+`tb/`, `model/`, the constraints and the flow stay as in 1.0, and `make` still rebuilds and
+`make signoff` still signs off the 1.0 chip. The RTL and bench changes are one patch,
+`eco/eco1.patch`, which `make eco` applies to a copy in `build/eco1/src`. The copy is synthesized
+by the base's own script, the fan-in cones of the changed registers (`eco/eco1.registers`) are
+copied into the routed database and the gates that fed only the old cones are swept, the new cells
+are placed with every start cell locked, and only the nets whose pins changed are routed again. The
+paths and loads of those nets are checked, and repaired on the new cells alone if they fail (they
+did not), and the base's own steps add fill, seal ring, GDS and density fill. The revision has its
+own sign-off configuration, `signoff/kirkconnel_eco1.toml`, with the chip's locked limits, a frozen
+table that starts from the routed 1.0 DEF, and the ECO's goals. Its release run read SIGNOFF PASS
+(31 checks passed, record 23 of 23), and `make views` builds its hand-off views in `build/handoff_eco1/` beside those of
+1.0 (run records: ECO 1, release 1.1).
+
+![Routed chip, revision 1.1](runs/kirkconnel_eco1_routed.png)
+
+The 1.1 layout looks as 1.0's: its 154 new cells sit among the logic beside the SPI register file,
+the frame timer and the TAP.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -122,23 +150,28 @@ and equivalence tools described in `tools/README.rst`, OpenROAD and OpenROAD-flo
 make ci          # the test command: what .ci/run runs
 make place       # synthesis, floorplan, scan and global placement into build/kirkconnel
 make gds         # on through clock trees, routing, fill and seal ring to the GDS
-make signoff     # the GDS, the whole sign-off and the project's own checks of the routed chip
+make signoff     # both layouts, both whole sign-offs and the project's own checks of each
+make eco         # the 1.1 ECO's layout and GDS in build/eco1, from the routed 1.0 database
+make eco-bench   # lock, design rules, bench, mutants and coverage of the 1.1 patched copy
 make cases       # regenerate tests/cases from the model
-make views       # the hand-off views in build/handoff, after make signoff
+make views       # the hand-off views of 1.0 and 1.1 in build/handoff and build/handoff_eco1
 make views-check # every view loaded in its tool and compared with the flat sign-off
 make pad-table   # regenerate doc/pads.rst from the routed layout
 ```
 
 `make ci` runs the model tests, the sign-off function checks (lock, design rules, the testbench,
-its mutants and its coverage), the flow through global placement, the equivalence of the placed
+its mutants and its coverage) of 1.0 and of the 1.1 patched copy, the flow through global placement, the equivalence of the placed
 netlist with the RTL, the scan shift simulation, the early sign-off of the constraints on the placed
 design and the floorplan check.
 
-`make signoff` builds the chip to the GDS, runs `signoff run signoff/kirkconnel.toml` in full, and
-then the project's own checks of the routed chip: the floorplan, scan chain balance and utilization
+`make signoff` builds the chip to the GDS and the ECO's layout from it, runs
+`signoff run signoff/kirkconnel.toml` and `signoff run signoff/kirkconnel_eco1.toml` in full side by
+side (at 8 and 6 threads), and then the project's own checks of each routed layout: the floorplan, scan chain balance and utilization
 check, the shift simulation through every chain of the final netlist, the four-state reset
 simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
-report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
+report, and the timing with the density fill as grounded metal; on the ECO's layout also the
+equivalence of its routed netlist with the patched RTL. The whole run took 6,675 s from an empty
+`build/`. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`. The BIST read back through the TAP on the final netlist is the bench's
 `test=bist` run, which the sign-off's `gatesim` check runs on the final netlist. `build/` may be a link to a folder
 elsewhere; every result is rebuilt from the committed files.
