@@ -7,14 +7,13 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/pads.mk
-include flow/eco.mk
 
 SIGNOFF_CONFIG = signoff/kirkconnel.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases model-test bench eco-bench signoff-early floorplan-check equivalence ci signoff scan-sim-final \
+.PHONY: all cases model-test bench signoff-early floorplan-check equivalence ci signoff scan-sim-final \
 	routing-layers-check fill-timing-check
 
 all: place picture
@@ -30,10 +29,6 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-# The same for revision 1.1, on the patched copy
-eco-bench: eco-source
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/eco1_bench
-
 # Constraints and taps on the placed design
 signoff-early: $(KIRKCONNEL)/place/kirkconnel.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
@@ -41,7 +36,7 @@ signoff-early: $(KIRKCONNEL)/place/kirkconnel.def
 floorplan-check: $(KIRKCONNEL)/place/kirkconnel.def
 	python3 scripts/check_floorplan.py $<
 
-ci: model-test bench eco-bench place picture equivalence scan-sim signoff-early floorplan-check
+ci: model-test bench place picture equivalence scan-sim signoff-early floorplan-check
 
 # The project's own checks of the routed chip, beside what the sign-off command judges
 scan-sim-final: SCAN_SIMULATION_DIR = $(SCAN)/simulation_final
@@ -67,19 +62,13 @@ runs/kirkconnel_placed.png: $(KIRKCONNEL)/place/kirkconnel.png
 
 OWN_SIGNOFF_CHECKS = floorplan-check scan-sim-final reset-x-final routing-layers-check clock-report fill-timing-check
 
-# Whole sign-off: the 1.0 chip from the RTL to the GDS and the 1.1 ECO on its routed database, both
-# sign-offs side by side at pinned thread counts, then the own checks of each layout. Every step
+# Whole sign-off: the chip from the RTL to the GDS, then the own checks of the layout. Every step
 # runs even when an earlier one fails, and the exit status reports them all.
-ECO1_SIGNOFF_CORES ?= 6
-
-signoff: gds final-picture eco
+signoff: gds final-picture
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_kirkconnel.log 2>&1 & base=$$!; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(ECO1_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_kirkconnel_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff_kirkconnel.log build/signoff_kirkconnel_eco1.log; \
-	for check in $(OWN_SIGNOFF_CHECKS) $(ECO1_OWN_CHECKS); do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_kirkconnel.log 2>&1 || status=1; \
+	cat build/signoff_kirkconnel.log; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

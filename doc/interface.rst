@@ -303,44 +303,44 @@ whole, never taken in part:
      - RO
      - 0x4B43
      -
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x01
      - ``CTRL``
      - RW
      - 0x0001
      - [0] ``enable``: frames are processed; [1] ``camera_reset``: holds the camera path in reset
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x02
      - ``THRESHOLD``
      - RW
      - 0x0014
      - [7:0] a pixel is foreground when it differs from the background by more than this
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x03
      - ``MIN_AREA``
      - RW
      - 0x0010
      - [14:0] smallest object area, in pixels, that gets a record
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x04
      - ``LINK_DISTANCE``
      - RW
      - 0x0010
      - [7:0] largest centroid movement, in pixels, that continues a track
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x05
      - ``STATUS``
      - RO, W1C
      - 0x0000
      - [0] pixel FIFO overflowed (write 1 to clear); [1] BIST done; [2] BIST passed on all ten macros;
        [3] background loaded since the last reset
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x06
      - ``FRAME_COUNT``
      - RO
      - 0x0000
      - trailers queued since reset, wrapping
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x07
      - ``DROP_COUNT``
      - RO
@@ -352,14 +352,14 @@ whole, never taken in part:
      - RO, WC
      - 0x0000
      - frames dropped since reset or since the last write, saturating
-     - 1.1
+     - 1.1, 2.0
    * - 0x08
      - ``FRAME_CYCLES``
      - RO
      - 0x0000
      - core cycles of the last frame from its last mask write to its trailer being queued, saturating
        at 65535
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
    * - 0x09
      - ``MAX_FRAME_CYCLES``
      - RO
@@ -371,14 +371,14 @@ whole, never taken in part:
      - RO, WC
      - 0x0000
      - the largest ``FRAME_CYCLES`` since reset or since the last write
-     - 1.1
+     - 1.1, 2.0
    * - 0x0A
      - ``BIST_RESULT``
      - RO
      - 0x0000
      - [9:0] pass bits of ``bg0``, ``bg1``, ``bg2``, ``bg3``, ``mask0``, ``mask1``, ``contour0``,
        ``contour1``, ``deque``, ``event``; [15] done
-     - 1.0, 1.1
+     - 1.0, 1.1, 2.0
 
 Other addresses read 0 and ignore writes. A frame uses the settings in force when it starts:
 ``THRESHOLD`` and ``enable`` at its first pixel, ``MIN_AREA`` when the tracer takes its mask, and
@@ -389,10 +389,12 @@ and the order of a write and a frame start in the same cycle is free. Frames tha
 Counters cleared by a write
 ---------------------------
 
-From revision 1.1 on, a write of any value to ``DROP_COUNT`` or ``MAX_FRAME_CYCLES`` clears that
+In revisions 1.1 and 2.0 a write of any value to ``DROP_COUNT`` or ``MAX_FRAME_CYCLES`` clears that
 register to 0 (WC in the table), so that a host can measure the dropped frames and the worst frame
 time over one experiment without a reset, which would also lose the background and the tracks. In
-1.0 both registers are read-only and ignore writes. The TAP's IDCODE tells the revisions apart.
+1.0 both registers are read-only and ignore writes. Revision 2.0 keeps the registers of 1.1 as they
+are. The SPI ``ID`` register reads 0x4B43 in all three revisions, so a host tells them apart
+by the version in the TAP's IDCODE: 1 in 1.0, 2 in 1.1 and 3 in 2.0.
 
 A read takes the register in the ``core_clk`` cycle in which the falling ``spi_sclk`` edge after the
 command byte is seen, and a write takes effect in the cycle in which the rising edge of its 24th bit is
@@ -429,8 +431,8 @@ IDCODE. The chip has no boundary-scan register.
      - Data register
    * - 0x1
      - ``IDCODE``
-     - 32 bits: part 0x4B43, manufacturer field 0, and version 1 in revision 1.0 (0x14B43001) or
-       version 2 in revision 1.1 (0x24B43001)
+     - 32 bits: part 0x4B43, manufacturer field 0, and version 1 in revision 1.0 (0x14B43001),
+       version 2 in revision 1.1 (0x24B43001) or version 3 in revision 2.0 (0x34B43001)
    * - 0x8
      - ``BIST_START``
      - 1 bit, captures 0; an Update-DR with 1 starts the BIST

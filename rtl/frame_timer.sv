@@ -2,12 +2,15 @@
 //
 // A free-running cycle counter time-stamps each frame handover into a FIFO, and each committed
 // trailer takes the oldest stamp and reports the cycles in between. An entry that has waited 65535
-// cycles is flagged so that its result saturates instead of wrapping.
+// cycles is flagged so that its result saturates instead of wrapping. From revision 1.1 on, a clear
+// from the register file sets the maximum to 0; a maximum update in the same cycle then takes the
+// new frame's cycles.
 module frame_timer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        frame_handover,
   input  logic        trailer_committed,
+  input  logic        max_clear,
   output logic [15:0] frame_cycles,
   output logic [15:0] max_frame_cycles
 );
@@ -89,7 +92,9 @@ module frame_timer (
       if (pop) begin
         frame_cycles <= stamp_saturated[0] ? 16'hFFFF : now - stamp[0];
       end
-      if (update_max && (frame_cycles > max_frame_cycles)) begin
+      if (max_clear) begin
+        max_frame_cycles <= update_max ? frame_cycles : '0;
+      end else if (update_max && (frame_cycles > max_frame_cycles)) begin
         max_frame_cycles <= frame_cycles;
       end
     end

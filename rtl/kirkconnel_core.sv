@@ -64,6 +64,7 @@ module kirkconnel_core
   logic        frame_drop;
   logic [15:0] frame_cycles;
   logic [15:0] max_frame_cycles;
+  logic        max_frame_cycles_clear;
   logic        bist_done;
   logic        bist_running;
   logic [9:0]  bist_pass;
@@ -87,7 +88,8 @@ module kirkconnel_core
     .frame_cycles         (frame_cycles),
     .max_frame_cycles     (max_frame_cycles),
     .bist_done            (bist_done),
-    .bist_pass            (bist_pass)
+    .bist_pass            (bist_pass),
+    .max_frame_cycles_clear (max_frame_cycles_clear)
   );
 
   // camera capture and pixel FIFO
@@ -404,6 +406,7 @@ module kirkconnel_core
     .rst_n             (pipe_rst_n),
     .frame_handover    (fe_done),
     .trailer_committed (trailer_committed),
+    .max_clear         (max_frame_cycles_clear),
     .frame_cycles      (frame_cycles),
     .max_frame_cycles  (max_frame_cycles)
   );

@@ -4,6 +4,7 @@
 // is a command byte {read, address[6:0]} and 16 data bits, MSB first. A write takes effect at the 24th
 // SCLK rising edge, so a transfer cut short by spi_cs_n writes nothing. After a reset we wait for
 // spi_cs_n high before we accept a transfer, so one already running when the reset ends is ignored.
+// From revision 1.1 on, a write of any value to DROP_COUNT or MAX_FRAME_CYCLES clears it.
 module spi_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +24,8 @@ module spi_regs (
   input  logic [15:0] frame_cycles,
   input  logic [15:0] max_frame_cycles,
   input  logic        bist_done,
-  input  logic [9:0]  bist_pass
+  input  logic [9:0]  bist_pass,
+  output logic        max_frame_cycles_clear
 );
 
   // register addresses
@@ -86,6 +88,12 @@ module spi_regs (
   assign command      = shift[22:15];
   assign write_value  = {shift[14:0], mosi};
   assign write_strobe = sclk_rise && (bit_count == 5'd23) && !command[7];
+
+  // write-to-clear counters; MAX_FRAME_CYCLES is held in the frame timer
+  logic drop_count_clear;
+
+  assign drop_count_clear       = write_strobe && (command[6:0] == DROP_COUNT_ADDRESS);
+  assign max_frame_cycles_clear = write_strobe && (command[6:0] == MAX_FRAME_CYCLES_ADDRESS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,7 +159,7 @@ module spi_regs (
     end
   end
 
-  // counters
+  // Counters. A drop in the cycle of a clear is counted after it, so the count reads 1.
   logic [15:0] frame_count;
   logic [15:0] drop_count;
 
@@ -163,7 +171,9 @@ module spi_regs (
       if (trailer_committed) begin
         frame_count <= frame_count + 16'd1;
       end
-      if (frame_drop && (drop_count != 16'hFFFF)) begin
+      if (drop_count_clear) begin
+        drop_count <= {15'd0, frame_drop};
+      end else if (frame_drop && (drop_count != 16'hFFFF)) begin
         drop_count <= drop_count + 16'd1;
       end
     end

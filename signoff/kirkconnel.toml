@@ -113,6 +113,11 @@ reason = "in test mode every internal reset follows the rst_n pin past its synch
 patch = "tests/faults/bg0_write_enable_stuck.patch"
 fails = "bench:run/test=bist,case=small_frames"
 
+# the write-to-clear of DROP_COUNT undone
+[[fault]]
+patch = "tests/faults/drop_count_clear_ignored.patch"
+fails = "bench"
+
 # The own checks of the routed chip, run as make runs them. Each fault's build damages the built file
 # itself in the project copy, because the clean run reads the same path.
 [[fault]]

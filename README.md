@@ -15,14 +15,14 @@ the camera and host pads on the south edge, and the core ring with its straps to
 
 ## Status
 
-Two revisions of the chip are **signed off**. Revision 1.0 is release 1.0, commit 77fc594.
-Revision 1.1 is ECO 1 on the routed 1.0 database: a write to `DROP_COUNT` or `MAX_FRAME_CYCLES`
-clears it, and IDCODE carries version 2 (0x24B43001). From a clean checkout of commit dcf0017 with
-an empty `build/`, `make signoff` rebuilt the 1.0 layout (the same as in release 1.0) and the ECO's
-layout, and both sign-offs read SIGNOFF PASS in the `func`, `bist`, `shift` and `capture` modes at
-every corner, with every own check passing on each layout. `signoff/pending` is empty. In the table,
-1.0 figures come from the clean run of 77fc594 and 1.1 figures from the clean run of dcf0017 unless
-the row names another run (run records: closure, release 1.0, ECO 1, release 1.1).
+Two revisions of the chip are **signed off**, and a third is in work. Revision 1.0 is release 1.0,
+commit 77fc594. Revision 1.1 is ECO 1 on the routed 1.0 database: a write to `DROP_COUNT` or
+`MAX_FRAME_CYCLES` clears it, and IDCODE carries version 2 (0x24B43001); it is release 1.1, commit
+dcf0017. Revision 2.0 is a new layout of every layer on the same die, with spare-cell islands and
+decoupling cells, and 1.1's function in the RTL (IDCODE version 3, 0x34B43001). Its RTL is frozen
+(section below); its layout is not signed off yet. The table gives the signed-off figures of 1.0 and
+1.1: 1.0 figures come from the clean run of 77fc594 and 1.1 figures from the clean run of dcf0017
+unless the row names another run (run records: closure, release 1.0, ECO 1, release 1.1).
 
 | Target | Limit | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
@@ -68,8 +68,14 @@ logic, whose checks were shown instead on broken copies of the RTL (run record: 
 
 ## RTL freeze
 
-The RTL is frozen at commit 6f04132, the last change to `rtl/`. Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL of revision 2.0 is frozen at the commit that folded ECO 1 into `rtl/` and `tb/`, the one
+that follows 4cbd230. Its reasons are the 1.1 request (a write clears `DROP_COUNT` and
+`MAX_FRAME_CYCLES`) and the new IDCODE, version 3 (0x34B43001); the SPI `ID` stays 0x4B43. The bench
+is the 1.1 bench with the new IDCODE, and its runs, mutants and coverage pass on the 2.0 RTL (29 of 30
+and 17 of 20 mutants, the same four survivors as in 1.0). Later RTL changes need a reason from a
+report, a review or a failing test.
+
+The RTL of 1.0 was frozen at commit 6f04132. Its figures, which set the die:
 
 | Figure at freeze | Value | Run |
 |---|---|---|
@@ -104,19 +110,20 @@ The notes for chip integration, the board and production test are in `doc/integr
 
 ## Release 1.1 (ECO 1)
 
-Release 1.1 is commit dcf0017. The change came as an ECO on the routed 1.0 database, so `rtl/`,
-`tb/`, `model/`, the constraints and the flow stay as in 1.0, and `make` still rebuilds and
-`make signoff` still signs off the 1.0 chip. The RTL and bench changes are one patch,
-`eco/eco1.patch`, which `make eco` applies to a copy in `build/eco1/src`. The copy is synthesized
-by the base's own script, the fan-in cones of the changed registers (`eco/eco1.registers`) are
-copied into the routed database and the gates that fed only the old cones are swept, the new cells
-are placed with every start cell locked, and only the nets whose pins changed are routed again. The
+Release 1.1 is commit dcf0017. The change came as an ECO on the routed 1.0 database, so at that
+commit `rtl/`, `tb/`, `model/`, the constraints and the flow are those of 1.0, and the RTL and bench
+changes are one patch, `eco/eco1.patch`, which `make eco` applies to a copy in `build/eco1/src`. The
+copy is synthesized by the base's own script, the fan-in cones of the changed registers are copied
+into the routed database and the gates that fed only the old cones are swept, the new cells are
+placed with every start cell locked, and only the nets whose pins changed are routed again. The
 paths and loads of those nets are checked, and repaired on the new cells alone if they fail (they
 did not), and the base's own steps add fill, seal ring, GDS and density fill. The revision has its
 own sign-off configuration, `signoff/kirkconnel_eco1.toml`, with the chip's locked limits, a frozen
 table that starts from the routed 1.0 DEF, and the ECO's goals. Its release run read SIGNOFF PASS
-(31 checks passed, record 23 of 23), and `make views` builds its hand-off views in `build/handoff_eco1/` beside those of
-1.0 (run records: ECO 1, release 1.1).
+(31 checks passed, record 23 of 23), and `make views` at that commit builds its hand-off views in
+`build/handoff_eco1/` beside those of 1.0 (run records: ECO 1, release 1.1). The patch and the
+configuration left the tree with the 2.0 RTL freeze; the ECO stage's scripts (`flow/eco/`,
+`scripts/eco_*.py`) stay for the next ECO.
 
 ![Routed chip, revision 1.1](runs/kirkconnel_eco1_routed.png)
 
@@ -148,30 +155,30 @@ and equivalence tools described in `tools/README.rst`, OpenROAD and OpenROAD-flo
 
 ```
 make ci          # the test command: what .ci/run runs
-make place       # synthesis, floorplan, scan and global placement into build/kirkconnel
-make gds         # on through clock trees, routing, fill and seal ring to the GDS
-make signoff     # both layouts, both whole sign-offs and the project's own checks of each
-make eco         # the 1.1 ECO's layout and GDS in build/eco1, from the routed 1.0 database
-make eco-bench   # lock, design rules, bench, mutants and coverage of the 1.1 patched copy
+make place       # synthesis, floorplan, spare islands, scan and global placement into build/kirkconnel
+make gds         # on through clock trees, routing, decaps and fill, and seal ring to the GDS
+make signoff     # the whole sign-off and the project's own checks of the routed chip
 make cases       # regenerate tests/cases from the model
-make views       # the hand-off views of 1.0 and 1.1 in build/handoff and build/handoff_eco1
+make views       # the hand-off views in build/handoff
 make views-check # every view loaded in its tool and compared with the flat sign-off
 make pad-table   # regenerate doc/pads.rst from the routed layout
 ```
 
 `make ci` runs the model tests, the sign-off function checks (lock, design rules, the testbench,
-its mutants and its coverage) of 1.0 and of the 1.1 patched copy, the flow through global placement, the equivalence of the placed
+its mutants and its coverage), the flow through global placement, the equivalence of the placed
 netlist with the RTL, the scan shift simulation, the early sign-off of the constraints on the placed
 design and the floorplan check.
 
-`make signoff` builds the chip to the GDS and the ECO's layout from it, runs
-`signoff run signoff/kirkconnel.toml` and `signoff run signoff/kirkconnel_eco1.toml` in full side by
-side (at 8 and 6 threads), and then the project's own checks of each routed layout: the floorplan, scan chain balance and utilization
-check, the shift simulation through every chain of the final netlist, the four-state reset
-simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
-report, and the timing with the density fill as grounded metal; on the ECO's layout also the
-equivalence of its routed netlist with the patched RTL. The whole run took 6,675 s from an empty
-`build/`. `make signoff SIGNOFF_FLAGS=--record`
+`make signoff` builds the chip to the GDS, runs `signoff run signoff/kirkconnel.toml` in full, and
+then the project's own checks of the routed layout: the floorplan, scan chain balance, utilization
+and spare-cell check, the shift simulation through every chain of the final netlist, the four-state
+reset simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
+report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`. The BIST read back through the TAP on the final netlist is the bench's
-`test=bist` run, which the sign-off's `gatesim` check runs on the final netlist. `build/` may be a link to a folder
-elsewhere; every result is rebuilt from the committed files.
+`test=bist` run, which the sign-off's `gatesim` check runs on the final netlist.
+
+Releases 1.0 and 1.1 rebuild from their own commits: check out 77fc594 (1.0) or dcf0017 (1.1) into
+an empty folder and run `make signoff`; at dcf0017 it builds and signs off both 1.0 and the ECO's
+layout, and `make views` builds both hand-off sets.
+
+`build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
