@@ -1,7 +1,7 @@
 # Equivalence of the placed netlist with the RTL
 
-# The placed chip against design.json's RTL; make eco1-equivalence sets these for the ECO's routed
-# netlist against the patched copy
+# The placed chip against design.json's RTL; an ECO's own target sets these for its routed netlist
+# against its patched copy
 EQUIVALENCE_DIR = build/kirkconnel/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
 EQUIVALENCE_DESIGN = design.json
@@ -32,14 +32,9 @@ define equivalence_job
 		-e "s|@JOB@|$(1)|g" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/$(1).yaml
 endef
 
-.PHONY: equivalence equivalence-run eco1-equivalence
+.PHONY: equivalence equivalence-run
 equivalence: build/kirkconnel/place/kirkconnel.def
 	$(MAKE) --no-print-directory equivalence-run
-
-eco1-equivalence: build/eco1/layout/3_repair.odb
-	$(MAKE) --no-print-directory equivalence-run EQUIVALENCE_DIR=build/eco1/equivalence \
-		EQUIVALENCE_DESIGN=build/eco1/design.json EQUIVALENCE_ODB=build/eco1/layout/3_repair.odb \
-		EQUIVALENCE_HINTS=build/eco1/synth/stages EQUIVALENCE_SYNTH_DIGEST=build/eco1/synth/inputs.sha256
 
 equivalence-run:
 	rm -rf $(EQUIVALENCE_DIR)

@@ -17,6 +17,3 @@ reset-x-rtl:
 reset-x-final: build/kirkconnel/final/kirkconnel.gds
 	$(RESET_X) --work $(RESET_X_DIR)/final --netlist build/kirkconnel/final/kirkconnel.v
 
-.PHONY: eco1-reset-x
-eco1-reset-x: build/eco1/final/kirkconnel.gds
-	$(RESET_X) --work $(RESET_X_DIR)/eco1 --netlist build/eco1/final/kirkconnel.v

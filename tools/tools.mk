@@ -15,6 +15,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # Its warnings for a constraint whose object list came out empty
 UNMATCHED_CONSTRAINT = STA-0(35[0-9]|36[0-9]|471)\]
 
+# Versions of the tools that make the base layers, by role, for their digest
+LAYOUT_TOOL_VERSIONS = synthesis=gatesyn --version; place and route=$(PLACE_AND_ROUTE_EXE) --version; \
+	OpenROAD=openroad -version
+
 # Pictures: the router draws none, so OpenROAD's viewer renders them off screen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
