@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases model-test bench signoff-early floorplan-check equivalence ci signoff scan-sim-final \
+.PHONY: all cases model-test bench signoff-early floorplan-check floorplan-check-final equivalence ci signoff scan-sim-final \
 	routing-layers-check fill-timing-check
 
 all: place picture
@@ -35,6 +35,10 @@ signoff-early: $(KIRKCONNEL)/place/kirkconnel.def
 
 floorplan-check: $(KIRKCONNEL)/place/kirkconnel.def
 	python3 scripts/check_floorplan.py $<
+
+# The same on the routed chip, where the spare islands' reach is measured from legal places
+floorplan-check-final: $(KIRKCONNEL)/final/kirkconnel.gds
+	python3 scripts/check_floorplan.py $(KIRKCONNEL)/final/kirkconnel.def --scan $(SCAN)/kirkconnel_scan.json
 
 ci: model-test bench place picture equivalence scan-sim signoff-early floorplan-check
 
@@ -60,11 +64,11 @@ runs/kirkconnel_routed.png: $(KIRKCONNEL)/final/kirkconnel.png
 runs/kirkconnel_placed.png: $(KIRKCONNEL)/place/kirkconnel.png
 	cp $(KIRKCONNEL)/place/kirkconnel_small.png $@
 
-OWN_SIGNOFF_CHECKS = floorplan-check scan-sim-final reset-x-final routing-layers-check clock-report fill-timing-check
+OWN_SIGNOFF_CHECKS = floorplan-check floorplan-check-final scan-sim-final reset-x-final routing-layers-check clock-report fill-timing-check
 
 # Whole sign-off: the chip from the RTL to the GDS, then the own checks of the layout. Every step
 # runs even when an earlier one fails, and the exit status reports them all.
-signoff: gds final-picture
+signoff: gds final-picture base-digest
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_kirkconnel.log 2>&1 || status=1; \
 	cat build/signoff_kirkconnel.log; \

@@ -61,6 +61,11 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
 export SCAN_DIR = $(abspath $(WORK_HOME)/../scan)
 
+# Spare-cell islands: three tiers along the logic band, about 270 um apart so that no logic cell
+# in the band is more than about 235 um from one, and one in each row area outside the band
+export SPARE_ISLAND_PITCH = 280
+export SPARE_ISLAND_TIERS = 3
+
 # Clock trees. Liberty's fanout limit of 8 holds on clock nets too. The memories get a tree of
 # their own ahead of their wrapper registers, and the constraints are read again once the trees
 # stand, before timing repair.
@@ -80,9 +85,10 @@ export TESTER_HOLD_MARGIN = 0.15
 # Global routing with less capacity on the lower layers, then antenna repair
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/global_route_setup.tcl
 
-# Filler cells go in ahead of detailed routing. Decap cells are left out because they break
-# the Metal1 spacing rule beside some cells.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decoupling cells fill the free sites ahead of detailed routing, so that the router sees their
+# Metal1; plain filler cells take the gaps narrower than a decap_4. The filler placement takes the
+# widest cell first, so the wider plain fillers stay off the list.
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/filler_cells.tcl
 
 # Metal fill

@@ -19,7 +19,7 @@ FINAL_SCRIPTS = flow/stage_report.tcl flow/layout.mk scripts/fill_density.py
 FLOW_SCRIPTS = flow/config.mk $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) flow/routed_picture.tcl, \
 	$(sort $(wildcard flow/*.tcl)))
 
-.PHONY: synth floorplan place picture scan-sim cts route gds final-picture clock-report
+.PHONY: synth floorplan place picture scan-sim cts route gds final-picture clock-report base-digest
 synth: $(KIRKCONNEL)/synth/kirkconnel.v
 floorplan: $(KIRKCONNEL)/floorplan/kirkconnel.def
 place: $(KIRKCONNEL)/place/kirkconnel.def
@@ -27,7 +27,7 @@ picture: $(KIRKCONNEL)/place/kirkconnel.png
 cts: $(KIRKCONNEL)/cts/kirkconnel.def
 route: $(KIRKCONNEL)/route/kirkconnel.def
 gds: $(KIRKCONNEL)/final/kirkconnel.gds
-final-picture: $(KIRKCONNEL)/final/kirkconnel.png
+final-picture: $(KIRKCONNEL)/final/kirkconnel.png $(KIRKCONNEL)/final/kirkconnel_spares.png
 
 # A stage reruns when the content of its inputs changes: each keeps a digest of them, and the
 # digest file is rewritten only when it differs.
@@ -148,6 +148,17 @@ $(KIRKCONNEL)/final/kirkconnel.gds: $(KIRKCONNEL)/final/inputs.sha256 $(KIRKCONN
 		--out $(@D)/kirkconnel_fill.gds --threads $(NUM_CORES) > $(@D)/fill.log 2>&1 \
 		|| { tail -20 $(@D)/fill.log; exit 1; }
 	mv $(@D)/kirkconnel_fill.gds $@
+
+# Components of the routed chip with the tool and kit versions, held at sign-off to the digest
+# committed at release
+base-digest: $(KIRKCONNEL)/final/base_layers.digest
+
+$(KIRKCONNEL)/final/base_layers.digest: $(KIRKCONNEL)/final/kirkconnel.gds scripts/base_digest.py
+	python3 scripts/base_digest.py --def $(@D)/kirkconnel.def --versions '$(LAYOUT_TOOL_VERSIONS)' --out $@
+
+# Map of the spare islands over the core, the macros and the logic
+$(KIRKCONNEL)/final/kirkconnel_spares.png: $(KIRKCONNEL)/final/kirkconnel.gds scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(@D)/kirkconnel.def --out $@
 
 $(KIRKCONNEL)/final/kirkconnel.png: $(KIRKCONNEL)/final/kirkconnel.gds flow/routed_picture.tcl
 	DEF_FILE=$(@D)/kirkconnel.def IMAGE_FILE=$@ CLOCK_IMAGE_FILE=$(@D)/kirkconnel_clocks.png \

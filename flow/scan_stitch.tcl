@@ -32,6 +32,9 @@ proc port_pad {block port} {
 set test_mode [[[port_pad $block test_mode] findITerm p2c] getNet]
 set scan_enable [[[port_pad $block scan_en] findITerm p2c] getNet]
 
+# Spare-cell islands go in here, placed by this first placement, so that their flops join the chains
+source $::env(PROJECT_FLOW_DIR)/spare_cells.tcl
+
 # Scan flops by clock tree. Flops behind a clock gate count to its clock.
 set domain {}
 foreach clock {core_clk cam_clk} {

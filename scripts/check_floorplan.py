@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Holds a placed layout and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed layout and the flow's settings to the floorplan, scan and spare-cell targets."""
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -33,6 +34,17 @@ SUPPLIES = {
 NORTH_ROW = ["bg0", "bg1", "bg2", "bg3", "deque"]
 SOUTH_ROW = ["mask0", "mask1", "contour0", "contour1", "event"]
 
+# Spare-cell islands (spare_<N>_<role>)
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+ISLAND = {
+    "sg13g2_inv_2": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+    "sg13g2_mux2_1": 1, "sg13g2_xor2_1": 1, "sg13g2_buf_4": 1, SPARE_FLOP: 2, "sg13g2_tielo": 2, "sg13g2_tiehi": 2,
+}
+TIE_FANOUT = 8
+SPARE_REACH = 250.0
+
 
 def lef_sizes(paths):
     sizes = {}
@@ -46,6 +58,35 @@ def lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_pins(path):
+    """CLASS and signal pin directions of each macro of a LEF."""
+    cells = {}
+    macro = pin = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                cells[macro] = {"class": "", "inputs": [], "outputs": []}
+            elif macro is None:
+                continue
+            elif words[0] == "PIN":
+                pin, direction, use = words[1], None, "SIGNAL"
+            elif pin is None and words[0] == "CLASS":
+                cells[macro]["class"] = " ".join(w for w in words[1:] if w != ";")
+            elif pin and words[0] == "DIRECTION":
+                direction = words[1]
+            elif pin and words[0] == "USE":
+                use = words[1]
+            elif pin and words[0] == "END" and words[1] == pin:
+                if use == "SIGNAL" and direction in ("INPUT", "OUTPUT"):
+                    cells[macro]["inputs" if direction == "INPUT" else "outputs"].append(pin)
+                pin = None
+    return cells
 
 
 def def_statements(path, section):
@@ -100,14 +141,14 @@ class Layout:
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
             if place:
                 x, y = float(place.group(2)) / self.units, float(place.group(3)) / self.units
-                orient = place.group(4)
+                orient, status = place.group(4), place.group(1)
             else:
                 x = y = None
-                orient = None
+                orient, status = None, "UNPLACED"
             width, height = sizes.get(master, (0.0, 0.0))
             if orient in ("W", "E", "FW", "FE"):
                 width, height = height, width
-            self.components[name] = {"master": master, "x": x, "y": y, "orient": orient,
+            self.components[name] = {"master": master, "x": x, "y": y, "orient": orient, "status": status,
                                      "width": width, "height": height}
 
         self.blockages = []
@@ -184,9 +225,13 @@ def check_utilization(layout, report, macros, row_height):
         cells += c["width"] * c["height"]
     utilization = 100.0 * cells / core_area
     macro_area = sum(layout.components[m]["width"] * layout.components[m]["height"] for m in macros.values())
+    spare_area = sum(c["width"] * c["height"] for name, c in layout.components.items()
+                     if SPARE.match(name) and c["x"] is not None)
+    without = 100.0 * (cells - spare_area) / core_area
     report.item(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_MARGIN, "utilization",
                 f"{utilization:.1f}% of the {core_area / 1e6:.3f} mm2 core by cells and macros "
-                f"(macros {macro_area / 1e6:.3f} mm2), target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_MARGIN:.0f}")
+                f"(macros {macro_area / 1e6:.3f} mm2, spare cells {spare_area:.0f} um2, {without:.1f}% without them), "
+                f"target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_MARGIN:.0f}")
 
 
 def check_macros(layout, report, macros, halo):
@@ -415,6 +460,152 @@ def check_chains(layout, report, description_path):
                 + (f"; {len(faults)} fault(s), such as {faults[0]}" if faults else ""))
 
 
+def check_spares(layout, report, library):
+    def area(names):
+        return sum(layout.components[n]["width"] * layout.components[n]["height"] for n in names)
+
+    # Logic cells are the kit's plain CORE cells apart from tie cells and spares. Fill and decap
+    # cells (CORE SPACER), antenna diodes, pads, corners, bond pads and macros have other LEF
+    # classes, and the kit has no well taps.
+    spares = sorted(name for name in layout.components if SPARE.match(name))
+    logic = sorted(name for name, c in layout.components.items()
+                   if library.get(c["master"], {}).get("class") == "CORE"
+                   and c["master"] not in TIES and not SPARE.match(name))
+    decaps = [name for name, c in layout.components.items() if c["master"].startswith("sg13g2_decap")]
+    fills = [name for name, c in layout.components.items() if c["master"].startswith("sg13g2_fill")]
+    print(f"area: logic cells {len(logic)} ({area(logic):.0f} um2), spare cells {len(spares)} ({area(spares):.0f} um2), "
+          f"decap cells {len(decaps)} ({area(decaps):.0f} um2), fill cells {len(fills)} ({area(fills):.0f} um2)")
+
+    islands = defaultdict(list)
+    for name in spares:
+        islands[int(SPARE.match(name).group(1))].append(name)
+    if not islands:
+        report.item(False, "spare_islands", "no spare cells (spare_<N>_*) in the layout")
+        return
+
+    # Contents
+    wrong = []
+    for number, names in sorted(islands.items()):
+        counts = defaultdict(int)
+        for name in names:
+            counts[layout.components[name]["master"]] += 1
+        for master in sorted(set(counts) | set(ISLAND)):
+            if counts[master] != ISLAND.get(master, 0):
+                wrong.append(f"spare_{number} has {counts[master]} {master} (plan {ISLAND.get(master, 0)})")
+    plan = ", ".join(f"{count} {master.replace('sg13g2_', '')}" for master, count in ISLAND.items())
+    report.item(not wrong, "spare_islands", f"{len(islands)} islands of {sum(ISLAND.values())} cells each ({plan})"
+                + (f"; {len(wrong)} difference(s), such as {', '.join(wrong[:3])}" if wrong else ""))
+
+    # Placement status: the flops are not dont_touch, so PLACED is allowed for them
+    flops = [name for name in spares if layout.components[name]["master"] == SPARE_FLOP]
+    loose = [f"{name} {layout.components[name]['status']}" for name in spares
+             if layout.components[name]["status"] != "FIXED"
+             and not (name in flops and layout.components[name]["status"] == "PLACED")]
+    fixed_flops = sum(layout.components[name]["status"] == "FIXED" for name in flops)
+    report.item(not loose, "spare_fixed", f"every spare gate and tie cell FIXED, spare flops {fixed_flops} FIXED "
+                f"and {len(flops) - fixed_flops} PLACED"
+                + (f"; {len(loose)} not, such as {', '.join(loose[:3])}" if loose else ""))
+
+    # Tied inputs
+    def tie(net):
+        for inst, pin in layout.nets.get(net, []):
+            if TIES.get(layout.components.get(inst, {}).get("master")) == pin:
+                return inst
+        return None
+
+    faults = [f"{master} has no signal pins in the LEF" for master in ISLAND
+              if not library.get(master, {}).get("outputs") or not (master in TIES or library[master]["inputs"])]
+    largest = 0
+    for number, names in sorted(islands.items()):
+        own_ties = {name for name in names if layout.components[name]["master"] in TIES}
+        for name in names:
+            master = layout.components[name]["master"]
+            if master in TIES:
+                net = layout.pin_net.get((name, TIES[master]))
+                fanout = len([p for p in layout.nets.get(net, []) if p != (name, TIES[master])])
+                largest = max(largest, fanout)
+                if fanout > TIE_FANOUT:
+                    faults.append(f"{net} of {name} has fanout {fanout}")
+            elif master == SPARE_FLOP:
+                for pin, level in (("D", "sg13g2_tielo"), ("RESET_B", "sg13g2_tiehi")):
+                    driver = tie(layout.pin_net.get((name, pin)))
+                    if driver not in own_ties or layout.components[driver]["master"] != level:
+                        faults.append(f"{name}/{pin} not on a {level.replace('sg13g2_', '')} net of its island")
+                for pin in ("CLK", "SCE"):
+                    net = layout.pin_net.get((name, pin))
+                    if net is None or tie(net):
+                        faults.append(f"{name}/{pin} {'unconnected' if net is None else 'tied'}")
+            else:
+                for pin in library.get(master, {}).get("inputs", []):
+                    if tie(layout.pin_net.get((name, pin))) not in own_ties:
+                        faults.append(f"{name}/{pin} not on a tie net of its island")
+    report.item(not faults, "spare_inputs", f"every spare gate input on a tie net of its island, flop D low, RESET_B "
+                f"high, CLK and SCE on nets, tie fanout at most {TIE_FANOUT} (largest {largest})"
+                + (f"; {len(faults)} fault(s), such as {', '.join(faults[:3])}" if faults else ""))
+
+    connected = []
+    for name in spares:
+        master = layout.components[name]["master"]
+        if master in TIES or master == SPARE_FLOP:
+            continue
+        for pin in library.get(master, {}).get("outputs", []):
+            net = layout.pin_net.get((name, pin))
+            if net is not None:
+                connected.append(f"{name}/{pin} on {net}")
+    report.item(not connected, "spare_outputs", "no spare gate output on a net"
+                + (f"; {len(connected)} connected: {', '.join(connected[:3])}" if connected else ""))
+
+    # Reach of the islands: Manhattan distance from each logic cell's centre to the nearest island centre
+    centres = {}
+    for number, names in islands.items():
+        boxes = [layout.box(name) for name in names if layout.components[name]["x"] is not None]
+        if boxes:
+            centres[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                               (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    unplaced = [name for name in logic if layout.components[name]["x"] is None]
+    if not centres or unplaced or not logic:
+        report.item(False, "spare_reach", f"{len(centres)} placed islands, {len(logic)} logic cells, "
+                    f"{len(unplaced)} of them unplaced")
+        return
+    # Global placement leaves some cells over halos and channels, where no row lies; legalization
+    # moves each to the nearest row, so they are measured from there
+    row_height = 3.78
+    segments = {}
+    for x0, y0, x1 in layout.rows:
+        segments.setdefault(round(y0, 3), []).append((x0, x1))
+    bottom = min(segments)
+
+    def on_row(x, y):
+        level = round(bottom + math.floor((y - bottom) / row_height + 1e-6) * row_height, 3)
+        for x0, x1 in segments.get(level, []):
+            if x0 <= x < x1:
+                return (x, y)
+        best = None
+        for x0, y0, x1 in layout.rows:
+            px = min(max(x, x0), x1)
+            shift = abs(px - x) + abs(y0 - y)
+            if best is None or shift < best[0]:
+                best = (shift, px, y0)
+        return (best[1], best[2])
+
+    farthest = (-1.0, None, None)
+    moved = 0
+    for name in logic:
+        c = layout.components[name]
+        x, y = on_row(c["x"], c["y"])
+        if (x, y) != (c["x"], c["y"]):
+            moved += 1
+        x, y = x + c["width"] / 2, y + row_height / 2
+        distance, number = min((abs(x - cx) + abs(y - cy), n) for n, (cx, cy) in centres.items())
+        if distance > farthest[0]:
+            farthest = (distance, name, number)
+    distance, name, number = farthest
+    if moved:
+        print(f"note: {moved} logic cells off the rows, measured from the nearest row site")
+    report.item(distance <= SPARE_REACH, "spare_reach", f"farthest logic cell {name} is {distance:.1f} um from "
+                f"island spare_{number}, limit {SPARE_REACH:.0f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed layout")
@@ -428,6 +619,7 @@ def main():
     lefs += [os.path.join(sram, f) for f in sorted(os.listdir(sram)) if f.startswith("RM_IHPSG13_1P_")]
 
     layout = Layout(args.def_file, lef_sizes(lefs))
+    library = lef_pins(lefs[0])
     settings = read_settings(args.config)
     halo = float(settings.get("MACRO_HALO", "40"))
 
@@ -445,6 +637,7 @@ def main():
     check_layers(settings, report)
     scan = args.scan or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "..", "scan", "kirkconnel_scan.json")
     check_chains(layout, report, scan)
+    check_spares(layout, report, library)
     print(f"{report.failed} item(s) failed")
     return 1 if report.failed else 0
 
