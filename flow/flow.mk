@@ -154,7 +154,8 @@ $(KIRKCONNEL)/final/kirkconnel.gds: $(KIRKCONNEL)/final/inputs.sha256 $(KIRKCONN
 base-digest: $(KIRKCONNEL)/final/base_layers.digest
 
 $(KIRKCONNEL)/final/base_layers.digest: $(KIRKCONNEL)/final/kirkconnel.gds scripts/base_digest.py
-	python3 scripts/base_digest.py --def $(@D)/kirkconnel.def --versions '$(LAYOUT_TOOL_VERSIONS)' --out $@
+	python3 scripts/base_digest.py --def $(@D)/kirkconnel.def --versions '$(LAYOUT_TOOL_VERSIONS)' \
+		--full $(@D)/base_layers.txt --out $@
 
 # Map of the spare islands over the core, the macros and the logic
 $(KIRKCONNEL)/final/kirkconnel_spares.png: $(KIRKCONNEL)/final/kirkconnel.gds scripts/spare_map.py

@@ -2,11 +2,14 @@
 """Digest of the routed base layers: every component of the final DEF, with the tool and kit versions."""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
 import sys
 
+# Pads, I/O fillers, corners and macros are listed in full rather than by row
+STANDARD_EXCEPT = r"sg13g2_(IOPad|Filler\d|Corner)"
 RELEASE_NOTES = os.path.join("ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "doc", "ReleaseNotes.txt")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
@@ -89,6 +92,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--out", required=True, help="digest to write")
+    parser.add_argument("--full", help="also write every instance's line here, to find what changed")
     parser.add_argument("--versions", required=True, help="ROLE=COMMAND entries that print the tools' versions, separated by ';'")
     args = parser.parse_args()
 
@@ -114,19 +118,45 @@ def main():
     if digits is None:
         raise SystemExit(f"base_digest: {units} DEF units per um have no exact decimal form")
 
+    listing = []
+    for name, master, x, y, orient, status in sorted(rows):
+        if x is None:
+            listing.append((None, f"{name} {master} - - {orient} {status}"))
+        else:
+            listing.append((y, f"{name} {master} {microns(x, digits, units)} {microns(y, digits, units)} {orient} {status}"))
+    if args.full:
+        with open(args.full, "w") as out:
+            out.write("".join(line + "\n" for _, line in listing))
+
+    # Standard cells by row, as a count and a SHA-256 of the row's sorted lines; the pads, macros
+    # and other cells off the rows in full
+    standard = {master for _, master, *_ in rows if master.startswith("sg13g2_") and not re.match(STANDARD_EXCEPT, master)}
+    by_row = {}
+    others = []
+    for (y, line), row in zip(listing, sorted(rows)):
+        if row[1] in standard and y is not None:
+            by_row.setdefault(y, []).append(line)
+        else:
+            others.append(line)
+
     # Written beside the target and renamed, so that a failed run leaves no partial digest
     with open(args.out + ".next", "w") as out:
-        out.write(f"# base layers of {design}, {len(rows)} components\n")
+        out.write(f"# base layers of {design}, {len(rows)} components, written by scripts/base_digest.py "
+                  f"(make base-digest)\n")
         for line in header:
             out.write(f"# {line}\n")
-        out.write("# instance master x_um y_um orientation status\n")
-        for name, master, x, y, orient, status in sorted(rows):
-            if x is None:
-                out.write(f"{name} {master} - - {orient} {status}\n")
-            else:
-                out.write(f"{name} {master} {microns(x, digits, units)} {microns(y, digits, units)} {orient} {status}\n")
+        out.write("# row y_um, standard cells in it, SHA-256 of their lines "
+                  "'instance master x_um y_um orientation status' sorted by name\n")
+        for y in sorted(by_row):
+            lines = by_row[y]
+            digest = hashlib.sha256("".join(line + "\n" for line in lines).encode()).hexdigest()
+            out.write(f"row {microns(y, digits, units)} {len(lines)} {digest}\n")
+        out.write("# other instances: instance master x_um y_um orientation status\n")
+        for line in others:
+            out.write(line + "\n")
     os.replace(args.out + ".next", args.out)
-    print(f"base_digest: {len(rows)} components of {design} in {args.out}")
+    print(f"base_digest: {len(rows)} components of {design} in {args.out}: {len(by_row)} rows, "
+          f"{len(others)} other instances")
     return 0
 
 
