@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases model-test bench signoff-early floorplan-check floorplan-check-final equivalence ci signoff scan-sim-final \
+.PHONY: all cases model-test bench signoff-early floorplan-check floorplan-check-final equivalence ci signoff signoff-extra-rules scan-sim-final \
 	routing-layers-check fill-timing-check
 
 all: place picture
@@ -41,6 +41,10 @@ floorplan-check-final: $(KIRKCONNEL)/final/kirkconnel.gds
 	python3 scripts/check_floorplan.py $(KIRKCONNEL)/final/kirkconnel.def --scan $(SCAN)/kirkconnel_scan.json
 
 ci: model-test bench place picture equivalence scan-sim signoff-early floorplan-check
+
+# The whole sign-off with the kit's extra DRC rules, run once on a release GDS
+signoff-extra-rules: gds base-digest
+	signoff run signoff/kirkconnel_extra_rules.toml -j 4 --out build/signoff/extra_rules
 
 # The project's own checks of the routed chip, beside what the sign-off command judges
 scan-sim-final: SCAN_SIMULATION_DIR = $(SCAN)/simulation_final

@@ -5,10 +5,12 @@ Design review
 The first plan of the chip was reviewed before any design work by reviewers who had not written it and
 who had only the customer's specification and the plan. Each finding came with a concrete case that
 fails, and the plan was changed before the RTL was written. A second reading of the plan later added
-cases S1 to S5, and writing the reference model found M1. The table gives the case, the fix
-and the test or run that covers it. Bench runs are named by their plusargs (for example
-``test=shapes``), model cases by their folder under ``tests/cases``; a case made of parts (such as
-``geometry``, whose parts are ``small_region``, ``edges``, ``hull_cases`` and ``overlap``) names the part.
+cases S1 to S5, and writing the reference model found M1. The plan of revision 2.0, a new layout
+with spare-cell islands and decoupling cells, added R14 to R21. The table gives the case, the fix
+and the test or run that covers it, and says so where that run has not been made yet. Bench runs
+are named by their plusargs (for example ``test=shapes``), model cases by their folder under
+``tests/cases``; a case made of parts (such as ``geometry``, whose parts are ``small_region``,
+``edges``, ``hull_cases`` and ``overlap``) names the part.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +116,67 @@ and the test or run that covers it. Bench runs are named by their plusargs (for 
      - Each macro's clock pin is tapped about 0.8 ns ahead of its wrapper registers.
      - sign-off hold at both corners, the clock report's memory lead and the hold-buffer count (run
        record: first pass)
+   * - R14
+     - Spare flops with a tied clock are unclocked registers in every mode.
+     - serious
+     - Every spare flop has its clock pin on the core clock, and the clock tree builder puts it on its
+       nearest ``core_clk`` leaf. The flops are not dont_touch, so that the builder can connect them.
+     - sign-off ``constrained`` and ``electrical`` in every mode, and the clock report (to be run at
+       release 2.0)
+   * - R15
+     - A spare flop outside the scan chains is not scanned, so after an ECO uses it as a register the
+       chip no longer has full scan.
+     - serious
+     - The spare flops are the chains' scan flop with ``SCE`` on ``scan_en``, stitched into the eight
+       chains by their place, and a used spare flop keeps its clock and scan connections.
+     - floorplan check, chains within 2% (passes on the first 2.0 layout, 1,193 to 1,194 flops);
+       shift simulation through every chain on the final netlist (``make scan-sim-final``, pending on
+       2.0)
+   * - R16
+     - Nothing ties a later metal-only ECO to the released base layers, so a rebuild with one cell
+       moved would still pass the sign-off.
+     - serious
+     - The release commits a digest of every instance's name, master, place, orientation and status,
+       fill and decap cells included, with the tool versions by role, and the sign-off compares each
+       rebuild with it.
+     - sign-off ``rebuilt`` on the committed digest, and the fault ``base_layers_cell_moved`` that must
+       fail it (to be run at release 2.0)
+   * - R17
+     - The planned M1.b trial looked for decap cells that break the Metal1 spacing rule beside some
+       cells, a cause that does not exist.
+     - minor
+     - No trial. The decap cells are placed as filler cells before detailed routing, widest first, so
+       the router sees their Metal1.
+     - sign-off ``drc`` on the 2.0 GDS (to be run at release 2.0)
+   * - R18
+     - A release run leaves out the kit's extra DRC rules, so the released GDS is never checked
+       against them.
+     - minor
+     - The release runs the whole sign-off with the extra rules on the release GDS.
+     - the whole sign-off with ``signoff/kirkconnel_extra_rules.toml`` on the release GDS (to be run
+       at release 2.0)
+   * - R19
+     - The sign-off counts the spare cells as logic, so its placement figures hide how much of the
+       core the 765 spare cells take.
+     - minor
+     - The floorplan check counts spare, decap and fill cells apart from the logic and gives the
+       utilization with and without the spare cells.
+     - the floorplan check's spare and decap figures (passes on the first 2.0 layout, 53.3% with the
+       spare cells and 52.9% without)
+   * - R20
+     - A later ECO that removes and places the filler cells again, as the ECO 1 stage did, would
+       delete the decap cells, which share the filler cells' class.
+     - minor
+     - A metal-only ECO neither removes nor inserts filler cells.
+     - the ECO rules in the integration notes, section Spare cells, and the base layers frozen in the
+       next ECO's own sign-off, which comes with that ECO
+   * - R21
+     - The south-west gap below the logic band, west of ``mask0``, had no island.
+     - minor
+     - Every row area outside the band gets an island: the south-west gap, the clock channel and the
+       host corner.
+     - the floorplan check's farthest-cell figure (passes on the first 2.0 layout, 235.1 um against
+       250 um)
    * - S1
      - With bounding-box exclusion, a cell lying inside a thin diagonal object's box gets no record,
        and a ring whose left edge lies in another box is traced from its hole and reported as an

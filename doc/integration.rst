@@ -10,17 +10,43 @@ SPI slave on the east edge and the TAP on the west edge. How the chip works is i
 specification, and its pins, registers and records are in the interface specification. These notes
 add what package, board and test engineers need from the routed chip.
 
-Two revisions exist. Revision 1.0 (release 1.0) is the layout described here. Revision 1.1 (release
-1.1) is an ECO on it that clears ``DROP_COUNT`` and ``MAX_FRAME_CYCLES`` on an SPI write and reads
-IDCODE 0x24B43001. It adds 154 cells among the logic, leaves pads, pins, outline, the clock tree and
-every other cell's place as they are, and meets the same timing in every mode (ECO 1 run record),
-so the figures below hold for both unless a row names a revision. Its hand-off views are built in
-``build/handoff_eco1/``.
+Three revisions exist, and they share the die, the pads and their order, the macro places, the power
+grid, the clock structure and the modes. A host tells them apart by the version in the TAP's
+``IDCODE``, since the SPI ``ID`` register reads 0x4B43 in all three.
 
-Every figure below comes from the routed layout of commit 6d92a42 unless its table names another
-run. The clean run of commit 77fc594 rebuilt that same layout from an empty build folder and signed
-it off (SIGNOFF PASS in every mode and corner, with every own check passing), since no RTL,
-constraint or flow file changed in between.
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 10 18 50 22
+
+   * - Revision
+     - State
+     - Layout
+     - ``IDCODE``
+   * - 1.0
+     - release 1.0
+     - the first layout
+     - 0x14B43001 (version 1)
+   * - 1.1
+     - release 1.1
+     - ECO 1 on the routed 1.0 database. A write clears ``DROP_COUNT`` and ``MAX_FRAME_CYCLES``. It
+       adds 154 cells among the logic and keeps every other cell's place, the pins and the clock tree.
+     - 0x24B43001 (version 2)
+   * - 2.0
+     - release 2.0, commit 9d907df
+     - a new layout of every layer, with 1.1's function in the RTL, spare-cell islands and decoupling
+       cells
+     - 0x34B43001 (version 3)
+
+These notes describe revision 2.0. Revision 1.1 meets the same timing in every mode as 1.0 (ECO 1
+run record), and the figures of 1.0 that changed in 2.0 are compared in the revision 2.0 run record,
+section 1.0 against 2.0. The hand-off views of 1.1 are built in ``build/handoff_eco1/`` at its
+release commit.
+
+Every figure below comes from the clean run of commit 9d907df (the 2.0 sign-off for short) unless
+its table names another run. That run rebuilt the 2.0 layout from an empty build folder and signed
+it off, SIGNOFF PASS in every mode and corner, with every own check passing. The die, the pads, their order and the supply pads are the same as in 1.0. The pad table
+below was regenerated from the 2.0 layout and matches 1.0's row for row. Figures marked 1.0 come
+from the clean run of commit 77fc594, which signed off the 1.0 layout.
 
 Die
 ===
@@ -34,22 +60,22 @@ Die
      - Run
    * - Die outline
      - 4,520 x 1,719.90 um (7.774 mm2), lower-left corner at (0, 0)
-     - routed DEF, commit 6d92a42
+     - routed DEF of 2.0
    * - Core area
      - (360, 362.88) to (4,159.68, 1,357.02) um
-     - routed DEF, commit 6d92a42
+     - routed DEF of 2.0
    * - Seal ring
      - a band from 25 to 36.4 um inside the die edge, all round
      - seal-ring GDS of the same build
    * - Pad cells
      - 80 x 180 um, from 140 to 320 um inside the die edge (corner cells 180 x 180 um)
-     - routed DEF, commit 6d92a42
+     - routed DEF of 2.0
    * - Bond pads
      - 72 of 70 x 70 um with their ports on TopMetal2, centres 105 um inside the die edge
-     - routed DEF, commit 6d92a42
+     - routed DEF of 2.0
    * - Bond pad pitch
      - 80 um, and 90 um on either side of a supply pad
-     - routed DEF, commit 6d92a42
+     - routed DEF of 2.0
 
 The seal ring comes from the kit's own script, sized to the die, so it lies inside the die outline
 and the outline is the edge of the layout. The 140 um between the die edge and the pad cells holds
@@ -82,8 +108,8 @@ to this table and are not a package pin numbering, which has not been made.
 Supplies
 ========
 
-.. list-table:: Supplies (pads from the routed DEF of commit 6d92a42, voltage ranges from the
-   sign-off corners of the clean run, commit 77fc594)
+.. list-table:: Supplies (pads from the routed DEF of 2.0, voltage ranges from the corners of
+   the 2.0 sign-off)
    :header-rows: 1
    :widths: 12 12 18 28 30
 
@@ -117,9 +143,9 @@ The pad cells join four supply rings round the die by abutment, so every supply 
 all the way round. The core ring inside the pads is strapped to the six ``VDD`` and six ``VSS`` pads
 only. Timing is signed off at ``slow_1p08V_125C`` (I/O at 3.0 V), ``typ_1p20V_25C`` (3.3 V) and
 ``fast_1p32V_m40C`` (3.6 V), which sets the voltage ranges above and a temperature range from -40 C
-to 125 C. The core has no decoupling cells, because the kit's decap cells break the Metal1 spacing
-rule beside some cells. Its on-chip decoupling is only what the cells, macros and grid hold by
-themselves.
+to 125 C. In revisions 1.0 and 1.1 the core has no decoupling cells, and its on-chip decoupling is
+only what the cells, macros and grid hold by themselves. Revision 2.0 fills the free sites of its
+rows with decap cells (see Decoupling cells).
 
 No power-up order has been analysed. We bring both supplies up with ``rst_n`` held low and release
 it only once both are stable and ``core_clk`` runs.
@@ -214,7 +240,8 @@ Board budgets
 Every budget is at the chip's pins. The interface specification's section Pin timing states them,
 and the constraints of each mode hold them at every sign-off corner.
 
-.. list-table:: Pin budgets (slack in the ``func`` mode: clean run, commit 77fc594)
+.. list-table:: Pin budgets (slack in the 2.0 sign-off, ``func`` mode, the tester rows in the
+   ``shift`` and ``capture`` modes)
    :header-rows: 1
    :widths: 22 16 36 26
 
@@ -225,16 +252,16 @@ and the constraints of each mode hold them at every sign-off corner.
    * - ``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``
      - ``cam_clk`` rising
      - change no earlier than 1 ns and settle no later than 7 ns after the edge
-     - setup +6.944 ns (``cam_data[11]``, slow corner), hold +1.141 ns (``cam_dval``, fast corner)
+     - setup +6.884 ns (``cam_data[10]``, slow corner), hold +1.236 ns (``cam_dval``, fast corner)
    * - ``host_data``, ``host_valid``
      - ``host_clk`` rising
      - valid 7.5 ns after the edge at most, and held until the next rising edge (0 ns hold)
-     - output setup +3.698 ns (``host_data[6]``, slow corner), output hold +0.318 ns
-       (``host_valid``, fast corner)
+     - output setup +2.856 ns (``host_data[4]``, slow corner), output hold +0.658 ns
+       (``host_data[15]``, fast corner)
    * - ``tap_tms``, ``tap_tdi``
      - ``tap_tck`` rising
      - settle 20 ns after the edge at most
-     - setup +26.761 ns, hold +0.167 ns (``tap_tms``, fast corner)
+     - setup +27.105 ns (``tap_tms``, slow corner), hold +0.176 ns (``tap_tdi``, fast corner)
    * - ``tap_tdo``
      - ``tap_tck`` falling
      - valid 5 ns after the falling edge at most (20 ns after the rising edge)
@@ -243,24 +270,24 @@ and the constraints of each mode hold them at every sign-off corner.
        ``test_mode``)
      - the 25 MHz tester clock
      - 16 ns
-     - at least +0.108 ns hold
+     - at least +0.085 ns hold
    * - tester outputs in scan (``host_data``, ``host_valid``, ``host_clk``)
      - the 25 MHz tester clock
      - 16 ns
-     - output hold +2.167 ns (fast corner)
+     - output hold +2.124 ns (``host_data[1]``, fast corner)
    * - ``rst_n``, ``host_ready``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
      - asynchronous
      - none at the pins (see below)
      - 
 
-The budgets include no board skew. At the fast corner the host outputs change only 0.318 ns after
+The budgets include no board skew. At the fast corner the host outputs change only 0.658 ns after
 ``host_clk`` at the pins, and that margin must cover the host's own hold time and any skew between
 the ``host_clk`` trace and the data traces, so we route the host bus as a matched group. Skew
 between ``cam_clk`` and the camera bus likewise comes out of the camera's 1 ns hold budget.
 
 Every output is timed into 2 pF, the most that the 16 mA output pad's slow-corner Liberty allows
 (2.095 pF at a 1.2 ns transition). The worst output transition in the sign-off is 1.175 ns on
-``host_data[4]``. A heavier board net needs a buffer on the board. ``tap_tdo`` keeps only 0.213 ns
+``host_data[6]``. A heavier board net needs a buffer on the board. ``tap_tdo`` keeps only 0.213 ns
 of its 5 ns, so at 20 MHz a TDO net over 2 pF, or a ``tap_tck`` high phase longer than half the
 period, takes more than that margin.
 
@@ -304,8 +331,8 @@ record formats are in the interface specification, sections SPI registers and Re
 #. From the second frame on, objects give records. ``FRAME_COUNT`` counts trailers, and
    ``DROP_COUNT`` should stay at 0 at up to 4,000 frames per second while the host keeps up.
    ``MAX_FRAME_CYCLES`` shows the worst frame's tracing time against the 21,808 cycles that the
-   frame budget allows. On revision 1.1 a write of any value to either register clears it, which
-   starts a new measurement without a reset.
+   frame budget allows. On revisions 1.1 and 2.0 a write of any value to either register clears it,
+   which starts a new measurement without a reset.
 
 .. list-table:: Expected readings at bring-up
    :header-rows: 1
@@ -318,7 +345,7 @@ record formats are in the interface specification, sections SPI registers and Re
      - 0001
      - bench ``test=bist``
    * - TAP ``IDCODE``
-     - 0x14B43001 in revision 1.0, 0x24B43001 in revision 1.1
+     - 0x14B43001 in revision 1.0, 0x24B43001 in 1.1, 0x34B43001 in 2.0
      - bench ``test=bist`` of each revision
    * - SPI read of ``ID``: command byte 0x80, then 16 bits
      - 0x4B43
@@ -352,9 +379,10 @@ Scan
 Full scan has eight chains of every flip-flop in the core and pixel domains except the TAP's. Each
 chain starts on pixel-clock flops, passes one lockup latch, and ends on core-clock flops. The scan
 description in the hand-off views gives every element in order, the scan pins and the lockup
-latches.
+latches. The 90 spare flops of 2.0 are in the chains too (see Spare cells), so each chain holds
+1,193 or 1,194 flops, against 1,182 or 1,183 in 1.0 and 1.1.
 
-.. list-table:: Scan chains (scan description of the layout of commit 6d92a42)
+.. list-table:: Scan chains (scan description of the 2.0 layout)
    :header-rows: 1
    :widths: 12 20 20 16 16 16
 
@@ -367,65 +395,66 @@ latches.
    * - 0
      - ``cam_data[0]``
      - ``host_data[0]``
-     - 1,182
-     - 59
+     - 1,193
+     - 15
      - 1
    * - 1
      - ``cam_data[1]``
      - ``host_data[1]``
-     - 1,182
-     - 80
+     - 1,194
+     - 40
      - 1
    * - 2
      - ``cam_data[2]``
      - ``host_data[2]``
-     - 1,182
-     - 85
+     - 1,193
+     - 95
      - 1
    * - 3
      - ``cam_data[3]``
      - ``host_data[3]``
-     - 1,183
-     - 86
+     - 1,194
+     - 95
      - 1
    * - 4
      - ``cam_data[4]``
      - ``host_data[4]``
-     - 1,182
-     - 41
+     - 1,193
+     - 91
      - 1
    * - 5
      - ``cam_data[5]``
      - ``host_data[5]``
-     - 1,182
-     - 1
+     - 1,194
+     - 16
      - 1
    * - 6
      - ``cam_data[6]``
      - ``host_data[6]``
-     - 1,182
+     - 1,193
      - 1
      - 1
    * - 7
      - ``cam_data[7]``
      - ``host_data[7]``
-     - 1,183
+     - 1,194
      - 1
      - 1
    * - all
      -
      -
-     - 9,458
+     - 9,548
      - 354
      - 8
 
 The tester sets ``test_mode`` to 1 and drives ``core_clk`` and ``cam_clk`` from one 25 MHz clock
 with the same waveform, because the chains cross from one clock tree to the other. ``scan_en`` is 1
 for shift and 0 for the capture cycle, ``rst_n`` stays high, and ``tap_trst_n`` stays low (the TAP
-is not in the chains). A lockup latch adds no shift cycle, so a load or unload takes 1,183 cycles,
-47.3 us at 25 MHz. Shift and capture through every chain pass in the shift simulation of the final
-netlist (``make scan-sim-final``, commit 6d92a42). No test patterns have been generated yet, so the
-pattern count, the test time and the fault coverage are open.
+is not in the chains). A lockup latch adds no shift cycle, so a load or unload takes as many cycles
+as the longest chain has flops, 1,194 cycles (47.8 us at 25 MHz), against 1,183 cycles (47.3 us) in
+1.0 and 1.1. Shift and capture through every chain, spare flops included, pass in the shift
+simulation of the 2.0 final netlist (``make scan-sim-final``). No test patterns have been generated,
+so the pattern count, the test time and the fault coverage are open.
 
 Memory BIST
 -----------
@@ -477,18 +506,18 @@ held until ``rst_n``, after which the first frame only loads the background.
      - Run
    * - BIST length, start to done seen through the TAP
      - 36,925 cycles (307.7 us), limit 40,000
-     - clean run, commit 77fc594
+     - 2.0 sign-off
    * - Readout of the steps above, on the RTL and on the final netlist
      - as expected, every macro passes
-     - bench ``test=bist`` and sign-off ``gatesim``, clean run, commit 77fc594
+     - bench ``test=bist`` and sign-off ``gatesim``, 2.0 sign-off
    * - Planted fault: ``A_WEN`` of ``bg0`` stuck at 0
      - caught by the BIST
-     - sign-off ``faults``, clean run, commit 77fc594
+     - sign-off ``faults``, 2.0 sign-off
 
 Power and IR drop
 =================
 
-Power was measured at ``typ_1p20V_25C`` with activity from the bench on the final netlist, for both
+Power is measured at ``typ_1p20V_25C`` with activity from the bench on the final netlist, for both
 workloads that the design review names. Full-parallel BIST, with all ten macros accessed every
 cycle, sets the grid's load. Dense frames are the normal worst case in operation. The IR drop is the
 static drop from the ``VDD`` and ``VSS`` bond pads to the worst cell, against the specification's
@@ -505,22 +534,163 @@ static drop from the ``VDD`` and ``VSS`` bond pads to the worst cell, against th
      - Run
    * - BIST, ``bist`` mode
      - 121,369 to 429,060 ns of bench ``test=bist``
-     - 100.7 mW (macros 56.0, registers 28.5, clock 11.3)
-     - 0.462% (5.54 mV) on ``VDD``, 0.460% on ``VSS``
-     - sign-off ``power`` and ``ir``, clean run, commit 77fc594
+     - 101.4 mW (macros 56.0, registers 29.0, clock 11.3)
+     - 0.467% (5.60 mV) on ``VDD``, 0.479% (5.75 mV) on ``VSS``
+     - sign-off ``power`` and ``ir``, 2.0 sign-off
    * - dense frames, ``func`` mode
-     - 160,752 to 1,727,180 ns of bench ``test=workload``
-     - 41.9 mW
-     - 0.245% (2.95 mV) on ``VDD``, 0.228% on ``VSS``
-     - sign-off ``power`` and ``ir`` alone on the same layout, made by ``make views`` after the clean
-       run, commit 77fc594
+     - 160,752 to 1,727,180 ns of bench ``test=workload`` (1.0)
+     - 41.9 mW (1.0)
+     - 0.245% (2.95 mV) on ``VDD``, 0.228% on ``VSS`` (1.0)
+     - sign-off ``power`` and ``ir`` alone on the 1.0 layout, made by ``make views`` after the clean
+       run of commit 77fc594
 
-For the board these give an average ``VDD`` current of 84 mA during a BIST and 34.9 mA in dense
-operation, or 14.0 mA and 5.8 mA for each of the six ``VDD`` pads if they share it evenly. The
-``IOVDD`` current was not analysed. The host bus sets an upper estimate: 17 data and valid outputs
-that change at most once per ``host_clk`` cycle and ``host_clk`` itself, each into 2 pF at 3.3 V,
-draw at most 17 x 2 pF x (3.3 V)^2 x 30 MHz + 2 pF x (3.3 V)^2 x 60 MHz = 12.4 mW, or 3.8 mA. This
-is an estimate and not a run, and it leaves out the pad cells' own current.
+The dense-frame figures of 2.0 come from the same run on the release views of 2.0. They have not
+been measured yet, so the 1.0 figures stand in for them here.
+
+For the board these give an average ``VDD`` current of 84.5 mA during a BIST and, from the 1.0
+figure, 34.9 mA in dense operation, or 14.1 mA and 5.8 mA for each of the six ``VDD`` pads if they
+share it evenly. The ``IOVDD`` current was not analysed. The host bus sets an upper estimate: 17
+data and valid outputs that change at most once per ``host_clk`` cycle and ``host_clk`` itself,
+each into 2 pF at 3.3 V, draw at most 17 x 2 pF x (3.3 V)^2 x 30 MHz + 2 pF x (3.3 V)^2 x
+60 MHz = 12.4 mW, or 3.8 mA. This is an estimate and not a run, and it leaves out the pad cells' own
+current.
+
+Decoupling cells
+================
+
+In revision 2.0 the free sites of the core rows hold decap cells, sg13g2_decap_8 and sg13g2_decap_4,
+each a pair of thin-oxide gate capacitors between ``VDD`` and ``VSS``. They lie wherever placement
+left sites free, in the logic band and in the row areas outside it. The filler placement puts them
+in before detailed routing and takes the widest cell first, so the router sees their Metal1 and
+keeps its wires clear of it. Plain filler cells (sg13g2_fill_2 and sg13g2_fill_1) take only the gaps
+narrower than 4 sites.
+
+.. list-table:: Decap and filler cells (routed DEF of 2.0)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Cells
+     - Area
+   * - sg13g2_decap_8
+     - 96,494
+     - 1.225 mm2
+   * - sg13g2_decap_4
+     - 8,492
+     - 0.062 mm2
+   * - sg13g2_fill_2 and sg13g2_fill_1
+     - 19,736
+     - 
+
+Together the decap cells hold about 3.58 nF between ``VDD`` and ``VSS``. This is an estimate from
+each cell's simulated capacitance in the design specification's section Decoupling, which also
+compares it with the charge that one core cycle draws, and it has not been measured on the layout.
+The router finished the 2.0 layout with no violation, and the DRC of its GDS in the 2.0 sign-off
+found no marker with the main and density rules (sign-off ``drc``, 3 of 3 items), beside a decap
+or elsewhere. The kit's extra rules run on the release GDS in a whole sign-off of their own, which
+has not finished.
+
+Spare cells
+===========
+
+Revision 2.0 holds 45 islands of spare cells, so that a later ECO can change the logic in metal
+alone. Revisions 1.0 and 1.1 hold none, which is why ECO 1 added its cells to the base layers.
+
+Forty-two islands stand in three tiers along the logic band, the core between the macro rows
+(y = 521.66 to 1,125.68 um). The tiers are at about y = 620, 820 and 1,021 um, and each holds 14
+islands about 271 um apart, from x = 478 to 4,006 um. The other three stand in the row areas outside
+the band: the south-west gap below the band and west of ``mask0`` (near 498, 438 um), the clock
+channel between ``bg1`` and ``bg2`` on the north side (at the channel's centre), and the host corner
+in the south-east (near 3,904, 503 um). The flow computes these places after the first global
+placement from the macros' extent and the row areas, and fixes them. In the 2.0 layout the
+farthest logic cell lies 235.1 um from the centre of its nearest island (Manhattan distance),
+against the floorplan check's limit of 250 um. ``make final-picture`` also draws a map of the
+islands over the core, ``kirkconnel_spares.png`` beside the routed DEF.
+
+Each island is two rows about 36 um wide, with the flops in the lower row and the gates and tie
+cells above them. Its cells are named ``spare_<N>_<role>`` (for example ``spare_12_nand2_0``,
+``spare_12_dff_1``, ``spare_12_tielo_0``), and its tie nets ``spare_<N>_low_<k>`` and
+``spare_<N>_high_<k>``.
+
+.. list-table:: Contents of one island
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Cell
+     - Count
+     - Roles
+   * - sg13g2_inv_2
+     - 2
+     - ``inv_0``, ``inv_1``
+   * - sg13g2_nand2_1
+     - 2
+     - ``nand2_0``, ``nand2_1``
+   * - sg13g2_nor2_1
+     - 2
+     - ``nor2_0``, ``nor2_1``
+   * - sg13g2_a21oi_1
+     - 1
+     - ``a21oi_0``
+   * - sg13g2_o21ai_1
+     - 1
+     - ``o21ai_0``
+   * - sg13g2_mux2_1
+     - 1
+     - ``mux2_0``
+   * - sg13g2_xor2_1
+     - 1
+     - ``xor2_0``
+   * - sg13g2_buf_4
+     - 1
+     - ``buf_0``
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - ``dff_0``, ``dff_1``
+   * - sg13g2_tielo
+     - 2
+     - ``tielo_0``, ``tielo_1``
+   * - sg13g2_tiehi
+     - 2
+     - ``tiehi_0``, ``tiehi_1``
+   * - all
+     - 17
+     - 
+
+The 45 islands hold 765 cells of 11,921 um2, which take the core utilization of the routed 2.0
+layout from 52.9% to 53.3%.
+
+Every input of a spare gate is tied to a tie cell of its own island, alternately low and high, and
+no gate output is connected. The gates and tie cells are FIXED and dont_touch. An island has 26 tied
+inputs, and Liberty's fanout limit of 8 holds on tie nets too, so each island has two tie cells of
+each kind and each drives 6 or 7 inputs.
+
+The spare flops are the chains' own scan flop. Each has ``CLK`` on the core clock, ``D`` low,
+``RESET_B`` high (inactive) and ``SCE`` on ``scan_en``, and the scan stitching puts it into the eight
+chains by its place, like any other core flop. The clock tree builder put each spare flop on its
+nearest ``core_clk`` leaf. The flops are FIXED but not dont_touch, because dont_touch would keep the
+clock tree builder from connecting them. With the spare flops on the tree and in the chains, the
+sign-off's ``constrained``, ``clocks`` and ``electrical`` checks pass in all four modes, and the
+shift simulation passes through every chain.
+
+A metal-only ECO on 2.0 keeps every base layer and connects spare cells by metal and vias alone. A
+spare gate's inputs leave the tie nets for the nets they need, and its output is wired to the logic
+it drives. For example, an AND of two nets near island 12 is made from ``spare_12_nand2_0`` and
+``spare_12_inv_0``. Both NAND inputs leave their tie nets for the two nets, the NAND output drives
+the inverter's input, which leaves its tie net too, and the inverter's output drives the load. A
+spare flop used as a register keeps its clock and scan connections. Its ``D`` comes off the tie net,
+and ``RESET_B`` moves to the reset net that the register needs.
+
+Such an ECO must neither remove nor insert filler cells. The decap cells share the filler cells'
+class, so a filler removal like the one in the ECO 1 stage would delete them along with the plain
+fillers. Like ECO 1, the ECO gets its own sign-off configuration, and that configuration holds the
+base layers frozen.
+
+At release 2.0 a digest of the base layers is committed as ``signoff/base_layers_2_0.digest``. It
+lists every instance's name, master, place, orientation and status, the fill and decap cells
+included, and the versions of the tools by role. The sign-off's ``rebuilt`` check compares the
+digest of a rebuild with it, and the configuration's fault ``base_layers_cell_moved``, which moves
+one cell, must fail that check. A rebuild of 2.0 for a later ECO therefore has to come out with
+exactly the released base layers.
 
 Hand-off views
 ==============
@@ -539,34 +709,44 @@ Known limits
      - State
    * - Signal routing layers
      - The sign-off has no top-layer bar, because it would count the bond pads' ports on TopMetal2.
-       The project's routing-layer check holds every signal wire to Metal1 to Metal5 and passes in
-       the clean run, commit 77fc594.
+       The project's routing-layer check holds every signal wire to Metal1 to Metal5 and passes on
+       the 2.0 layout, where the 2.0 sign-off runs it as the clean case of the planted fault
+       ``routing_wire_on_top_metal``.
    * - Density fill in timing
      - The fill goes into the GDS after extraction, so the sign-off's timing does not see it. Timing
-       with the fill as grounded metal gives +0.208 ns setup and +0.108 ns hold
-       (``make fill-timing-check``, clean run, commit 77fc594).
+       with the fill as grounded metal gives +0.208 ns setup and +0.108 ns hold on 1.0
+       (``make fill-timing-check``, clean run, commit 77fc594). On 2.0 it is one of the own checks
+       of the clean run of 9d907df, which has not finished.
    * - DRC
-     - Clean with the main, density and extra rules, but the macros, bond pads, corner and filler
-       cells are black boxes, not checked inside. The kit's extra rules ran once, outside the whole
-       sign-off (sign-off ``drc`` alone on the same GDS), and gave only 886 markers inside the black
-       boxes where a bond pad meets its pad cell.
+     - The macros, bond pads, corner and filler cells are black boxes, not checked inside. 2.0 is
+       clean with the main and density rules (2.0 sign-off). The chip's sign-off configuration
+       leaves the kit's extra rules out, as a release of this size does, so on 2.0 they run in a
+       whole sign-off of their own (``signoff/kirkconnel_extra_rules.toml``) on the release GDS,
+       which has not finished. On 1.0 they ran once, outside the whole sign-off (sign-off ``drc``
+       alone on the same GDS), and gave only 886 markers inside the black boxes where a bond pad
+       meets its pad cell.
    * - Antenna
      - Not checked at the inputs of bondpad_70x70 and sg13g2_IOPadOut16mA, whose LEF has no gate
        area.
    * - IR drop
      - Static only, with ideal supplies at the bond pads, so bond wires and package are left out.
-       ``IOVDD`` and ``IOVSS`` are not analysed, nor the pads' own current, nor the drop during scan
-       shift.
+       The static analysis gives the decap cells of 2.0 no credit, and no dynamic drop has been
+       analysed. ``IOVDD`` and ``IOVSS`` are not analysed, nor the pads' own current, nor the drop
+       during scan shift.
    * - Power
      - At the typical corner only, from activity without cell delays, so glitch power is left out.
-       Scan shift power has not been measured.
+       Scan shift power has not been measured. The dense-frame power and IR drop of 2.0 have not
+       been measured yet, and the 1.0 figures stand in for them.
    * - Output switching
      - Simultaneous switching of the 18 host outputs (16 mA pads) has not been analysed.
    * - Inputs
      - Modelled as driven by a strong buffer. Slow board edges and the input cell's thresholds are
        not covered.
    * - Supplies
-     - No power-up order or decoupling analysis has been run.
+     - No power-up order has been analysed.
+   * - Decoupling
+     - 1.0 and 1.1 have no decap cells. The 3.58 nF of 2.0 is an estimate from the design
+       specification's section Decoupling, not a measurement or an extraction of the layout.
    * - ESD and latch-up
      - Rest on the kit's pad cells. No check of our own has been run.
    * - Scan
@@ -574,8 +754,17 @@ Known limits
        has been run.
    * - Mutants
      - Four mutants survive the bench. Each is argued to change no port, but none is proved.
-   * - Spare cells
-     - The 1.0 layout holds no spare cells. Every ECO on it, revision 1.1's among them, therefore adds
-       cells to the base layers, and no change can be made in metal alone.
+   * - Spare cells in 1.0 and 1.1
+     - The 1.0 layout holds no spare cells. Every ECO on it, revision 1.1's among them, therefore
+       adds cells to the base layers, and no change can be made in metal alone.
+   * - ECO 1 stage
+     - The stage removes the filler cells and places them again before it routes. On 2.0 that step
+       would delete the decap cells too, so a metal-only ECO on 2.0 cannot use the stage as it
+       stands.
+   * - Spare cells in 2.0
+     - The islands' contents, ties, outputs, placement status and reach are checked by the project's
+       own floorplan check, which also reports their count. The sign-off does not check them, and
+       its placement figures count the spare cells as logic. A metal-only ECO can use only what the
+       islands within reach of its logic hold.
    * - Package and silicon
      - No package, bonding diagram or package model has been chosen, and there is no silicon.

@@ -669,6 +669,79 @@ a density fill as its last steps: Activ and GatPoly fill outside every cell outl
 Metal4 fill at the kit's spacings, since the flow's own fill leaves the die under the kit's global
 Activ, GatPoly, Metal1 and Metal2 densities.
 
+Decoupling
+----------
+
+From revision 2.0 the free sites of the logic rows hold decoupling cells. They go in before detailed
+routing, sg13g2_decap_8 first and then sg13g2_decap_4, and plain fillers take only the gaps narrower
+than a decap_4. A decap cell is a thin-oxide NMOS and PMOS of 1 um gate length used as gate
+capacitors between ``VDD`` and ``VSS``. The NMOS gate is on ``VDD`` over a channel at ``VSS`` and the
+PMOS gate is on ``VSS`` over a channel at ``VDD``, so at 1.2 V both transistors are in inversion.
+
+.. list-table:: Decap cells (estimates)
+   :header-rows: 1
+
+   * - Cell
+     - NMOS W / L
+     - PMOS W / L
+     - Oxide bound
+     - Simulated at 1.2 V
+     - Area
+   * - sg13g2_decap_4
+     - 0.42 / 1 um
+     - 1.0 / 1 um
+     - 24.0 fF
+     - 17.9 fF
+     - 7.26 um2
+   * - sg13g2_decap_8
+     - 0.84 / 1 um, two fingers
+     - 2.0 / 1 um, two fingers
+     - 48.0 fF
+     - 35.5 fF
+     - 12.70 um2
+
+Both capacitances are estimates. The oxide bound is Cox x W x L summed over the two transistors, with
+the oxide thickness of the kit's thin-oxide models (2.24 nm NMOS, 1.97 nm PMOS, relative permittivity
+3.9, which gives 15.4 and 17.5 fF/um2), and it leaves out overlap, fringe and junction capacitance.
+The simulated figure is an AC small-signal analysis in ngspice of the kit's transistor netlist of the
+cell, with the typical models at 25 C and 1.2 V across the cell. It includes overlap and fringe, and
+it still comes out a quarter below the bound, because poly depletion and the depth of the inversion
+layer add to the effective oxide thickness. It stays within 5% over the slow and fast models from
+-40 C to 125 C and is the same at 1.14 V, so it holds over a 5% supply dip. The transistors' own
+junctions are shorted, since source, drain and bulk sit on one rail, and the n-well's junction to the
+substrate is not in the cell netlist. We use the simulated figures, so the routed 2.0 layout's
+96,494 decap_8 and 8,492 decap_4 cells (1.287 mm2, floorplan check of the routed chip) hold
+
+C_total = 96,494 x 35.5 fF + 8,492 x 17.9 fF = 3.58 nF.
+
+One core cycle of 8.333 ns at 1.2 V draws a charge Q = P x T / V. For the core power P we take the
+two workloads measured at ``typ_1p20V_25C`` in the integration notes (Power and IR drop). A 5% dip is
+0.06 V, and over it the decap cells give up C_total x 0.06 V.
+
+.. list-table:: Charge in one core cycle
+   :header-rows: 1
+
+   * - Workload
+     - Core power
+     - Run
+     - Charge per cycle
+     - Decap charge at a 5% dip, share of the cycle
+   * - BIST, ``bist`` mode
+     - 100.7 mW
+     - sign-off ``power`` and ``ir``, clean run, commit 77fc594
+     - 699 pC
+     - 215 pC, 31%
+   * - dense frames, ``func`` mode
+     - 41.9 mW
+     - sign-off ``power`` and ``ir`` alone on the same layout, after the clean run of commit 77fc594
+     - 291 pC
+     - 215 pC, 74%
+
+So the decap cells alone carry about a third of a BIST cycle's charge, and three quarters of a
+dense-frame cycle's, within a 5% dip. Note that the powers were measured on the 1.0 layout, which has no decap
+cells, and are averages over many cycles. Within a cycle the current peaks just after the clock
+edge.
+
 RTL freeze
 ==========
 
