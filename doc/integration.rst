@@ -538,17 +538,14 @@ static drop from the ``VDD`` and ``VSS`` bond pads to the worst cell, against th
      - 0.467% (5.60 mV) on ``VDD``, 0.479% (5.75 mV) on ``VSS``
      - sign-off ``power`` and ``ir``, 2.0 sign-off
    * - dense frames, ``func`` mode
-     - 160,752 to 1,727,180 ns of bench ``test=workload`` (1.0)
-     - 41.9 mW (1.0)
-     - 0.245% (2.95 mV) on ``VDD``, 0.228% on ``VSS`` (1.0)
-     - sign-off ``power`` and ``ir`` alone on the 1.0 layout, made by ``make views`` after the clean
-       run of commit 77fc594
+     - 160,752 to 1,727,180 ns of bench ``test=workload``
+     - 42.4 mW (registers 24.0, clock 11.3, macros 3.5)
+     - 0.234% (2.81 mV) on ``VDD``, 0.222% (2.67 mV) on ``VSS``
+     - sign-off ``power`` and ``ir`` alone on the 2.0 layout, made by ``make views`` after the clean
+       run of commit 9d907df
 
-The dense-frame figures of 2.0 come from the same run on the release views of 2.0. They have not
-been measured yet, so the 1.0 figures stand in for them here.
-
-For the board these give an average ``VDD`` current of 84.5 mA during a BIST and, from the 1.0
-figure, 34.9 mA in dense operation, or 14.1 mA and 5.8 mA for each of the six ``VDD`` pads if they
+For the board these give an average ``VDD`` current of 84.5 mA during a BIST and 35.4 mA in dense
+operation, or 14.1 mA and 5.9 mA for each of the six ``VDD`` pads if they
 share it evenly. The ``IOVDD`` current was not analysed. The host bus sets an upper estimate: 17
 data and valid outputs that change at most once per ``host_clk`` cycle and ``host_clk`` itself,
 each into 2 pF at 3.3 V, draw at most 17 x 2 pF x (3.3 V)^2 x 30 MHz + 2 pF x (3.3 V)^2 x
@@ -735,8 +732,7 @@ Known limits
        during scan shift.
    * - Power
      - At the typical corner only, from activity without cell delays, so glitch power is left out.
-       Scan shift power has not been measured. The dense-frame power and IR drop of 2.0 have not
-       been measured yet, and the 1.0 figures stand in for them.
+       Scan shift power has not been measured.
    * - Output switching
      - Simultaneous switching of the 18 host outputs (16 mA pads) has not been analysed.
    * - Inputs

@@ -715,7 +715,7 @@ substrate is not in the cell netlist. We use the simulated figures, so the route
 C_total = 96,494 x 35.5 fF + 8,492 x 17.9 fF = 3.58 nF.
 
 One core cycle of 8.333 ns at 1.2 V draws a charge Q = P x T / V. For the core power P we take the
-two workloads measured at ``typ_1p20V_25C`` in the integration notes (Power and IR drop). A 5% dip is
+two workloads measured on the 2.0 layout at ``typ_1p20V_25C`` (integration notes, Power and IR drop). A 5% dip is
 0.06 V, and over it the decap cells give up C_total x 0.06 V.
 
 .. list-table:: Charge in one core cycle
@@ -727,19 +727,19 @@ two workloads measured at ``typ_1p20V_25C`` in the integration notes (Power and 
      - Charge per cycle
      - Decap charge at a 5% dip, share of the cycle
    * - BIST, ``bist`` mode
-     - 100.7 mW
-     - sign-off ``power`` and ``ir``, clean run, commit 77fc594
-     - 699 pC
+     - 101.4 mW
+     - sign-off ``power`` and ``ir``, clean run, commit 9d907df
+     - 704 pC
      - 215 pC, 31%
    * - dense frames, ``func`` mode
-     - 41.9 mW
-     - sign-off ``power`` and ``ir`` alone on the same layout, after the clean run of commit 77fc594
-     - 291 pC
-     - 215 pC, 74%
+     - 42.4 mW
+     - sign-off ``power`` and ``ir`` alone on the same layout, in ``make views`` after the clean run
+       of commit 9d907df
+     - 295 pC
+     - 215 pC, 73%
 
 So the decap cells alone carry about a third of a BIST cycle's charge, and three quarters of a
-dense-frame cycle's, within a 5% dip. Note that the powers were measured on the 1.0 layout, which has no decap
-cells, and are averages over many cycles. Within a cycle the current peaks just after the clock
+dense-frame cycle's, within a 5% dip. Note that the powers are averages over many cycles. Within a cycle the current peaks just after the clock
 edge.
 
 RTL freeze

@@ -125,7 +125,7 @@ figures of ``bist`` and ``capture`` equal ``func``'s in both layouts.
      - 101.4 mW, 0.479%
    * - Power over the dense frames and static IR drop
      - 41.9 mW, 0.245%
-     - see the release record
+     - 42.4 mW, 0.234% (``make views``, release record)
    * - DRC, main and density rules
      - no marker
      - no marker

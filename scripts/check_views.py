@@ -298,10 +298,15 @@ def main():
             if wired or not partial or partial.group(1) != "0":
                 problems.append(f"nets with wire but no parasitics: {', '.join(wired[:3]) or 'none'}, "
                                 f"partially annotated: {partial.group(1) if partial else 'not reported'}")
+            # Only spare gates may have an output on no net
+            open_outputs = [pin.replace("\\", "") for pin in re.findall(r"^UNCONNECTED (\S+)", text, re.M)]
+            stray = [pin for pin in open_outputs if not pin.startswith("spare_")]
+            if stray:
+                problems.append(f"outputs on no net outside the spare islands: {', '.join(stray[:3])}")
             result(not problems, f"netlist and SPEF {corner}",
                    f"linked {instances} instances, {net_count - len(missing)} of {net_count} nets annotated, "
                    f"{len(missing & unwired)} without wire in the DEF (each from a signal port to its pad and bond pad) "
-                   f"left out, {seconds:.0f} s" + (": " + "; ".join(problems) if problems else ""))
+                   f"left out, {len(open_outputs)} spare gate outputs on no net, {seconds:.0f} s" + (": " + "; ".join(problems) if problems else ""))
             problems = []
         worst = re.search(r"^WORST setup (\S+) hold (\S+)", text, re.M)
         signed = (report["figures"].get(f"setup_slack_{mode}_{corner}_ns"), report["figures"].get(f"hold_slack_{mode}_{corner}_ns"))

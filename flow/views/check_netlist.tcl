@@ -20,7 +20,12 @@ if {[info exists ::env(SPEF_FILE)]} {
         if {[get_ports -quiet $driver] ne ""} {
             set net [get_nets $driver]
         } else {
-            set net [get_nets -of_objects [get_pins $driver]]
+            set net [get_nets -quiet -of_objects [get_pins $driver]]
+        }
+        # Spare gates' outputs drive no net
+        if {$net eq "" || $net eq "NULL"} {
+            puts "UNCONNECTED $driver"
+            continue
         }
         puts "UNANNOTATED $driver [get_full_name $net]"
     }
