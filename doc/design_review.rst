@@ -121,7 +121,7 @@ are named by their plusargs (for example ``test=shapes``), model cases by their 
      - serious
      - Every spare flop has its clock pin on the core clock, and the clock tree builder puts it on its
        nearest ``core_clk`` leaf. The flops are not dont_touch, so that the builder can connect them.
-     - sign-off ``constrained`` and ``electrical`` in every mode, and the clock report (to be run at
+     - sign-off ``constrained`` and ``electrical`` in every mode, and the clock report (passed at
        release 2.0)
    * - R15
      - A spare flop outside the scan chains is not scanned, so after an ECO uses it as a register the
@@ -129,9 +129,9 @@ are named by their plusargs (for example ``test=shapes``), model cases by their 
      - serious
      - The spare flops are the chains' scan flop with ``SCE`` on ``scan_en``, stitched into the eight
        chains by their place, and a used spare flop keeps its clock and scan connections.
-     - floorplan check, chains within 2% (passes on the first 2.0 layout, 1,193 to 1,194 flops);
-       shift simulation through every chain on the final netlist (``make scan-sim-final``, pending on
-       2.0)
+     - floorplan check, chains within 2% (passes at release 2.0, 1,193 to 1,194 flops);
+       shift simulation through every chain on the final netlist (``make scan-sim-final``, passed at
+       release 2.0)
    * - R16
      - Nothing ties a later metal-only ECO to the released base layers, so a rebuild with one cell
        moved would still pass the sign-off.
@@ -140,20 +140,20 @@ are named by their plusargs (for example ``test=shapes``), model cases by their 
        fill and decap cells included, with the tool versions by role, and the sign-off compares each
        rebuild with it.
      - sign-off ``rebuilt`` on the committed digest, and the fault ``base_layers_cell_moved`` that must
-       fail it (to be run at release 2.0)
+       fail it (passed at release 2.0)
    * - R17
      - The planned M1.b trial looked for decap cells that break the Metal1 spacing rule beside some
        cells, a cause that does not exist.
      - minor
      - No trial. The decap cells are placed as filler cells before detailed routing, widest first, so
        the router sees their Metal1.
-     - sign-off ``drc`` on the 2.0 GDS (to be run at release 2.0)
+     - sign-off ``drc`` on the 2.0 GDS (passed at release 2.0)
    * - R18
      - A release run leaves out the kit's extra DRC rules, so the released GDS is never checked
        against them.
      - minor
      - The release runs the whole sign-off with the extra rules on the release GDS.
-     - the whole sign-off with ``signoff/kirkconnel_extra_rules.toml`` on the release GDS (to be run
+     - the whole sign-off with ``signoff/kirkconnel_extra_rules.toml`` on the release GDS (SIGNOFF PASS
        at release 2.0)
    * - R19
      - The sign-off counts the spare cells as logic, so its placement figures hide how much of the
@@ -161,7 +161,7 @@ are named by their plusargs (for example ``test=shapes``), model cases by their 
      - minor
      - The floorplan check counts spare, decap and fill cells apart from the logic and gives the
        utilization with and without the spare cells.
-     - the floorplan check's spare and decap figures (passes on the first 2.0 layout, 53.3% with the
+     - the floorplan check's spare and decap figures (passes at release 2.0, 53.3% with the
        spare cells and 52.9% without)
    * - R20
      - A later ECO that removes and places the filler cells again, as the ECO 1 stage did, would
@@ -175,7 +175,7 @@ are named by their plusargs (for example ``test=shapes``), model cases by their 
      - minor
      - Every row area outside the band gets an island: the south-west gap, the clock channel and the
        host corner.
-     - the floorplan check's farthest-cell figure (passes on the first 2.0 layout, 235.1 um against
+     - the floorplan check's farthest-cell figure (passes at release 2.0, 235.1 um against
        250 um)
    * - S1
      - With bounding-box exclusion, a cell lying inside a thin diagonal object's box gets no record,

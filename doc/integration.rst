@@ -584,8 +584,8 @@ each cell's simulated capacitance in the design specification's section Decoupli
 compares it with the charge that one core cycle draws, and it has not been measured on the layout.
 The router finished the 2.0 layout with no violation, and the DRC of its GDS in the 2.0 sign-off
 found no marker with the main and density rules (sign-off ``drc``, 3 of 3 items), beside a decap
-or elsewhere. The kit's extra rules run on the release GDS in a whole sign-off of their own, which
-has not finished.
+or elsewhere. The kit's extra rules found none either, in a whole sign-off of their own on the
+release GDS (release 2.0 run record).
 
 Spare cells
 ===========
@@ -711,15 +711,14 @@ Known limits
        ``routing_wire_on_top_metal``.
    * - Density fill in timing
      - The fill goes into the GDS after extraction, so the sign-off's timing does not see it. Timing
-       with the fill as grounded metal gives +0.208 ns setup and +0.108 ns hold on 1.0
-       (``make fill-timing-check``, clean run, commit 77fc594). On 2.0 it is one of the own checks
-       of the clean run of 9d907df, which has not finished.
+       with the fill as grounded metal gives +0.208 ns setup and +0.085 ns hold on 2.0
+       (``make fill-timing-check``, clean run, commit 9d907df).
    * - DRC
      - The macros, bond pads, corner and filler cells are black boxes, not checked inside. 2.0 is
        clean with the main and density rules (2.0 sign-off). The chip's sign-off configuration
-       leaves the kit's extra rules out, as a release of this size does, so on 2.0 they run in a
-       whole sign-off of their own (``signoff/kirkconnel_extra_rules.toml``) on the release GDS,
-       which has not finished. On 1.0 they ran once, outside the whole sign-off (sign-off ``drc``
+       leaves the kit's extra rules out, as a release of this size does, so on 2.0 they ran in a
+       whole sign-off of their own (``signoff/kirkconnel_extra_rules.toml``) on the release GDS and
+       found no marker outside the black boxes. On 1.0 they ran once, outside the whole sign-off (sign-off ``drc``
        alone on the same GDS), and gave only 886 markers inside the black boxes where a bond pad
        meets its pad cell.
    * - Antenna

@@ -130,3 +130,21 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 929,377
      - dcf0017
+   * - `revision 2.0 <revision_2_0.rst>`_, spare islands and decaps; layout of 6afb9e8
+     - GDS, whole sign-off: every check but ``rebuilt`` and ``faults`` (no committed digest yet)
+     - +0.213
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 938,925
+     - 6afb9e8
+   * - `release 2.0 <release_2_0.rst>`_, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS; release run, extra-rules run, hand-off views
+     - +0.213
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 938,925
+     - 9d907df

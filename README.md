@@ -7,72 +7,83 @@ previous frame's tracks, and sends one record per cell over a 16-bit host bus. I
 IHP SG13G2 at a 120 MHz core clock, with about 33,000 logic cells, ten SRAM macros and a ring of 72
 pads, implemented flat as one level, `kirkconnel`.
 
+This is revision 2.0: a new layout of every layer on the die of 1.0 and 1.1, with 45 islands of
+spare cells for metal-only ECOs, decoupling cells in every free site of the core rows, and 1.1's
+function in the RTL (a write clears `DROP_COUNT` and `MAX_FRAME_CYCLES`; IDCODE 0x34B43001).
+
 ![Routed chip](runs/kirkconnel_routed.png)
 
-The picture shows the routed chip: the background memories `bg0` to `bg3` and the deque along the
-north edge, the mask, contour and event memories along the south edge, the logic band between them,
-the camera and host pads on the south edge, and the core ring with its straps to the supply pads.
+The picture shows the routed 2.0 chip: the background memories `bg0` to `bg3` and the deque along
+the north edge, the mask, contour and event memories along the south edge, the logic band between
+them, the camera and host pads on the south edge, and the core ring with its straps to the supply
+pads. The map below marks the spare islands (red) over the logic and the macros.
+
+![Spare islands](runs/kirkconnel_spares.png)
 
 ## Status
 
-Two revisions of the chip are **signed off**, and a third is in work. Revision 1.0 is release 1.0,
-commit 77fc594. Revision 1.1 is ECO 1 on the routed 1.0 database: a write to `DROP_COUNT` or
-`MAX_FRAME_CYCLES` clears it, and IDCODE carries version 2 (0x24B43001); it is release 1.1, commit
-dcf0017. Revision 2.0 is a new layout of every layer on the same die, with spare-cell islands and
-decoupling cells, and 1.1's function in the RTL (IDCODE version 3, 0x34B43001). Its RTL is frozen
-(section below); its layout is not signed off yet. The table gives the signed-off figures of 1.0 and
-1.1: 1.0 figures come from the clean run of 77fc594 and 1.1 figures from the clean run of dcf0017
-unless the row names another run (run records: closure, release 1.0, ECO 1, release 1.1).
+Revision 2.0 is **signed off** at commit 9d907df. From a clean checkout of that commit with an empty
+`build/`, `make signoff` rebuilt the layout and read SIGNOFF PASS in the `func`, `bist`, `shift` and
+`capture` modes at every corner (30 checks passed), with every own check passing; the rebuilt
+layout's base-layer digest equals the committed one. The release run on the same files read SIGNOFF
+PASS too (31 checks passed, record 23 of 23), and so did the whole sign-off with the kit's extra DRC
+rules on the same GDS. The hand-off views pass their check. `signoff/pending` is empty. The figures below come from that clean run unless the row names another run (run records:
+revision 2.0, release 2.0); the run record of revision 2.0 compares them with 1.0's. Releases 1.0
+and 1.1 are signed off at their own commits (section below).
 
-| Target | Limit | 1.0 | 1.1 | Run |
-|---|---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output); +1.104 ns register to register | +0.213 ns, the same path | sign-off `slack` |
-| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.108 ns | passes | `make fill-timing-check`, `make eco1-fill-timing-check` |
-| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.108 ns | +0.108 ns | sign-off `slack` |
-| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.294 ns at most (`tap_tck`, the TDO register on its own inverter) | 0.294 ns | sign-off `clocks` |
-| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.209 to 1.299 ns | 1.209 to 1.297 ns | clock report |
-| Cells | about 33,000 (size check: at most 66,000) | 32,964 logic cells; 44,144 standard cells routed | 33,098 logic cells (synthesis of the patched RTL); 44,199 routed | sign-off `size` |
-| ECO: cells added, start cells moved, nets rerouted | at most 183, 0, 389 (the ECO's goals) | | 154, 0, 359 (99 cells removed, none resized) | sign-off `frozen` and `goals` |
-| Die area at RTL freeze | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um) | the same | sign-off `goals` |
-| Core utilization | 52% at RTL freeze | 52.0% placed, 53.0% routed | 53.0% routed | floorplan check and sign-off |
-| Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | 17,808 cycles | sign-off bench |
-| Dropped frames in the workload | 0 | 0 | 0 | sign-off bench |
-| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | 36,925 cycles | sign-off bench |
-| Bench run time, all runs | 40 s | 37.9 s beside the release run; 30.4 s in CI; 27.9 s on a quiet machine | 30.7 s beside two other sign-offs (1.0 bench 28.8 s in the same run) | clean runs; quiet: commit 2842924 |
-| Coverage of lines and branches | 90% | 99.24% and 99.15% | 99.24% and 99.15% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (four survivors argued equivalent in the first pass record) | 29 of 30, 17 of 20, the same survivors | sign-off `mutants` |
-| Scan chains | 8, balanced within 2% | 8 of 1,182 to 1,183 flops (0.08%), 8 lockup latches; shift simulation passes on the final netlist | the same chains; shift simulation passes on the ECO's final netlist | floorplan check and shift simulation |
-| Static IR drop | 1.6% at the workload's power | 0.462% over the BIST (100.7 mW); 0.245% over the dense frames (41.9 mW) | 0.462% over the BIST (100.7 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
-| DRC | no violation | none (main and density rules); none with the kit's extra rules too | none (main and density rules) | sign-off `drc`; extra rules: GDS of commit 6d92a42 only |
-| LVS | clean | 26 of 26 items pass | 26 of 26 | sign-off `lvs` |
-| Signal routing layers | Metal1 to Metal5 | 1,637,686 signal segments and vias, all on Metal1 to Metal5 | 1,640,262, all on Metal1 to Metal5 | `make routing-layers-check`, `make eco1-routing-layers-check` |
-| BIST read through the TAP on the final netlist | passes on every macro | passes: status 0xFFD (done, ten pass bits), from four start states | passes, from four start states | bench `test=bist` in sign-off `gatesim` |
-| Four-state reset simulation of the final netlist | no control output unknown after reset | passes | passes | `make reset-x-final`, `make eco1-reset-x` |
-| Equivalence of the routed netlist with the RTL | proved | placed netlist proved in CI | ECO's routed netlist proved against the patched RTL | `make equivalence`, `make eco1-equivalence` |
+| Target | Limit | 2.0 | Run |
+|---|---|---|---|
+| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output, as in 1.0) | sign-off `slack` |
+| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.085 ns | `make fill-timing-check` |
+| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.085 ns (1.0: +0.108 ns; a scan hop between two clock-gate branches) | sign-off `slack` |
+| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.285 ns at most | sign-off `clocks` |
+| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.206 to 1.291 ns | clock report |
+| Cells | about 33,000 (size check: at most 66,000) | 33,188 logic cells; 44,815 standard cells placed, spares included | sign-off `size` and `placement` |
+| Spare cells | islands along the band and outside it, every logic cell within 250 um | 45 islands, 765 cells (11,921 um2); farthest logic cell 235.1 um | floorplan check of the routed chip |
+| Decoupling cells | every free site of the core rows | 96,494 decap_8 and 8,492 decap_4 (1.287 mm2), about 3.58 nF (estimate) | floorplan check; specification, section Decoupling |
+| Die area | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um), as 1.0 | sign-off `goals` |
+| Core utilization | 52% at RTL freeze | 53.3% routed (52.9% without spares) | floorplan check |
+| Base layers | rebuilt exactly | the rebuild's digest equals `signoff/base_layers_2_0.digest` | sign-off `rebuilt` |
+| Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | sign-off bench |
+| Dropped frames in the workload | 0 | 0 | sign-off bench |
+| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
+| Bench run time, all runs | 40 s | under 40 s in CI (no over-time note); 42.6 s in the clean run beside two other whole sign-offs, over the target there | sign-off bench |
+| Coverage of lines and branches | 90% | 99.24% and 99.15% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (the four survivors of 1.0) | sign-off `mutants` |
+| Scan chains | 8, balanced within 2% | 8 of 1,193 to 1,194 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation |
+| Static IR drop | 1.6% at the workload's power | 0.479% over the BIST (101.4 mW); 0.234% over the dense frames (42.4 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
+| DRC | no violation | none with the main, density and extra rules (the extra rules in a whole sign-off of their own, SIGNOFF PASS, 11,569 s) | sign-off `drc`; extra rules: whole sign-off with `signoff/kirkconnel_extra_rules.toml` |
+| LVS | clean | 26 of 26 items pass | sign-off `lvs` |
+| Signal routing layers | Metal1 to Metal5 | 1,664,496 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
+| BIST read through the TAP on the final netlist | passes on every macro | passes: status 0xFFD (done, ten pass bits), from four start states | bench `test=bist` in sign-off `gatesim` |
+| Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final` |
+| Equivalence with the RTL | proved | placed netlist with the spare cells proved | `make equivalence` (CI) and sign-off `equiv` |
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's own
 routing-layer check, since the sign-off's top-layer bar would also count the bond pads' ports on
 TopMetal2. Each own check of the routed chip has been seen to fail on a bad input made for it (run
-record: own checks on bad inputs); four of them are faults in every whole sign-off.
+records: own checks on bad inputs, revision 2.0); five of them are faults in every whole sign-off,
+and so is a moved cell against the base-layer digest.
 
 The density fill is added to the GDS after extraction, so the sign-off's own timing does not see
 it; `make fill-timing-check` times a copy of the layout that holds the fill as grounded metal (an
-upper bound on its coupling), and it passes (row above).
+upper bound on its coupling).
 
-Known weaknesses: the bench's run time has little room under its target when the machine is busy
-(1.1 adds about 1 s);
+Known weaknesses: the bench's run time has little room under its target when the machine is busy;
 a `host_clk` pulse that begins and ends between two `core_clk` edges would pass the bench's host
-check unseen (run record: bench run time); four mutants survive, argued equivalent but not proved. In 1.1, the list of changed registers comes
-from the patch and rests on the equivalence proofs, and none of the drawn mutants falls on the new
-logic, whose checks were shown instead on broken copies of the RTL (run record: ECO 1).
+check unseen (run record: bench run time); four mutants survive, argued equivalent but not proved,
+and with the default draw no mutant falls on the clear logic, which the planted fault that undoes
+the clear of `DROP_COUNT` covers instead. The sign-off counts spare cells as logic; their islands
+and reach are checked only by the project's floorplan check. The decap capacitance is an estimate,
+and the IR drop is static, so the decaps' effect on dynamic drop is not analysed. No scan ATPG
+patterns exist yet.
 
 ## RTL freeze
 
-The RTL of revision 2.0 is frozen at the commit that folded ECO 1 into `rtl/` and `tb/`, the one
-that follows 4cbd230. Its reasons are the 1.1 request (a write clears `DROP_COUNT` and
-`MAX_FRAME_CYCLES`) and the new IDCODE, version 3 (0x34B43001); the SPI `ID` stays 0x4B43. The bench
-is the 1.1 bench with the new IDCODE, and its runs, mutants and coverage pass on the 2.0 RTL (29 of 30
-and 17 of 20 mutants, the same four survivors as in 1.0). Later RTL changes need a reason from a
+The RTL of revision 2.0 is frozen at commit 8dbc8f0, which folded ECO 1 into `rtl/` and `tb/`. Its
+reasons are the 1.1 request (a write clears `DROP_COUNT` and `MAX_FRAME_CYCLES`) and the new IDCODE,
+version 3 (0x34B43001); the SPI `ID` stays 0x4B43. The bench is the 1.1 bench with the new IDCODE,
+and its runs, mutants and coverage pass on the 2.0 RTL. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The RTL of 1.0 was frozen at commit 6f04132. Its figures, which set the die:
@@ -86,12 +97,15 @@ The RTL of 1.0 was frozen at commit 6f04132. Its figures, which set the die:
 | Core at 52% utilization | 3,799.68 x 994.14 um (263 rows), 3.777 mm2 | placed at 52.0% |
 | Die | 4,520 x 1,719.90 um, 7.774 mm2 | floorplan |
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is commit 77fc594, signed off as above: `make signoff` and the sign-off's release run
-both read SIGNOFF PASS from a clean checkout, with every own check passing and nothing pending (run
-record: release 1.0). `make views` then builds the hand-off views in `build/handoff/` from the layout
-and parasitics that the sign-off judged; they are not committed.
+Release 2.0 is commit 9d907df (run record: release 2.0). `make signoff` read SIGNOFF PASS from a
+clean checkout with every own check passing, and the sign-off's release run on the same files read
+SIGNOFF PASS (31 passed, record 23 of 23). `make views` then built the hand-off
+views in `build/handoff/` from the layout and parasitics that the sign-off judged, and
+`make views-check` loaded each in its tool (16 of 16, with the check's fix for the spare gates' open
+outputs, commit 5d3bd62). CI passed 8 of 8 on a clean clone of 2375d8c with an empty HOME (695 s).
+The views are not committed.
 
 | File in `build/handoff/` | Contents |
 |---|---|
@@ -106,29 +120,20 @@ and parasitics that the sign-off judged; they are not committed.
 | `kirkconnel_ir.rst`, `kirkconnel_timing.rst` | IR drop at both workloads and timing of every mode, from the sign-off run |
 | `manifest.json` | size and SHA-256 of each file, and the commit it was built from |
 
+
 The notes for chip integration, the board and production test are in `doc/integration.rst`.
 
-## Release 1.1 (ECO 1)
+## Releases 1.0 and 1.1
 
-Release 1.1 is commit dcf0017. The change came as an ECO on the routed 1.0 database, so at that
-commit `rtl/`, `tb/`, `model/`, the constraints and the flow are those of 1.0, and the RTL and bench
-changes are one patch, `eco/eco1.patch`, which `make eco` applies to a copy in `build/eco1/src`. The
-copy is synthesized by the base's own script, the fan-in cones of the changed registers are copied
-into the routed database and the gates that fed only the old cones are swept, the new cells are
-placed with every start cell locked, and only the nets whose pins changed are routed again. The
-paths and loads of those nets are checked, and repaired on the new cells alone if they fail (they
-did not), and the base's own steps add fill, seal ring, GDS and density fill. The revision has its
-own sign-off configuration, `signoff/kirkconnel_eco1.toml`, with the chip's locked limits, a frozen
-table that starts from the routed 1.0 DEF, and the ECO's goals. Its release run read SIGNOFF PASS
-(31 checks passed, record 23 of 23), and `make views` at that commit builds its hand-off views in
-`build/handoff_eco1/` beside those of 1.0 (run records: ECO 1, release 1.1). The patch and the
-configuration left the tree with the 2.0 RTL freeze; the ECO stage's scripts (`flow/eco/`,
-`scripts/eco_*.py`) stay for the next ECO.
-
-![Routed chip, revision 1.1](runs/kirkconnel_eco1_routed.png)
-
-The 1.1 layout looks as 1.0's: its 154 new cells sit among the logic beside the SPI register file,
-the frame timer and the TAP.
+Release 1.0 is commit 77fc594 (run record: release 1.0), the first layout. Release 1.1 is commit
+dcf0017 (run records: ECO 1, release 1.1): ECO 1 on the routed 1.0 database, with the RTL and bench
+changes as one patch applied to a copy, the changed registers' cones copied into the routed
+database, and its own sign-off configuration with a frozen table. Both read SIGNOFF PASS from a
+clean checkout, in the release run too. To rebuild either, clone the repository, check out its
+commit, make `build/` an empty folder and run `make signoff`; at dcf0017 this builds and signs off
+the 1.0 layout and the ECO's, and `make views` builds both hand-off sets. The ECO stage's scripts
+(`flow/eco/`, `scripts/eco_*.py`) stay in the tree for the next ECO, which will be a metal-only ECO
+on 2.0's spare cells.
 
 ## Layout of the repository
 
@@ -159,6 +164,7 @@ make place       # synthesis, floorplan, spare islands, scan and global placemen
 make gds         # on through clock trees, routing, decaps and fill, and seal ring to the GDS
 make signoff     # the whole sign-off and the project's own checks of the routed chip
 make cases       # regenerate tests/cases from the model
+make signoff-extra-rules  # the whole sign-off with the kit's extra DRC rules (about three hours)
 make views       # the hand-off views in build/handoff
 make views-check # every view loaded in its tool and compared with the flat sign-off
 make pad-table   # regenerate doc/pads.rst from the routed layout
@@ -176,9 +182,5 @@ reset simulation of the final netlist, the routing-layer check, the clock skew a
 report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`. The BIST read back through the TAP on the final netlist is the bench's
 `test=bist` run, which the sign-off's `gatesim` check runs on the final netlist.
-
-Releases 1.0 and 1.1 rebuild from their own commits: check out 77fc594 (1.0) or dcf0017 (1.1) into
-an empty folder and run `make signoff`; at dcf0017 it builds and signs off both 1.0 and the ECO's
-layout, and `make views` builds both hand-off sets.
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
