@@ -100,7 +100,7 @@ $(VIEWS)/manifest.json: $(VIEW_FILES) scripts/views_manifest.py
 		--source kirkconnel_bist.json "scripts/bist_description.py" --source kirkconnel_bist.rst "scripts/bist_description.py" \
 		--source kirkconnel_ir.rst "scripts/ir_report.py" --source kirkconnel_timing.rst "scripts/timing_report.py"
 
-# Every view loaded in the tool that uses it. VIEWS_FAULT=arc, spef, lef, sdc, manifest or gds checks
+# Every view loaded in the tool that uses it. VIEWS_FAULT=arc, spef, lef, sdc, open, manifest or gds checks
 # a broken copy of that view instead (see scripts/check_views.py), which must fail.
 VIEWS_FAULT ?=
 views-check: views-check-one

@@ -85,14 +85,26 @@ Hand-off views
 The first views check failed 9 of 16: every session that read the netlist with its SPEF stopped
 with ``STA-2204``, because the check asked each unannotated driver for its net, and the 495 outputs
 of the spare gates have none. The check now lists drivers on no net apart and fails on any that is
-not a spare gate's; the branch that fails has not been seen to fail on a bad input yet. With that
-fix, on the same views:
+not a spare gate's. With that fix, on the same views:
 
 .. code-block:: text
 
    PASS netlist and SPEF slow_1p08V_125C: linked 44897 instances, 44835 of 44887 nets annotated, 52 without wire in the DEF (each from a signal port to its pad and bond pad) left out, 495 spare gate outputs on no net, 27 s
    PASS SDC func at fast_1p32V_m40C: with the netlist and SPEF: setup 2.8890 ns, hold 0.0849 ns, as at sign-off
    views check: 16 passed, 0 failed
+
+The branch that rejects an open output outside the spare islands was seen to fail later, on views
+made again at commit 401db2b on a replaced machine, from an empty build folder. It rebuilt the same
+layout (sign-off ``rebuilt`` passed against the committed digest), its whole sign-off read SIGNOFF
+PASS (32 passed), and ``make views-check`` passed 16 of 16 on its views. ``make views-check
+VIEWS_FAULT=open`` takes the output of the first inverter outside the islands off its net in a copy
+of the netlist, and the check then failed as it should:
+
+.. code-block:: text
+
+   fault: the output of _26187_ taken off its net in a copy of build/handoff/kirkconnel.v
+   FAIL netlist and SPEF slow_1p08V_125C: ... 495 spare gate outputs on no net, 23 s: ... outputs on no net outside the spare islands: _26187_/Y
+   views check: 1 passed, 1 failed
 
 CI
 ==

@@ -171,8 +171,26 @@ def broken_copy(source, path, start, end, what):
     return path
 
 
+def open_output_copy(source, path):
+    """A copy of a netlist with the output of the first inverter outside the spare islands on no net."""
+    with open(source) as stream:
+        text = stream.read()
+    for cell in re.finditer(r"^ sg13g2_inv_\d+ (\S+) \((.*?)\);", text, re.M | re.S):
+        name = cell.group(1).replace("\\", "")
+        output = re.search(r"\.Y\([^()]+\)", cell.group(2))
+        if name.startswith("spare_") or not output:
+            continue
+        start = cell.start(2) + output.start()
+        with open(path, "w") as stream:
+            stream.write(text[:start] + ".Y()" + text[cell.start(2) + output.end():])
+        print(f"fault: the output of {name} taken off its net in a copy of {source}")
+        return path
+    raise SystemExit(f"no inverter with a connected output in {source}")
+
+
 # What each fault breaks, and the checks that run on it
-FAULTS = {"arc": "models", "spef": "netlists", "lef": "lef", "sdc": "netlists", "manifest": "manifest", "gds": "gds"}
+FAULTS = {"arc": "models", "spef": "netlists", "lef": "lef", "sdc": "netlists", "open": "netlists", "manifest": "manifest",
+          "gds": "gds"}
 
 
 def main():
@@ -190,7 +208,8 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--fault", choices=sorted(FAULTS),
                         help="check a broken copy of one view: a slow model without one arc, the slow SPEF without "
-                             "one net, the LEF without one pin, the func SDC without the tap_tdo setup budget, a "
+                             "one net, the LEF without one pin, the func SDC without the tap_tdo setup budget, the "
+                             "netlist with one inverter's output on no net, a "
                              "manifest with one digest changed, or the flow's GDS from before the density fill")
     parser.add_argument("--unfilled-gds", help="the flow's GDS from before the density fill, for the gds fault")
     args = parser.parse_args()
@@ -283,7 +302,10 @@ def main():
         if args.fault == "sdc":
             sdc = broken_copy(sdc, os.path.join(args.work, "kirkconnel_broken.sdc"), r"set_output_delay .* -max .*tap_tdo",
                               r"set_output_delay .* -max .*tap_tdo", "the setup budget of tap_tdo")
-        environment = {"CORNER": corner, "NETLIST_FILE": os.path.join(views, "kirkconnel.v"),
+        netlist = os.path.join(views, "kirkconnel.v")
+        if args.fault == "open":
+            netlist = open_output_copy(netlist, os.path.join(args.work, "kirkconnel_broken.v"))
+        environment = {"CORNER": corner, "NETLIST_FILE": netlist,
                        "SPEF_FILE": spef, "SDC_FILE": sdc, "THREADS": args.threads}
         text, problems, seconds = session(args.session, "flow/views/check_netlist.tcl",
                                           os.path.join(args.work, f"netlist.{mode}.{corner}.log"), environment)
@@ -306,7 +328,7 @@ def main():
             result(not problems, f"netlist and SPEF {corner}",
                    f"linked {instances} instances, {net_count - len(missing)} of {net_count} nets annotated, "
                    f"{len(missing & unwired)} without wire in the DEF (each from a signal port to its pad and bond pad) "
-                   f"left out, {len(open_outputs)} spare gate outputs on no net, {seconds:.0f} s" + (": " + "; ".join(problems) if problems else ""))
+                   f"left out, {len(open_outputs) - len(stray)} spare gate outputs on no net, {seconds:.0f} s" + (": " + "; ".join(problems) if problems else ""))
             problems = []
         worst = re.search(r"^WORST setup (\S+) hold (\S+)", text, re.M)
         signed = (report["figures"].get(f"setup_slack_{mode}_{corner}_ns"), report["figures"].get(f"hold_slack_{mode}_{corner}_ns"))
