@@ -1785,10 +1785,14 @@ module kirkconnel_tb;
   endtask
 
   // In test_mode every internal reset follows rst_n straight from the pin, so all domains leave reset
-  // together and a frame that starts three pixel clocks after the release is taken whole. The chip runs in
-  // capture mode (scan_en 0) meanwhile, where host_data[7:0] carries scan data, so the host pins are not
-  // watched until test_mode is 0 again. A tiny frame first moves the FIFO pointers off zero.
+  // together. A frame whose cam_fval is still low at the first cam_clk edge after the release and high at
+  // the next one is then taken whole, which two synchronizer stages would not allow, and host_clk runs at
+  // once. The chip runs in capture mode (scan_en 0) meanwhile, where host_data[7:0] carries scan data, so the
+  // host bus rules are not watched until test_mode is 0 again. A tiny frame first moves the FIFO pointers off
+  // zero.
   task automatic run_test_mode_reset();
+    logic host_clk_level;
+
     pulse_reset_and_write(8, REG_THRESHOLD, 16'h0042);
     spi_expect(REG_THRESHOLD, 16'h0042, "THRESHOLD written three cycles after rst_n rose");
     repeat (20) @(posedge core_clk);
@@ -1818,12 +1822,21 @@ module kirkconnel_tb;
     clear_host_counts();
     fork
       begin
-        repeat (3) camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+        camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
         camera_style(0, 2, 6, 0);
         send_frame(0);
       end
       begin
-        repeat (200) @(posedge core_clk);
+        repeat (16) @(negedge core_clk);
+        host_clk_level = host_clk;
+        repeat (4) begin
+          @(negedge core_clk);
+          if (host_clk !== ~host_clk_level) begin
+            report_error("host_clk not running in test_mode after rst_n rose");
+          end
+          host_clk_level = host_clk;
+        end
+        repeat (180) @(posedge core_clk);
         #(core_period_ns * 0.3);
         test_mode = 1'b0;
         @(negedge core_clk);
