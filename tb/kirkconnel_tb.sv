@@ -959,13 +959,18 @@ module kirkconnel_tb;
     end
   endtask
 
+  // With late_link_distance set, LINK_DISTANCE starts at 0 (see run_case)
+  bit late_link_distance;
+
   task automatic program_case_settings();
+    logic [15:0] link_distance;
+    link_distance = late_link_distance ? 16'h0000 : 16'(case_link_distance);
     spi_write(REG_THRESHOLD, 16'(case_threshold));
     spi_write(REG_MIN_AREA, 16'(case_min_area));
-    spi_write(REG_LINK_DISTANCE, 16'(case_link_distance));
+    spi_write(REG_LINK_DISTANCE, link_distance);
     spi_expect(REG_THRESHOLD, 16'(case_threshold), "THRESHOLD");
     spi_expect(REG_MIN_AREA, 16'(case_min_area), "MIN_AREA");
-    spi_expect(REG_LINK_DISTANCE, 16'(case_link_distance), "LINK_DISTANCE");
+    spi_expect(REG_LINK_DISTANCE, link_distance, "LINK_DISTANCE");
   endtask
 
   task automatic check_counters(input int frames, input int drops, input string what);
@@ -1370,7 +1375,10 @@ module kirkconnel_tb;
     repeat (4) @(posedge core_clk);
   endtask
 
-  // Frames 0..last of a case from reset (all of them for a negative last), compared word for word
+  // Frames 0..last of a case from reset (all of them for a negative last), compared word for word. With
+  // late_link_distance set, LINK_DISTANCE is 0 until the background frame's trailer is out and takes the
+  // case's value while frame 1 still comes in. Frame 1 must then link with that value, because the linker
+  // samples it at the first token of every frame.
   task automatic run_case(input string name, input int last);
     load_case(name);
     if (last < 0 || last >= case_frames) begin
@@ -1380,7 +1388,16 @@ module kirkconnel_tb;
     expect_words(1, frame_last_word[last], 0, 0);
     clear_host_counts();
     latency_checks_on = (host_ready === 1'b1) && !host_ready_random;
-    send_case_frames(0, last);
+    fork
+      send_case_frames(0, last);
+      if (late_link_distance) begin
+        wait (last_trailer_number >= 0);
+        spi_write(REG_LINK_DISTANCE, 16'(case_link_distance));
+        if (frames_since_reset > 1) begin
+          report_error($sformatf("case %s: LINK_DISTANCE set only after frame 1 ended", name));
+        end
+      end
+    join
     wait_for_expected(400000, 1000, {"case ", name});
     check_counters(last + 1, 0, {"case ", name});
     latency_checks_on = 1'b0;
@@ -2441,6 +2458,7 @@ module kirkconnel_tb;
     string current;
     real   total;
 
+    late_link_distance = 1'b1;
     current = "";
     for (int i = 0; i < case_argument.len(); i++) begin
       if (case_argument[i] == ",") begin
@@ -2486,6 +2504,7 @@ module kirkconnel_tb;
     tap_instruction_shift = 4'h0;
     tap_data_last = 1'b0;
     error_count = 0;
+    late_link_distance = 1'b0;
     max_errors = 10;
     watchdog_ns = 1.0e9;
     core_period_ns = 8.333;
