@@ -2380,11 +2380,22 @@ module kirkconnel_tb;
   // queue until one of them (held_frame) cannot queue its records: it keeps the tracer and one mask buffer,
   // the next frame takes the other buffer, and the burst of tiny frames after it is dropped. Both held frames
   // wait over 65,535 core cycles for their trailers, so FRAME_CYCLES saturates. No record may be cut or lost.
+  //
+  // Frame 2 follows frame 1 at once, so that it takes mask buffer 1 and the held frame buffer 0. After the
+  // stall the host drains only until the held frame's last record but one has room, and stops again until
+  // the next frame is in. The hull then waits with the last object, the tracer has freed buffer 0 and waits
+  // on the second held frame in buffer 1 before its first object, and the next frame fills buffer 0 while
+  // the two held frames still wait for their trailers. The objects of the second held frame are cleared only
+  // when the host drains again, next to the full buffer 0, and the next frame's FRAME_CYCLES must count from
+  // its own handover.
   task automatic run_host_stall();
-    int     held_frame;
-    int     words_before;
-    int     words_held;
-    longint release_cycle;
+    int          held_frame;
+    int          words_before;
+    int          words_held;
+    int          last_record;
+    int          freeze_words;
+    longint      release_cycle;
+    logic [15:0] frame_cycles;
 
     load_case(case_argument);
     set_watchdog(case_cycles() * 1.5 + 300000.0);
@@ -2408,6 +2419,15 @@ module kirkconnel_tb;
     $display("INFO frame %0d meets a full queue after %0d words, %0d of them from frame 2 on", held_frame,
              words_before, words_held - frame_word_count(held_frame));
 
+    // host words read when the held frame's last record but one has room, plus half the last record
+    last_record = frame_first_word(held_frame);
+    for (int i = frame_first_word(held_frame); i < frame_last_word[held_frame]; i++) begin
+      if (expected_memory[i][63]) begin
+        last_record = i;
+      end
+    end
+    freeze_words = last_record - 1 - QUEUE_WORDS + (frame_last_word[held_frame] - last_record) / 2;
+
     program_case_settings();
     expect_words(1, frame_last_word[held_frame + 1], 0, 0);
     clear_host_counts();
@@ -2415,7 +2435,8 @@ module kirkconnel_tb;
     send_case_frames(0, 1);
     host_ready_random = 1'b0;
     set_host_ready(1'b0);
-    send_case_frames(2, held_frame + 1);
+    send_frame(2);
+    send_case_frames(3, held_frame + 1);
     release_cycle = core_cycle + 67000;
     for (int i = 0; i < SATURATION_FRAMES; i++) begin
       send_tiny_frame();
@@ -2426,24 +2447,31 @@ module kirkconnel_tb;
     $display("INFO %0d transfers during the stall, %0d words waiting", transfers_after_ready_fall,
              expected_queue.size());
 
+    // partial drain and freeze; the next frame's trailer reports the burst, saturated at 255, and frame
+    // numbers move on by it
     host_ready_random = 1'b1;
-    wait_for_expected(100000, 0, "host_stall, frames up to the second held one");
+    while (words_received < freeze_words) begin
+      @(posedge core_clk);
+    end
     host_ready_random = 1'b0;
-    set_host_ready(1'b1);
-    spi_expect(REG_FRAME_CYCLES, 16'hFFFF, "FRAME_CYCLES of a frame held over 65,535 cycles");
-    spi_expect(REG_MAX_FRAME_CYCLES, 16'hFFFF, "MAX_FRAME_CYCLES after the stall");
-    spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES), "DROP_COUNT after the stall");
-    spi_expect(REG_FRAME_COUNT, 16'(held_frame + 2), "FRAME_COUNT after the stall");
-
-    // The next frame's trailer reports the burst, saturated at 255, and frame numbers move on by it
+    set_host_ready(1'b0);
+    $display("INFO host stopped again after %0d words", words_received);
     expect_words(frame_first_word(held_frame + 2), case_expected_count, SATURATION_FRAMES, 255);
     last_frame_start_cycle = core_cycle - frame_period;
     last_frame_end_cycle = core_cycle;
-    host_ready_random = 1'b1;
     send_case_frames(held_frame + 2, case_frames - 1);
+    repeat (200) @(posedge core_clk);
+
+    host_ready_random = 1'b1;
     wait_for_expected(100000, 0, "host_stall, frames after the stall");
     host_ready_random = 1'b0;
     set_host_ready(1'b1);
+    spi_expect(REG_MAX_FRAME_CYCLES, 16'hFFFF, "MAX_FRAME_CYCLES after frames held over 65,535 cycles");
+    spi_read(REG_FRAME_CYCLES, frame_cycles);
+    if (real'(frame_cycles) > latency_last) begin
+      report_error($sformatf("FRAME_CYCLES %0d of the frame after the stall, against %0.0f cycles at the pins",
+                             frame_cycles, latency_last));
+    end
     repeat (500) @(posedge core_clk);
     $display("INFO at most %0d transfers followed a fall of host_ready", most_transfers_after_ready_fall);
     check_counters(case_frames, SATURATION_FRAMES, "host_stall");
