@@ -541,6 +541,26 @@ module kirkconnel_tb;
     camera_frame = -1;
   endtask
 
+  // Region of 64 pixels and 64 lines whose later lines have one pair each, so seven groups of each are
+  // padded. Each short line is followed by one blank cycle per missing group and one more.
+  task automatic send_narrow_frame();
+    camera_frame = MAX_FRAMES;
+    camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+    for (int line = 0; line < 64; line++) begin
+      for (int pair = 0; pair < (line == 0 ? 32 : 1); pair++) begin
+        camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
+      end
+      repeat (line == 0 ? 2 : 8) camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+    end
+    if (frames_since_reset < MAX_FRAMES) begin
+      last_pair_time[frames_since_reset] = $realtime;
+    end
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    frames_since_reset = frames_since_reset + 1;
+    camera_frame = -1;
+  endtask
+
   // One line of two pairs, close to the shortest frame the camera bus allows
   task automatic send_tiny_frame();
     camera_frame = MAX_FRAMES;
@@ -2023,6 +2043,19 @@ module kirkconnel_tb;
     check_counter_writes(frame_count, drops);
     check_clear_timing();
     check_counter_writes_after();
+
+    // Short lines are padded up to the width of their own region, which the camera's blank cycles leave time
+    // for, so the FIFO must not overflow. THRESHOLD is still 255, so the frame gives a bare trailer.
+    host_compare_on = 1'b0;
+    received_words.delete();
+    send_narrow_frame();
+    repeat (300) @(posedge core_clk);
+    spi_read(REG_STATUS, status);
+    if (status[0] !== 1'b0 || received_words.size() != 1 || received_words[0][63:62] !== 2'b11
+        || received_words[0][45:41] !== 5'd0) begin
+      report_error($sformatf("narrow region of short lines: STATUS 0x%04h and %0d words, one bare trailer expected",
+                             status, received_words.size()));
+    end
 
     // FIFO overflow flag, write one to clear. The overflow can take the frame's end marker, so of the two
     // tiny frames that follow, the first may be lost inside the cut frame; the second must give a trailer.
