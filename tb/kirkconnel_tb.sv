@@ -542,7 +542,7 @@ module kirkconnel_tb;
   endtask
 
   // Region of 64 pixels and 64 lines whose later lines have one pair each, so seven groups of each are
-  // padded. Each short line is followed by one blank cycle per missing group and one more.
+  // padded. Each short line is followed by the seven blank cycles that the camera port asks for.
   task automatic send_narrow_frame();
     camera_frame = MAX_FRAMES;
     camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
@@ -550,7 +550,7 @@ module kirkconnel_tb;
       for (int pair = 0; pair < (line == 0 ? 32 : 1); pair++) begin
         camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
       end
-      repeat (line == 0 ? 2 : 8) camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+      repeat (line == 0 ? 2 : 7) camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
     end
     if (frames_since_reset < MAX_FRAMES) begin
       last_pair_time[frames_since_reset] = $realtime;
@@ -2045,11 +2045,11 @@ module kirkconnel_tb;
     check_counter_writes_after();
 
     // Short lines are padded up to the width of their own region, which the camera's blank cycles leave time
-    // for, so the FIFO must not overflow. THRESHOLD is still 255, so the frame gives a bare trailer.
+    // for, so the FIFO must not overflow. THRESHOLD is still 255, so the frame gives a bare trailer, which
+    // arrives while STATUS is read.
     host_compare_on = 1'b0;
     received_words.delete();
     send_narrow_frame();
-    repeat (300) @(posedge core_clk);
     spi_read(REG_STATUS, status);
     if (status[0] !== 1'b0 || received_words.size() != 1 || received_words[0][63:62] !== 2'b11
         || received_words[0][45:41] !== 5'd0) begin
@@ -2084,7 +2084,6 @@ module kirkconnel_tb;
     if (data[0] !== 1'b0) begin
       report_error("STATUS fifo_overflow not cleared by writing 1");
     end
-    repeat (200) @(posedge core_clk);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2420,13 +2419,15 @@ module kirkconnel_tb;
   // on the second held frame in buffer 1 before its first object, and the next frame fills buffer 0 while
   // the two held frames still wait for their trailers. The objects of the second held frame are cleared only
   // when the host drains again, next to the full buffer 0, and the next frame's FRAME_CYCLES must count from
-  // its own handover.
+  // its own handover. The host stops once more between the second held frame's trailer and the next frame's,
+  // so that the counters can be read with the second held frame's FRAME_CYCLES.
   task automatic run_host_stall();
     int          held_frame;
     int          words_before;
     int          words_held;
     int          last_record;
     int          freeze_words;
+    int          second_stop_words;
     longint      release_cycle;
     logic [15:0] frame_cycles;
 
@@ -2460,6 +2461,7 @@ module kirkconnel_tb;
       end
     end
     freeze_words = last_record - 1 - QUEUE_WORDS + (frame_last_word[held_frame] - last_record) / 2;
+    second_stop_words = (frame_last_word[held_frame + 1] + frame_last_word[held_frame + 2]) / 2 - QUEUE_WORDS;
 
     program_case_settings();
     expect_words(1, frame_last_word[held_frame + 1], 0, 0);
@@ -2493,19 +2495,29 @@ module kirkconnel_tb;
     last_frame_start_cycle = core_cycle - frame_period;
     last_frame_end_cycle = core_cycle;
     send_case_frames(held_frame + 2, case_frames - 1);
-    repeat (200) @(posedge core_clk);
+    repeat (50) @(posedge core_clk);
+
+    host_ready_random = 1'b1;
+    while (words_received < second_stop_words) begin
+      @(posedge core_clk);
+    end
+    host_ready_random = 1'b0;
+    set_host_ready(1'b0);
+    repeat (400) @(posedge core_clk);
+    spi_expect(REG_FRAME_CYCLES, 16'hFFFF, "FRAME_CYCLES of a frame held over 65,535 cycles");
+    spi_expect(REG_MAX_FRAME_CYCLES, 16'hFFFF, "MAX_FRAME_CYCLES after the stall");
+    spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES), "DROP_COUNT after the stall");
+    spi_expect(REG_FRAME_COUNT, 16'(held_frame + 2), "FRAME_COUNT after the stall");
 
     host_ready_random = 1'b1;
     wait_for_expected(100000, 0, "host_stall, frames after the stall");
     host_ready_random = 1'b0;
     set_host_ready(1'b1);
-    spi_expect(REG_MAX_FRAME_CYCLES, 16'hFFFF, "MAX_FRAME_CYCLES after frames held over 65,535 cycles");
     spi_read(REG_FRAME_CYCLES, frame_cycles);
     if (real'(frame_cycles) > latency_last) begin
       report_error($sformatf("FRAME_CYCLES %0d of the frame after the stall, against %0.0f cycles at the pins",
                              frame_cycles, latency_last));
     end
-    repeat (500) @(posedge core_clk);
     $display("INFO at most %0d transfers followed a fall of host_ready", most_transfers_after_ready_fall);
     check_counters(case_frames, SATURATION_FRAMES, "host_stall");
     check_equal(trailers_received, case_frames, "host_stall trailers");
