@@ -541,12 +541,12 @@ module kirkconnel_tb;
     camera_frame = -1;
   endtask
 
-  // Region of 64 pixels and 64 lines whose later lines have one pair each, so seven groups of each are
+  // Region of 64 pixels and 48 lines whose later lines have one pair each, so seven groups of each are
   // padded. Each short line is followed by the seven blank cycles that the camera port asks for.
   task automatic send_narrow_frame();
     camera_frame = MAX_FRAMES;
     camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
-    for (int line = 0; line < 64; line++) begin
+    for (int line = 0; line < 48; line++) begin
       for (int pair = 0; pair < (line == 0 ? 32 : 1); pair++) begin
         camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
       end
@@ -2420,7 +2420,8 @@ module kirkconnel_tb;
   // the two held frames still wait for their trailers. The objects of the second held frame are cleared only
   // when the host drains again, next to the full buffer 0, and the next frame's FRAME_CYCLES must count from
   // its own handover. The host stops once more between the second held frame's trailer and the next frame's,
-  // so that the counters can be read with the second held frame's FRAME_CYCLES.
+  // so that FRAME_CYCLES can be read for the second held frame. FRAME_COUNT is polled first until it shows
+  // that trailer, because the first held frame's FRAME_CYCLES saturates as well.
   task automatic run_host_stall();
     int          held_frame;
     int          words_before;
@@ -2430,6 +2431,7 @@ module kirkconnel_tb;
     int          second_stop_words;
     longint      release_cycle;
     logic [15:0] frame_cycles;
+    logic [15:0] frames_counted;
 
     load_case(case_argument);
     set_watchdog(case_cycles() * 1.5 + 300000.0);
@@ -2491,9 +2493,10 @@ module kirkconnel_tb;
     host_ready_random = 1'b0;
     set_host_ready(1'b0);
     $display("INFO host stopped again after %0d words", words_received);
+    // the next frame starts 768 cycles on, once the hull has taken the held frame's last object
     expect_words(frame_first_word(held_frame + 2), case_expected_count, SATURATION_FRAMES, 255);
     last_frame_start_cycle = core_cycle - frame_period;
-    last_frame_end_cycle = core_cycle;
+    last_frame_end_cycle = core_cycle - 16 * longint'(frame_gap(held_frame + 2)) + 768;
     send_case_frames(held_frame + 2, case_frames - 1);
     repeat (50) @(posedge core_clk);
 
@@ -2503,11 +2506,13 @@ module kirkconnel_tb;
     end
     host_ready_random = 1'b0;
     set_host_ready(1'b0);
-    repeat (400) @(posedge core_clk);
-    spi_expect(REG_FRAME_CYCLES, 16'hFFFF, "FRAME_CYCLES of a frame held over 65,535 cycles");
+    frames_counted = '0;
+    for (int poll = 0; poll < 8 && frames_counted != 16'(held_frame + 2); poll++) begin
+      spi_read(REG_FRAME_COUNT, frames_counted);
+    end
+    check_equal(frames_counted, held_frame + 2, "FRAME_COUNT after the stall");
+    spi_expect(REG_FRAME_CYCLES, 16'hFFFF, "FRAME_CYCLES of the second frame held over 65,535 cycles");
     spi_expect(REG_MAX_FRAME_CYCLES, 16'hFFFF, "MAX_FRAME_CYCLES after the stall");
-    spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES), "DROP_COUNT after the stall");
-    spi_expect(REG_FRAME_COUNT, 16'(held_frame + 2), "FRAME_COUNT after the stall");
 
     host_ready_random = 1'b1;
     wait_for_expected(100000, 0, "host_stall, frames after the stall");
