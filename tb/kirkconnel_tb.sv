@@ -1850,7 +1850,14 @@ module kirkconnel_tb;
     repeat (4) @(posedge core_clk);
     #(core_period_ns * 0.3);
     rst_n = 1'b0;
-    repeat (8) @(posedge core_clk);
+    repeat (2) @(posedge core_clk);
+    repeat (6) begin
+      @(negedge core_clk);
+      if (host_clk !== 1'b0 || host_valid !== 1'b0) begin
+        report_error("host_clk or host_valid not held low while rst_n is low in test_mode");
+      end
+      @(posedge core_clk);
+    end
     #(core_period_ns * 0.6);
     rst_n = 1'b1;
 
