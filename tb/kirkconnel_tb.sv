@@ -1950,13 +1950,19 @@ module kirkconnel_tb;
     spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after a write");
     spi_expect(REG_STATUS, 16'h0000, "STATUS after writing ones");
 
-    // Write and read back
+    // Write and read back. The first two passes write CTRL ahead of the other registers, so CTRL must keep
+    // both 1 and 0 through writes elsewhere.
     for (int i = 0; i < 4; i++) begin
       pattern = (i == 0) ? 16'hFFFF : (i == 1) ? 16'h0000 : (i == 2) ? 16'hAAAA : 16'h5555;
+      if (i < 2) begin
+        spi_write(REG_CTRL, {14'h0000, pattern[1:0]});
+      end
       spi_write(REG_THRESHOLD, {8'h00, pattern[7:0]});
       spi_write(REG_MIN_AREA, {1'b0, pattern[14:0]});
       spi_write(REG_LINK_DISTANCE, {8'h00, ~pattern[7:0]});
-      spi_write(REG_CTRL, {14'h0000, pattern[1:0]});
+      if (i >= 2) begin
+        spi_write(REG_CTRL, {14'h0000, pattern[1:0]});
+      end
       spi_expect(REG_THRESHOLD, {8'h00, pattern[7:0]}, "THRESHOLD read back");
       spi_expect(REG_MIN_AREA, {1'b0, pattern[14:0]}, "MIN_AREA read back");
       spi_expect(REG_LINK_DISTANCE, {8'h00, ~pattern[7:0]}, "LINK_DISTANCE read back");
