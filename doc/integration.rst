@@ -748,7 +748,10 @@ Known limits
      - No test patterns, pattern count or fault coverage yet. Only the shift and capture simulation
        has been run.
    * - Mutants
-     - Four mutants survive the bench. Each is argued to change no port, but none is proved.
+     - The sign-off's default draw passes with four survivors, each argued to change no port but
+       none proved. Review draws with other seeds found gaps that new bench checks closed in part:
+       three of the five rerun on the final bench still miss the bar, and thirteen survivors are not
+       answered (run record: mutants in review draws).
    * - Spare cells in 1.0 and 1.1
      - The 1.0 layout holds no spare cells. Every ECO on it, revision 1.1's among them, therefore
        adds cells to the base layers, and no change can be made in metal alone.

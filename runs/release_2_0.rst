@@ -122,3 +122,22 @@ The whole sign-off with ``signoff/kirkconnel_extra_rules.toml`` is the chip's ow
 kit's extra DRC rules on; the release run prints that it leaves them out at this size. Every extra
 rule set came back with no marker. As in every run on this kit, 886 markers where a bond pad meets
 its I/O cell lie inside the black boxes and are not counted (Pad.fR on Metal2 to TopMetal2).
+
+Repeat on a replaced machine
+============================
+
+The machine was replaced after the release, with an empty build folder. ``make signoff NUM_CORES=8
+SIGNOFF_CORES=6`` at commit 401db2b rebuilt the layout from the committed files and read SIGNOFF PASS
+(32 passed), with every own check passing. The rebuilt layout's digest equals the committed one, and
+the figures equal the release's:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.21298 hold_slack_ns=0.084899 ... power_mw=101.37 ... wire_length_um=3.6129e+06
+   SIGNOFF PASS kirkconnel: 32 passed; not applicable: frozen, levels
+
+After the bench commits of the review draws (run record: mutants in review draws), ``make signoff``
+at commit 1fab7b4 reused that layout, since no input of the flow had changed, and read SIGNOFF PASS
+again (32 passed, the same figures) with every own check passing. Its ``gatesim`` ran the new bench on
+the synthesised and final netlists.

@@ -156,7 +156,8 @@ What failed, and what was not run
 - The first whole sign-off of the 2.0 layout failed only ``rebuilt`` and ``faults``, because the
   digest to compare with was not yet committed. The release record gives the run after it was.
 - The drawn mutants are drawn from the 2.0 RTL, clear logic included, but with the default draw none
-  of the 30 plus 20 fell on the two clear paths. The clear of ``DROP_COUNT`` is shown by the planted
-  fault that undoes it, which the bench catches in every whole sign-off.
+  of the 30 plus 20 fell on the two clear paths. Review draws with other seeds reached the clear of
+  ``DROP_COUNT`` (draw 5, caught), and showed that most draws miss the bar on the release's bench;
+  the run record of the review draws gives the bench checks added since and what stays open.
 - The IR drop is static; the decaps' effect on dynamic drop was not analysed, and the decap
   capacitance is an estimate.

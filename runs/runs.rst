@@ -148,3 +148,21 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 938,925
      - 9d907df
+   * - `release 2.0 <release_2_0.rst>`_, repeat on a replaced machine, empty build folder
+     - GDS, whole sign-off: SIGNOFF PASS; views and the views check's open-output fault
+     - +0.213
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 938,925
+     - 401db2b, 1fab7b4
+   * - `mutants in review draws <mutant_draws.rst>`_, bench checks for the survivors
+     - sign-off ``mutants`` with ``--seed``; bench, coverage and ``gatesim`` of the new bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 401db2b to f5bff5f

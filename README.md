@@ -31,6 +31,15 @@ rules on the same GDS. The hand-off views pass their check. `signoff/pending` is
 revision 2.0, release 2.0); the run record of revision 2.0 compares them with 1.0's. Releases 1.0
 and 1.1 are signed off at their own commits (section below).
 
+After the release, review draws of the sign-off's mutants showed gaps in the testbench, and eight
+bench commits (77155b0 to f5bff5f) added checks; the design and layout did not change (run record:
+mutants in review draws). On a replaced machine, from an empty `build/`, `make signoff` at commit
+401db2b rebuilt the same layout (`rebuilt` passed against the committed digest) and read SIGNOFF PASS
+(32 checks passed) with every own check passing. At commit 1fab7b4, with the new bench, it read
+SIGNOFF PASS again on that layout, with the same figures and every own check passing. The bench's last two
+commits, up to f5bff5f, were judged by the sign-off's function checks alone (bench, coverage,
+mutants, `gatesim`: see the run record), and CI passed on a clean clone of f5bff5f.
+
 | Target | Limit | 2.0 | Run |
 |---|---|---|---|
 | Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output, as in 1.0) | sign-off `slack` |
@@ -47,9 +56,9 @@ and 1.1 are signed off at their own commits (section below).
 | Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | sign-off bench |
 | Dropped frames in the workload | 0 | 0 | sign-off bench |
 | BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
-| Bench run time, all runs | 40 s | under 40 s in CI (no over-time note); 42.6 s in the clean run beside two other whole sign-offs, over the target there | sign-off bench |
+| Bench run time, all runs | 40 s | 40.0 s, at the target, in CI on a clean clone of f5bff5f beside a whole sign-off; 42.6 s in the release's clean run beside two other whole sign-offs, over the target there | sign-off bench; CI |
 | Coverage of lines and branches | 90% | 99.24% and 99.15% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (the four survivors of 1.0) | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 2, 4 and 6 miss the bar (25, 25 and 24 of 30) | sign-off `mutants`; review draws: run record mutants in review draws |
 | Scan chains | 8, balanced within 2% | 8 of 1,193 to 1,194 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation |
 | Static IR drop | 1.6% at the workload's power | 0.479% over the BIST (101.4 mW); 0.234% over the dense frames (42.4 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
 | DRC | no violation | none with the main, density and extra rules (the extra rules in a whole sign-off of their own, SIGNOFF PASS, 11,569 s) | sign-off `drc`; extra rules: whole sign-off with `signoff/kirkconnel_extra_rules.toml` |
@@ -71,9 +80,11 @@ upper bound on its coupling).
 
 Known weaknesses: the bench's run time has little room under its target when the machine is busy;
 a `host_clk` pulse that begins and ends between two `core_clk` edges would pass the bench's host
-check unseen (run record: bench run time); four mutants survive, argued equivalent but not proved,
-and with the default draw no mutant falls on the clear logic, which the planted fault that undoes
-the clear of `DROP_COUNT` covers instead. The sign-off counts spare cells as logic; their islands
+check unseen (run record: bench run time). The default mutant draw passes, but three of the five review
+draws rerun on the final bench miss the bar of 26 of 30; most of their survivors are argued equivalent
+or change only scan data, and thirteen, most of which need new cases or states that no case
+reaches, are not answered yet (run record: mutants in review draws). Review draw 5 puts a mutant on the clear of
+`DROP_COUNT`, and the bench catches it. The sign-off counts spare cells as logic; their islands
 and reach are checked only by the project's floorplan check. The decap capacitance is an estimate,
 and the IR drop is static, so the decaps' effect on dynamic drop is not analysed. No scan ATPG
 patterns exist yet.
