@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/pads.mk
+include flow/eco2.mk
 
 SIGNOFF_CONFIG = signoff/kirkconnel.toml
 SIGNOFF_CORES ?= 8

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Density fill for the routed chip GDS (Activ, GatPoly and Metal1 to Metal4 filler shapes)."""
+"""Density fill for the routed chip GDS (Activ, GatPoly and Metal1 to Metal4 filler shapes); an ECO
+fills its changed layers again and copies the rest from the chip it started from."""
 
 import argparse
 import glob
@@ -94,7 +95,15 @@ def parse_args():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF file or folder (default: the platform and SRAM LEFs)")
     parser.add_argument("--threads", type=int, default=4)
-    return parser.parse_args()
+    parser.add_argument("--layers", default="Activ,GatPoly,Metal1,Metal2,Metal3,Metal4",
+                        help="layers to fill (Activ and GatPoly go together)")
+    parser.add_argument("--keep-fill", help="GDS whose fill on the other layers is copied as it is")
+    args = parser.parse_args()
+    args.layers = args.layers.split(",")
+    unknown = [name for name in args.layers if name not in ("Activ", "GatPoly") and name not in METAL_FILL]
+    if unknown or ("Activ" in args.layers) != ("GatPoly" in args.layers):
+        fail(f"--layers: {args.layers}")
+    return args
 
 
 def fail(message):
@@ -337,6 +346,7 @@ class Chip:
 
 
 CHIP = None
+LAYERS = []
 
 
 def fill_region(region, patterns, dbu):
@@ -378,15 +388,19 @@ def fill_tile(corners):
     chip = CHIP
     tile = db.Box(*corners)
     area = chip.inner & db.Region(tile)
-    boxes = fill_region(area - chip.device_keepout, DEVICE_PATTERNS, chip.dbu)
+    boxes = []
+    if "Activ" in LAYERS:
+        boxes += fill_region(area - chip.device_keepout, DEVICE_PATTERNS, chip.dbu)
     for name, patterns in METAL_FILL.items():
-        boxes += fill_region(area - chip.metal_keepout(name, tile), patterns, chip.dbu)
+        if name in LAYERS:
+            boxes += fill_region(area - chip.metal_keepout(name, tile), patterns, chip.dbu)
     return boxes
 
 
 def main():
-    global CHIP
+    global CHIP, LAYERS
     args = parse_args()
+    LAYERS = args.layers
     CHIP = Chip(args)
     tiles = CHIP.tiles()
     log(f"filling {len(tiles)} tiles on {args.threads} processes")
@@ -407,6 +421,26 @@ def main():
         for spec, box in boxes:
             CHIP.top.shapes(layout.layer(*spec)).insert(db.Box(*box))
             counts[spec] = counts.get(spec, 0) + 1
+
+    # Fill of the layers left out, copied from a filled GDS of the same chip
+    if args.keep_fill:
+        kept = db.Layout()
+        kept.read(args.keep_fill)
+        if kept.top_cell().name != CHIP.top.name:
+            fail(f"{args.keep_fill}: top cell {kept.top_cell().name}, not {CHIP.top.name}")
+        numbers = {ACTIV[0]: "Activ", GATPOLY[0]: "GatPoly"}
+        numbers.update({number: name for name, number in METALS.items() if name in METAL_FILL})
+        for number, name in sorted(numbers.items()):
+            if name in LAYERS:
+                continue
+            index = kept.find_layer(number, FILLER)
+            if index is None:
+                fail(f"{args.keep_fill}: no fill on {name}")
+            target = CHIP.top.shapes(layout.layer(number, FILLER))
+            for shape in kept.top_cell().shapes(index).each():
+                target.insert(shape)
+                counts[(number, FILLER)] = counts.get((number, FILLER), 0) + 1
+            log(f"{name} fill copied from {args.keep_fill}")
     for spec, count in sorted(counts.items()):
         log(f"{spec[0]}/{spec[1]}: {count} fill shapes")
     layout.write(args.out)
