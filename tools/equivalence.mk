@@ -32,9 +32,15 @@ define equivalence_job
 		-e "s|@JOB@|$(1)|g" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/$(1).yaml
 endef
 
-.PHONY: equivalence equivalence-run
+.PHONY: equivalence equivalence-run eco2-equivalence
 equivalence: build/kirkconnel/place/kirkconnel.def
 	$(MAKE) --no-print-directory equivalence-run
+
+# The ECO 2 layout, spare cells joined, against the patched copy
+eco2-equivalence: build/eco2/final/kirkconnel.gds build/eco2/synth/kirkconnel.v
+	$(MAKE) --no-print-directory equivalence-run EQUIVALENCE_DIR=build/eco2/equivalence \
+		EQUIVALENCE_DESIGN=build/eco2/design.json EQUIVALENCE_ODB=build/eco2/layout/3_fill.odb \
+		EQUIVALENCE_HINTS=build/eco2/synth/stages EQUIVALENCE_SYNTH_DIGEST=build/eco2/synth/inputs.sha256
 
 equivalence-run:
 	rm -rf $(EQUIVALENCE_DIR)

@@ -17,3 +17,7 @@ reset-x-rtl:
 reset-x-final: build/kirkconnel/final/kirkconnel.gds
 	$(RESET_X) --work $(RESET_X_DIR)/final --netlist build/kirkconnel/final/kirkconnel.v
 
+
+.PHONY: eco2-reset-x
+eco2-reset-x: build/eco2/final/kirkconnel.gds
+	$(RESET_X) --work $(RESET_X_DIR)/eco2 --netlist build/eco2/final/kirkconnel.v

@@ -34,3 +34,4 @@ EQUIVALENCE = eqcheck --config
 include tools/scan.mk
 include tools/equivalence.mk
 include tools/reset_x.mk
+include tools/queue_probe.mk
