@@ -131,3 +131,67 @@ $(ECO2_FINAL)/kirkconnel.gds: $(ECO2_LAYOUT)/3_fill.odb $(KIRKCONNEL)/final/kirk
 $(ECO2_FINAL)/base_layers.digest: $(ECO2_FINAL)/kirkconnel.gds scripts/base_digest.py
 	python3 scripts/base_digest.py --def $(@D)/kirkconnel.def --versions '$(LAYOUT_TOOL_VERSIONS)' \
 		--full $(@D)/base_layers.txt --out $@
+
+# Layout picture of the ECO
+$(ECO2_FINAL)/kirkconnel.png: $(ECO2_FINAL)/kirkconnel.gds flow/routed_picture.tcl
+	DEF_FILE=$(@D)/kirkconnel.def IMAGE_FILE=$@ CLOCK_IMAGE_FILE=$(@D)/kirkconnel_clocks.png \
+		$(PICTURE) flow/routed_picture.tcl
+
+runs/kirkconnel_eco2_routed.png: $(ECO2_FINAL)/kirkconnel.png
+	convert $< -resize 1000x -strip -colors 64 $@
+
+# The own checks of the routed chip, on the ECO layout
+ECO2_FILL_GROUND_DEF = $(ECO2_FINAL)/kirkconnel_fill_ground.def
+ECO2_OWN_CHECKS = bench-queue-probe eco2-floorplan-check eco2-gds-compare eco2-scan-sim eco2-reset-x eco2-routing-layers-check \
+	eco2-clock-report eco2-fill-timing-check eco2-equivalence
+
+.PHONY: $(ECO2_OWN_CHECKS)
+eco2-floorplan-check: $(ECO2_FINAL)/kirkconnel.gds
+	python3 scripts/check_floorplan.py $(ECO2_FINAL)/kirkconnel.def --scan $(SCAN)/kirkconnel_scan.json \
+		--spares-used $(ECO2_FINAL)/spares_used.txt
+
+# Every base layer of 2.1 equals that of 2.0; only Metal1 to Metal4 and Via1 to Via3 may differ
+ECO2_CHANGED_LAYERS = Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+eco2-gds-compare: $(ECO2_FINAL)/kirkconnel.gds
+	$(PYTHON_EXE) scripts/compare_gds_layers.py --old $(KIRKCONNEL)/final/kirkconnel.gds --new $< \
+		--top kirkconnel_chip --may-change $(ECO2_CHANGED_LAYERS) | tee $(ECO2_FINAL)/gds_compare.txt
+
+eco2-scan-sim: SCAN_SIMULATION_DIR = $(ECO2)/scan_simulation
+eco2-scan-sim: $(ECO2_FINAL)/kirkconnel.gds
+	python3 scripts/shift_sim.py --netlist $(ECO2_FINAL)/kirkconnel.v --description $(SCAN)/kirkconnel_scan.json \
+		--work $(SCAN_SIMULATION_DIR) --build "$(SCAN_SIMULATION_BUILD)" --run "$(SCAN_SIMULATION_RUN)"
+
+eco2-routing-layers-check: $(ECO2_FINAL)/kirkconnel.gds
+	python3 scripts/check_routing_layers.py $(ECO2_FINAL)/kirkconnel.def
+
+eco2-clock-report: $(ECO2_FINAL)/kirkconnel.gds
+	for corner in slow fast; do \
+		DEF_FILE=$(ECO2_FINAL)/kirkconnel.def SPEF_FILE=$(ECO2_FINAL)/kirkconnel.spef CORNER=$$corner \
+			REPORT_FILE=$(ECO2_FINAL)/clocks.$$corner.rpt $(OPENROAD_SESSION) scripts/clock_report.tcl \
+			> $(ECO2_FINAL)/clocks.$$corner.log 2>&1 || { tail -20 $(ECO2_FINAL)/clocks.$$corner.log; exit 1; }; \
+		cat $(ECO2_FINAL)/clocks.$$corner.rpt; \
+	done
+
+eco2-fill-timing-check: $(ECO2_FINAL)/kirkconnel.gds
+	$(PYTHON_EXE) scripts/fill_as_ground.py --gds $< --def $(ECO2_FINAL)/kirkconnel.def --out $(ECO2_FILL_GROUND_DEF)
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j 4 --only parasitics,slack -D layout_def=$(ECO2_FILL_GROUND_DEF) \
+		--out build/signoff/eco2_fill_timing
+
+# Hand-off views of revision 2.1, beside those of 2.0, from the ECO's layout and its whole sign-off
+ECO2_VIEW_SETTINGS = VIEWS=build/handoff_eco2 VIEWS_WORK=build/views_work_eco2 SIGNOFF_RUN=build/signoff/kirkconnel_eco2 \
+	DENSE_RUN=build/signoff/power_dense_eco2 SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) FINAL_DEF=$(ECO2_FINAL)/kirkconnel.def \
+	FINAL_GDS=$(ECO2_FINAL)/kirkconnel.gds UNFILLED_GDS=$(ECO2_RESULTS)/6_final.gds VIEW_RTL_DIR=$(ECO2_SOURCE)/rtl \
+	VIEW_BENCH=$(ECO2_SOURCE)/tb/kirkconnel_tb.sv
+
+.PHONY: eco2-views eco2-views-check
+views: eco2-views
+eco2-views:
+	$(MAKE) --no-print-directory $(ECO2_VIEW_SETTINGS) views-one
+
+views-check: eco2-views-check
+eco2-views-check: eco2-views
+	$(MAKE) --no-print-directory $(ECO2_VIEW_SETTINGS) views-check-one
+
+# Everything that the ECO's sign-off reads
+.PHONY: eco2-layout
+eco2-layout: $(ECO2_FINAL)/base_layers.digest $(ECO2_FINAL)/kirkconnel.png $(ECO2)/synth/kirkconnel.v
