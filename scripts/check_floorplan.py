@@ -460,7 +460,10 @@ def check_chains(layout, report, description_path):
                 + (f"; {len(faults)} fault(s), such as {faults[0]}" if faults else ""))
 
 
-def check_spares(layout, report, library):
+def check_spares(layout, report, library, used=None):
+    """Spare islands as placed in 2.0; with the list of spares an ECO used, only the others are held to it."""
+    listed = set(used.entries) if used is not None else set()
+
     def area(names):
         return sum(layout.components[n]["width"] * layout.components[n]["height"] for n in names)
 
@@ -520,6 +523,8 @@ def check_spares(layout, report, library):
         own_ties = {name for name in names if layout.components[name]["master"] in TIES}
         for name in names:
             master = layout.components[name]["master"]
+            if name in listed and master not in TIES:
+                continue
             if master in TIES:
                 net = layout.pin_net.get((name, TIES[master]))
                 fanout = len([p for p in layout.nets.get(net, []) if p != (name, TIES[master])])
@@ -539,21 +544,33 @@ def check_spares(layout, report, library):
                 for pin in library.get(master, {}).get("inputs", []):
                     if tie(layout.pin_net.get((name, pin))) not in own_ties:
                         faults.append(f"{name}/{pin} not on a tie net of its island")
-    report.item(not faults, "spare_inputs", f"every spare gate input on a tie net of its island, flop D low, RESET_B "
+    report.item(not faults, "spare_inputs", ("every unused " if used is not None else "every ")
+                + f"spare gate input on a tie net of its island, flop D low, RESET_B "
                 f"high, CLK and SCE on nets, tie fanout at most {TIE_FANOUT} (largest {largest})"
                 + (f"; {len(faults)} fault(s), such as {', '.join(faults[:3])}" if faults else ""))
 
     connected = []
     for name in spares:
         master = layout.components[name]["master"]
-        if master in TIES or master == SPARE_FLOP:
+        if master in TIES or master == SPARE_FLOP or name in listed:
             continue
         for pin in library.get(master, {}).get("outputs", []):
             net = layout.pin_net.get((name, pin))
             if net is not None:
                 connected.append(f"{name}/{pin} on {net}")
-    report.item(not connected, "spare_outputs", "no spare gate output on a net"
-                + (f"; {len(connected)} connected: {', '.join(connected[:3])}" if connected else ""))
+    if used is None:
+        report.item(not connected, "spare_outputs", "no spare gate output on a net"
+                    + (f"; {len(connected)} connected: {', '.join(connected[:3])}" if connected else ""))
+    else:
+        # An unused flop's Q stays on its scan path, which is all that it drove in 2.0
+        for name in spares:
+            if layout.components[name]["master"] == SPARE_FLOP and name not in listed:
+                extra = used.new_loads(name)
+                if extra:
+                    connected.append(f"{name}/Q also drives {', '.join('/'.join(p) for p in extra[:2])}")
+        report.item(not connected, "spare_outputs", "no unused spare gate output on a net, every unused spare flop's "
+                    "Q on its scan path only"
+                    + (f"; {len(connected)} connected: {', '.join(connected[:3])}" if connected else ""))
 
     # Reach of the islands: Manhattan distance from each logic cell's centre to the nearest island centre
     centres = {}
@@ -606,11 +623,174 @@ def check_spares(layout, report, library):
                 f"island spare_{number}, limit {SPARE_REACH:.0f} um")
 
 
+class UsedSpares:
+    """The spare cells that an ECO used, from its list, with the layout's drivers and loads."""
+
+    def __init__(self, path, layout, directions, scan_path):
+        self.path = path
+        self.layout = layout
+        self.directions = directions
+        self.entries = {}
+        self.faults = []
+        try:
+            with open(path) as stream:
+                lines = stream.read().splitlines()
+        except OSError as error:
+            self.faults.append(f"cannot read {path}: {error.strerror}")
+            lines = []
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split(None, 1)
+            if not words:
+                continue
+            name = unescape(words[0])
+            if len(words) < 2:
+                self.faults.append(f"line {number} names {name} without its function")
+            elif name in self.entries:
+                self.faults.append(f"line {number} lists {name} a second time")
+            else:
+                self.entries[name] = words[1].strip()
+        if not lines and not self.faults:
+            self.faults.append(f"{path} is empty")
+        elif not self.entries and not self.faults:
+            self.faults.append(f"{path} lists no spare cell")
+
+        self.ports = {}
+        for statement in def_statements(layout.path, "PINS"):
+            match = re.match(r"- (\S+) .*?\+ DIRECTION (\w+)", statement)
+            if match:
+                self.ports[unescape(match.group(1))] = match.group(2)
+
+        # The scan path out of each element, as stitched in 2.0
+        self.successor = {}
+        if not os.path.exists(scan_path):
+            self.faults.append(f"no scan description at {scan_path}")
+        else:
+            with open(scan_path) as stream:
+                for chain in json.load(stream)["chains"]:
+                    elements = chain["elements"]
+                    for element, following in zip(elements, elements[1:] + [None]):
+                        self.successor[element["instance"]] = (
+                            (following["instance"], following["in"]) if following
+                            else tuple(chain["scan_out_pin"].rsplit("/", 1)))
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return {"INPUT": "out", "OUTPUT": "in"}.get(self.ports.get(pin), "both")
+        cell = self.directions.get(self.layout.components[inst]["master"], {})
+        if pin in cell.get("inputs", []):
+            return "in"
+        return "out" if pin in cell.get("outputs", []) else None
+
+    def loads(self, net, source):
+        return [p for p in self.layout.nets.get(net, []) if p != source and self.direction(*p) in ("in", "both")]
+
+    def drivers(self, net, source=None):
+        return [p for p in self.layout.nets.get(net, []) if p != source and self.direction(*p) in ("out", "both")]
+
+    def tie(self, net):
+        for inst, pin in self.layout.nets.get(net, []):
+            if TIES.get(self.layout.components.get(inst, {}).get("master")) == pin:
+                return inst
+        return None
+
+    def new_loads(self, flop):
+        """Loads of a spare flop's Q besides its scan path, through any repeaters on that path."""
+        target = self.successor.get(flop)
+
+        def on_path(pin, depth=0):
+            if pin == target:
+                return True
+            match = REPEATERS.match(self.layout.components.get(pin[0], {}).get("master", ""))
+            if not match or pin[1] != "A" or depth > 16:
+                return False
+            out = self.layout.pin_net.get((pin[0], "Y" if match.group(1) == "inv" else "X"))
+            return any(on_path(p, depth + 1) for p in self.loads(out, None))
+
+        net = self.layout.pin_net.get((flop, "Q"))
+        return [p for p in self.loads(net, (flop, "Q")) if not on_path(p)]
+
+
+def check_used_spares(layout, report, used):
+    spares = [name for name in layout.components if SPARE.match(name)]
+    counts = {master: [0, 0] for master in ISLAND if master not in TIES}
+    for name in spares:
+        master = layout.components[name]["master"]
+        if master in counts:
+            counts[master][0 if name in used.entries else 1] += 1
+    print("spare cells by kind: " + ", ".join(f"{master.replace('sg13g2_', '')} {n_used} used {n_unused} unused"
+                                             for master, (n_used, n_unused) in counts.items()))
+
+    faults = list(used.faults)
+    for name, function in used.entries.items():
+        component = layout.components.get(name)
+        if component is None:
+            faults.append(f"{name} ({function}) is not in the layout")
+            continue
+        master = component["master"]
+        if not SPARE.match(name) or master not in ISLAND:
+            faults.append(f"{name} ({function}) is a {master}, not a spare cell of an island")
+            continue
+        if master in TIES:
+            faults.append(f"{name} ({function}) is a tie cell of its island, not a spare gate or flop")
+            continue
+
+        def driven(pin):
+            net = layout.pin_net.get((name, pin))
+            if net is None:
+                faults.append(f"{name}/{pin} unconnected")
+            elif not used.drivers(net, (name, pin)):
+                faults.append(f"{name}/{pin} on {net}, which has no driver")
+            return net
+
+        if master == SPARE_FLOP:
+            net = layout.pin_net.get((name, "Q"))
+            if name not in used.successor:
+                faults.append(f"{name} is in no chain of the scan description")
+            elif net is None:
+                faults.append(f"{name}/Q output open ({function})")
+            elif not used.new_loads(name):
+                faults.append(f"{name}/Q drives nothing besides its scan path ({function})")
+            if net is not None and used.drivers(net, (name, "Q")):
+                faults.append(f"{name}/Q shares {net} with {'/'.join(used.drivers(net, (name, 'Q'))[0])}")
+            for pin in ("D", "RESET_B"):
+                net = driven(pin)
+                if net is not None and used.tie(net):
+                    faults.append(f"{name}/{pin} still on the tie net {net}")
+            for pin in ("CLK", "SCE"):
+                net = layout.pin_net.get((name, pin))
+                if net is None or used.tie(net):
+                    faults.append(f"{name}/{pin} {'unconnected' if net is None else 'tied'}")
+            continue
+
+        cell = used.directions.get(master, {})
+        for pin in cell.get("outputs", []):
+            net = layout.pin_net.get((name, pin))
+            if net is None:
+                faults.append(f"{name}/{pin} output open ({function})")
+                continue
+            if not used.loads(net, (name, pin)):
+                faults.append(f"{name}/{pin} on {net}, which has no load ({function})")
+            others = used.drivers(net, (name, pin))
+            if others:
+                faults.append(f"{name}/{pin} shares {net} with {'/'.join(others[0])}")
+        nets = [driven(pin) for pin in cell.get("inputs", [])]
+        if nets and all(net is not None and used.tie(net) for net in nets):
+            faults.append(f"{name}: every input still on a tie net, so it drives a constant")
+
+    report.item(not faults, "spare_used", f"{len(used.entries)} cell(s) listed in {used.path}"
+                + (f", {len(faults)} fault(s): {'; '.join(faults)}" if faults else
+                   ": each a spare gate or flop of an island, each output driving a load on a net of its own, "
+                   "each gate with an input off the tie nets, each flop's Q driving logic besides its scan path, "
+                   "D and RESET_B off the tie nets, CLK and SCE on nets"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed layout")
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
     parser.add_argument("--scan", help="scan description (default: scan/kirkconnel_scan.json beside the layout's folder)")
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="spare cells that an ECO used, one 'INSTANCE FUNCTION...' a line ('#' starts a comment)")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -637,7 +817,15 @@ def main():
     check_layers(settings, report)
     scan = args.scan or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "..", "scan", "kirkconnel_scan.json")
     check_chains(layout, report, scan)
-    check_spares(layout, report, library)
+    used = None
+    if args.spares_used:
+        directions = {}
+        for path in lefs:
+            directions.update(lef_pins(path))
+        used = UsedSpares(args.spares_used, layout, directions, scan)
+    check_spares(layout, report, library, used)
+    if used is not None:
+        check_used_spares(layout, report, used)
     print(f"{report.failed} item(s) failed")
     return 1 if report.failed else 0
 
