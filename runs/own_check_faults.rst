@@ -142,3 +142,118 @@ It printed ``FAIL clock_report: memories of core_clk: no clock pin, or a pin wit
 one line for each memory and ``no memory lead found``. The two simulations are not among the
 sign-off's faults, although each takes seconds. As ``[[fault]]`` entries their commands would name
 the simulator, so they would need a make file in ``tools/``.
+
+Checks for the 2.1 ECO
+======================
+
+Revision 2.1 will be a metal-only ECO on the routed 2.0 database. It joins a few spare gates and
+one spare flop of the islands into new logic by rewiring only, so no cell is added, removed or
+moved and only Metal1 to Metal4 and Via1 to Via3 should change. Two checks hold an ECO to that. We
+ran both with the scripts of commit eb740a4 on the routed 2.0 chip in ``build/kirkconnel`` and on
+damaged or rewired copies of it in a scratch folder outside the repository. Neither is a
+``[[fault]]`` entry or a make target yet, and the sign-off command has not run them.
+
+Used spare cells
+----------------
+
+``scripts/check_floorplan.py --spares-used FILE`` reads the list of spares that the ECO used, one
+``INSTANCE FUNCTION...`` a line, where ``#`` starts a comment. Every spare that is not listed is
+held to its 2.0 state by the checks above, and an unused spare flop must also keep its Q on its
+scan path only. A listed cell must be a spare gate or spare flop of an island, and its output must
+drive a load on a net with no other driver. A listed gate needs at least one input off the tie
+nets. A listed flop needs a load on Q besides the next element of its chain in the scan
+description, D and ``RESET_B`` off the tie nets, and CLK and SCE on nets. Its scan input and output
+are judged by the chain items as before. An empty or unreadable list, a line without a function,
+a name listed twice and a tie cell all fail. The report also counts the used and unused spares of
+each cell kind.
+
+Without the option the check printed the same 25 lines on the routed chip as before the change
+(15 s), and the two floorplan faults of the sign-off configuration, run by hand on copies of the
+placed DEF, printed their lines unchanged. ``spare_used_open.py`` writes a list that names the
+first spare gate with an open output, from the last island on. ``spares_rewired.py`` writes a
+clean counterpart: a copy of the routed DEF in which ``spare_5_inv_0`` sits between net
+``_01269_`` and pin ``_44936_/A2``, and ``spare_5_dff_0`` takes D from ``_01279_``, ``RESET_B``
+from ``_04481_`` and drives ``_50285_/A1`` beside its scan path, with the list of the two. Only the
+DEF's connectivity is changed, not its wires. Each check run took 8 to 15 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - List
+     - Lines printed
+   * - routed chip
+     - ``spare_44_a21oi_0``, from ``spare_used_open.py``
+     - ``FAIL spare_used: 1 cell(s) listed in .../spares_used_open.txt, 2 fault(s):
+       spare_44_a21oi_0/Y output open (a21oi_1 listed by the planted fault, output left open);
+       spare_44_a21oi_0: every input still on a tie net, so it drives a constant``
+   * - rewired copy
+     - the two rewired spares
+     - ``spare cells by kind: inv_2 1 used 89 unused, ..., sdfrbpq_1 1 used 89 unused``, then
+       ``PASS spare_used: 2 cell(s) listed ...`` and ``0 item(s) failed``
+   * - rewired copy
+     - none (the check as before)
+     - ``FAIL spare_inputs: ... 3 fault(s), such as spare_5_dff_0/D not on a tielo net of its
+       island, ...`` and ``FAIL spare_outputs: ... spare_5_inv_0/Y on eco_spare_5_inv_0_y``
+   * - rewired copy
+     - the two, extended by ``spare_used_open.py --list``
+     - ``FAIL spare_used: 3 cell(s) listed ..., 2 fault(s): spare_44_a21oi_0/Y output open ...``
+   * - rewired copy
+     - by hand: the gate only, a logic cell, a name not in the layout, a tie cell, a line without
+       a function and a repeated name
+     - ``FAIL spare_used: ... _44936_ (a logic gate) is a sg13g2_a21oi_2, not a spare cell of an
+       island; spare_99_inv_0 ... is not in the layout; ...``, and ``spare_5_dff_0/Q also drives
+       _50285_/A1`` under ``spare_outputs``
+
+GDS layers
+----------
+
+``scripts/compare_gds_layers.py`` compares the flattened top cell of two GDS files for every
+layer and datatype that either file holds. Polygons are compared by KLayout's deep-mode region XOR
+and labels as multisets of string and position. Names given to ``--may-change`` are the kit's
+layer names, read from the kit's KLayout layer properties, and each covers every datatype of its
+layer (Metal1 is all of layer 8, drawing, pin, fill and text). A difference on any other layer, a
+file that cannot be read, a missing top cell or a file without shapes fails. Three worker processes
+take one layer at a time. Each process's first layer includes the mapping of the two hierarchies
+onto each other (about 35 s), and every later one takes 2 to 50 s.
+
+The bad copies were written by ``gds_base_layer_changed.py`` (8 s each), which puts a 0.5 um
+square where the named layer holds nothing near the die centre. Every run compared the 57
+layer/datatypes of ``kirkconnel_chip`` with ``--may-change
+Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4``, against the routed GDS as ``--old``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``--new``
+     - Wall time
+     - Lines printed
+   * - the routed GDS itself
+     - 164 s
+     - ``PASS gds_layers: no layer outside Metal1,...,Metal4 differs; changed: none``
+   * - a box on Activ and one on Metal2
+     - 188 s
+     - ``differs Activ 1/0 (drawing): XOR 1 polygon(s), 0.2500 um2 ... [NOT ALLOWED]``, the same for
+       Metal2 with ``[may change]``, then ``FAIL gds_layers: 1 layer/datatype(s) outside ... differ:
+       Activ 1/0 (drawing); allowed changes on Metal2 10/0 (drawing)``
+   * - a box on Metal5 (``--layers Metal5``)
+     - 147 s
+     - ``FAIL gds_layers: 1 layer/datatype(s) outside ... differ: Metal5 67/0 (drawing)``
+   * - a box on Metal3 and a label on ``TEXT.drawing``
+     - 149 s
+     - ``differs TEXT 63/0 (drawing): labels 0 only in the old file, 1 only in the new [NOT
+       ALLOWED]``, then ``FAIL gds_layers: ... TEXT 63/0 (drawing); allowed changes on Metal3 30/0``
+
+Each run used up to 0.7 GB in one process. Small files made for the purpose showed that a cell
+flattened into the top or an array split into single instances compares equal, that a changed
+label inside a cell is counted once for each placement, and that an unreadable file, a missing
+file, a missing top cell, a top cell without shapes and an unknown layer name each end in a
+``FAIL gds_layers`` line.
+
+Labels are compared by string and position only, not by orientation or size, and GDS properties
+and cell names are not compared. Instances of the top cell whose placement and labels agree on
+both sides are set aside before the labels are flattened. A new GDS with a different hierarchy
+would have all its labels flattened, and flattening the 16 million labels of the routed chip
+(8 million of them on TEXT) took 4 minutes on one core. No GDS written by the flow after a real
+ECO has been compared yet, so the run times above come from copies that differ from the routed
+GDS by a shape or two.
