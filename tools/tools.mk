@@ -34,4 +34,3 @@ EQUIVALENCE = eqcheck --config
 include tools/scan.mk
 include tools/equivalence.mk
 include tools/reset_x.mk
-include tools/queue_probe.mk
