@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/queue_probe.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/pads.mk

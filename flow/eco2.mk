@@ -13,7 +13,7 @@ ECO2_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 .PHONY: eco2-source eco2-bench eco2-synth eco2-logic
 eco2-source: $(ECO2)/design.json
 eco2-synth: $(ECO2)/synth/kirkconnel.v
-eco2-logic: $(ECO2_LOGIC)/connections.txt
+eco2-logic: $(ECO2_LOGIC)/before_routing/connections.txt
 
 # Patched copy of the sources, and its design description with paths into the copy
 $(ECO2)/source.sha256: always
@@ -42,14 +42,15 @@ $(ECO2)/synth/kirkconnel.v: $(ECO2)/synth/inputs.sha256
 # Budget: taps, spare gates, islands and loads, taken on the routed 2.0 netlist before any routing
 $(ECO2_LOGIC)/inputs.sha256: $(KIRKCONNEL)/final/base_layers.digest always
 	$(call input_digest,$(KIRKCONNEL)/final/kirkconnel.v $(KIRKCONNEL)/final/kirkconnel.def scripts/eco2_logic.py \
-		scripts/eco_cones.py $(wildcard eco/eco2_unreachable.txt))
+		scripts/eco_cones.py)
 
-$(ECO2_LOGIC)/connections.txt: $(ECO2_LOGIC)/inputs.sha256
+$(ECO2_LOGIC)/before_routing/connections.txt: $(ECO2_LOGIC)/inputs.sha256
+	mkdir -p $(@D)
 	cmp -s $(KIRKCONNEL)/final/base_layers.digest signoff/base_layers_2_0.digest \
 		|| { echo "ECO 2 starts only from the 2.0 layout: its base-layer digest differs"; exit 1; }
 	python3 scripts/eco2_logic.py --netlist $(KIRKCONNEL)/final/kirkconnel.v --def $(KIRKCONNEL)/final/kirkconnel.def \
-		--liberty $(ECO2_LIBERTY) $(addprefix --exclude ,$(wildcard eco/eco2_unreachable.txt)) \
-		--connections $@ --spares-used $(@D)/spares_used.txt --budget $(@D)/budget.rst | tee $(@D)/logic.log
+		--liberty $(ECO2_LIBERTY) --connections $@ --spares-used $(@D)/spares_used.txt --budget $(@D)/budget.rst \
+		| tee $(@D)/logic.log
 
 # Stages 1 and 2, edit and route, as one trial: a spare whose pin the held wiring shuts in is
 # listed, the logic is placed again without it, and the trial repeats
@@ -59,10 +60,9 @@ ECO2_TRIALS = 6
 $(ECO2_LAYOUT)/inputs.sha256: $(ECO2_LOGIC)/inputs.sha256 always
 	$(call input_digest,$(ECO2_LOGIC)/inputs.sha256 $(ECO2_START_ODB) scripts/eco2_logic.py flow/eco2/edit.tcl flow/eco2/route.tcl)
 
-$(ECO2_LAYOUT)/2_route.odb: $(ECO2_LAYOUT)/inputs.sha256 $(ECO2_LOGIC)/connections.txt
+$(ECO2_LAYOUT)/2_route.odb: $(ECO2_LAYOUT)/inputs.sha256 $(ECO2_LOGIC)/before_routing/connections.txt
 	rm -f $(ECO2_LOGIC)/unreachable.txt $(@D)/*.odb
 	touch $(ECO2_LOGIC)/unreachable.txt
-	cp $(ECO2_LOGIC)/budget.rst $(ECO2_LOGIC)/budget_before_routing.rst
 	for trial in $$(seq $(ECO2_TRIALS)); do \
 		python3 scripts/eco2_logic.py --netlist $(KIRKCONNEL)/final/kirkconnel.v --def $(KIRKCONNEL)/final/kirkconnel.def \
 			--liberty $(ECO2_LIBERTY) --exclude $(ECO2_LOGIC)/unreachable.txt --connections $(ECO2_LOGIC)/connections.txt \
@@ -195,3 +195,17 @@ eco2-views-check: eco2-views
 # Everything that the ECO's sign-off reads
 .PHONY: eco2-layout
 eco2-layout: $(ECO2_FINAL)/base_layers.digest $(ECO2_FINAL)/kirkconnel.png $(ECO2)/synth/kirkconnel.v
+
+# Paths through the nets that the ECO changed, in each mode at both corners, with OpenROAD's
+# extraction of the final DEF
+.PHONY: eco2-touched-timing
+eco2-touched-timing: $(ECO2_FINAL)/kirkconnel.gds flow/eco/timing.tcl
+	mkdir -p $(ECO2)/touched
+	for corner in slow fast; do for mode in $(STAGE_MODES); do \
+		MODE=$$mode CORNER=$$corner DEF_FILE=$(ECO2_FINAL)/kirkconnel.def PARASITICS=$(ECO2_FINAL)/kirkconnel.spef \
+			REPORT_FILE=$(ECO2)/touched/timing.$$mode.$$corner.rpt TOUCHED_FILE=$(ECO2_LAYOUT)/changed_nets.txt \
+			TOUCHED_REPORT=$(ECO2)/touched/touched.$$mode.$$corner.rpt PROJECT_FLOW_DIR=$(CURDIR)/flow \
+			$(OPENROAD_SESSION) flow/eco/timing.tcl > $(ECO2)/touched/touched.$$mode.$$corner.log 2>&1 \
+			|| { tail -20 $(ECO2)/touched/touched.$$mode.$$corner.log; exit 1; }; \
+		cat $(ECO2)/touched/touched.$$mode.$$corner.rpt; \
+	done; done

@@ -233,3 +233,19 @@ fails = "bench"
 # at a release, and the run prints that it did so
 [decks]
 extra_rules = false
+
+# The own checks of the ECO layout, run as make runs them. Each fault's build damages the built file
+# itself in the project copy, because the clean run reads the same path.
+[[fault]]
+name = "floorplan_used_spare_open"
+build = "python3 tests/faults/spare_used_open.py build/eco2/final/kirkconnel.def build/eco2/final/spares_used.txt --list build/eco2/final/spares_used.txt"
+command = "python3 scripts/check_floorplan.py build/eco2/final/kirkconnel.def --scan build/kirkconnel/scan/kirkconnel_scan.json --spares-used build/eco2/final/spares_used.txt"
+says = "listed by the planted fault, output left open)"
+needs = ["build/eco2/final/kirkconnel.def", "build/eco2/final/spares_used.txt", "build/kirkconnel/scan/kirkconnel_scan.json"]
+
+[[fault]]
+name = "gds_base_layer_changed"
+build = "${PYTHON_EXE:-python3} tests/faults/gds_base_layer_changed.py build/eco2/final/kirkconnel.gds build/eco2/final/kirkconnel.gds"
+command = "${PYTHON_EXE:-python3} scripts/compare_gds_layers.py --old build/kirkconnel/final/kirkconnel.gds --new build/eco2/final/kirkconnel.gds --top kirkconnel_chip --may-change Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4"
+says = "FAIL gds_layers: 1 layer/datatype(s) outside Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4 differ: Activ 1/0 (drawing)"
+needs = ["build/eco2/final/kirkconnel.gds", "build/kirkconnel/final/kirkconnel.gds"]
