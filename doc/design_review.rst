@@ -6,7 +6,8 @@ The first plan of the chip was reviewed before any design work by reviewers who 
 who had only the customer's specification and the plan. Each finding came with a concrete case that
 fails, and the plan was changed before the RTL was written. A second reading of the plan later added
 cases S1 to S5, and writing the reference model found M1. The plan of revision 2.0, a new layout
-with spare-cell islands and decoupling cells, added R14 to R21. The table gives the case, the fix
+with spare-cell islands and decoupling cells, added R14 to R21, and the plan of revision 2.1, a
+metal-only ECO on those spare cells, added R22 to R26. The table gives the case, the fix
 and the test or run that covers it, and says so where that run has not been made yet. Bench runs
 are named by their plusargs (for example ``test=shapes``), model cases by their folder under
 ``tests/cases``; a case made of parts (such as ``geometry``, whose parts are ``small_region``,
@@ -177,6 +178,48 @@ are named by their plusargs (for example ``test=shapes``), model cases by their 
        host corner.
      - the floorplan check's farthest-cell figure (passes at release 2.0, 235.1 um against
        250 um)
+   * - R22
+     - A flag set by ``host_ready`` low with a word waiting is set by ordinary flow control: the
+       densest frame queues 309 words, and a host that takes words for 25 us of each 250 us frame
+       loses nothing, yet the flag would be set in every frame.
+     - serious
+     - ``STATUS[4]`` is set only with fewer than 32 free words in the event queue
+       (``free_words[9:5]`` all zero), less room than one largest record.
+     - 2.1 bench: ``test=workload`` holds the densest frame's 309 words for a 25 us window and reads
+       0, ``test=host_stall`` reads 0 before the queue fills and 1 after a long stall; the queue
+       probe runs (``make bench-queue-probe``) judge the 32-word point exactly
+   * - R23
+     - Built from register pins alone, the new logic is about 45 gates over five or more islands,
+       and about 24 SPI nets gain loads, some already at the fanout limit of 8.
+     - serious
+     - Decode nets inside a register's fan-in cone are tapped where a walk of that cone from the
+       register's pin finds them, the budget is taken on the 2.0 netlist before any routing, and a
+       spare ``buf_4`` drives the one long net.
+     - the budget in the ECO 2 run record (19 spare cells in four islands, no loaded net over 8);
+       sign-off ``electrical`` and ``equiv`` on the ECO layout
+   * - R24
+     - Other nets' wiring can run over a spare pin, and holding all other wiring can then leave the
+       pin unreachable; in ECO 1 the router moved 32 untouched nets, two clock leaves among them.
+     - serious
+     - Every other net is held as fixed shapes while the changed nets are routed, and a spare whose
+       pin the router cannot reach is listed and chosen again in another island before the next
+       trial.
+     - the ECO stage's trials (``spare_31_mux2_0`` shut in by a clock net and replaced) and the
+       sign-off ``frozen`` goals of ``signoff/kirkconnel_eco2.toml`` (no neighbour rerouted)
+   * - R25
+     - A host on SPI alone cannot tell 2.1 from 2.0, and on a 2.0 part ``STATUS[4]`` always reads 0,
+       which looks like "keeping up".
+     - minor
+     - ``STATUS[5]`` reads 1 in 2.1 and 0 before, on the same read select as bit 4.
+     - every ``STATUS`` read of the 2.1 bench expects bit 5 set; the 2.1 bench fails on the 2.0 RTL
+       at each of them
+   * - R26
+     - The equivalence check would not prove a set term taken from the host-ready synchronizer, which
+       the chip's configuration lists as retimed.
+     - minor
+     - The set term reads ``free_words``, a plain register; the retimed entry stays for the
+       synchronizer itself.
+     - sign-off ``equiv`` on the ECO layout against the resynthesized patched RTL
    * - S1
      - With bounding-box exclusion, a cell lying inside a thin diagonal object's box gets no record,
        and a ring whose left edge lies in another box is traced from its hole and reported as an

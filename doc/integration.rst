@@ -10,9 +10,10 @@ SPI slave on the east edge and the TAP on the west edge. How the chip works is i
 specification, and its pins, registers and records are in the interface specification. These notes
 add what package, board and test engineers need from the routed chip.
 
-Three revisions exist, and they share the die, the pads and their order, the macro places, the power
-grid, the clock structure and the modes. A host tells them apart by the version in the TAP's
-``IDCODE``, since the SPI ``ID`` register reads 0x4B43 in all three.
+Four revisions exist, and they share the die, the pads and their order, the macro places, the power
+grid, the clock structure and the modes. A tester tells them apart by the version in the TAP's
+``IDCODE``, since the SPI ``ID`` register reads 0x4B43 in all four. A host on SPI alone sees 2.1 by
+``STATUS[5]``, which reads 1 there and 0 in every earlier revision.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -36,6 +37,12 @@ grid, the clock structure and the modes. A host tells them apart by the version 
      - a new layout of every layer, with 1.1's function in the RTL, spare-cell islands and decoupling
        cells
      - 0x34B43001 (version 3)
+   * - 2.1
+     - ECO 2, not yet released
+     - ECO 2 on the routed 2.0 database, in metal alone: ``STATUS[4]`` (``queue_high``) and
+       ``STATUS[5]`` (reads 1). It uses 19 spare cells of four islands and changes Via1 to Via3 and
+       Metal2 to Metal4; every base layer and the upper metals are those of 2.0.
+     - 0x44B43001 (version 4)
 
 These notes describe revision 2.0. Revision 1.1 meets the same timing in every mode as 1.0 (ECO 1
 run record), and the figures of 1.0 that changed in 2.0 are compared in the revision 2.0 run record,
@@ -688,6 +695,51 @@ included, and the versions of the tools by role. The sign-off's ``rebuilt`` chec
 digest of a rebuild with it, and the configuration's fault ``base_layers_cell_moved``, which moves
 one cell, must fail that check. A rebuild of 2.0 for a later ECO therefore has to come out with
 exactly the released base layers.
+
+Revision 2.1
+------------
+
+ECO 2 uses the spare cells below and leaves every other island as 2.0 has it. The list is written by
+the ECO stage (``build/eco2/final/spares_used.txt``), and the floorplan check of the ECO layout holds
+the used cells to having their outputs wired and every other spare cell to its 2.0 state.
+
+.. list-table:: Spare cells used by ECO 2
+   :header-rows: 1
+   :widths: 10 46 44
+
+   * - Island
+     - Used
+     - Left
+   * - 7
+     - ``inv_0``, ``nor2_0``, ``buf_0``
+     - 1 inv, 2 nand2, 1 nor2, a21oi, o21ai, mux2, xor2, 2 flops
+   * - 14
+     - ``inv_0``, ``inv_1``, ``nor2_0``, ``o21ai_0``, ``mux2_0``
+     - 2 nand2, 1 nor2, a21oi, xor2, buf_4, 2 flops
+   * - 17
+     - ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``mux2_0``
+     - 2 nor2, a21oi, o21ai, xor2, buf_4, 2 flops
+   * - 32
+     - ``inv_0``, ``nand2_0``, ``nand2_1``, ``a21oi_0``, ``mux2_0``, ``dff_0``
+     - 1 inv, 2 nor2, o21ai, xor2, buf_4, ``dff_1``
+   * - the other 41
+     - none
+     - all 11 gates and both flops
+
+In all, 746 of the 765 spare cells are left, 89 of the 90 spare flops among them. The output of
+``spare_31_mux2_0`` lies under a clock net's Metal2 and cannot be reached without moving that net,
+so a later ECO should count that mux as lost.
+
+For the mask shop, 2.1 changes six masks against 2.0: Via1, Metal2, Via2, Metal3, Via3 and Metal4,
+with their fill. The own GDS comparison of the two layouts finds every other layer and datatype equal
+(57 compared), Metal1, Metal5, the top metals and every base layer included, so the 2.0 base masks,
+Metal1 and the masks from Via4 up are reused.
+
+A further ECO starts from the 2.1 database as make rebuilds it: the 2.0 layout, then the ECO 2
+stage, whose result is fixed by the committed files. Its configuration keeps the 2.0 base-layer
+digest, which the 2.1 layout still matches, and its spare choice must leave out the cells that 2.1
+uses. Its used-spare list then holds those of 2.1 as well as its own, so that the floorplan check
+holds both as used.
 
 Hand-off views
 ==============

@@ -303,31 +303,31 @@ whole, never taken in part:
      - RO
      - 0x4B43
      -
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
    * - 0x01
      - ``CTRL``
      - RW
      - 0x0001
      - [0] ``enable``: frames are processed; [1] ``camera_reset``: holds the camera path in reset
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
    * - 0x02
      - ``THRESHOLD``
      - RW
      - 0x0014
      - [7:0] a pixel is foreground when it differs from the background by more than this
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
    * - 0x03
      - ``MIN_AREA``
      - RW
      - 0x0010
      - [14:0] smallest object area, in pixels, that gets a record
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
    * - 0x04
      - ``LINK_DISTANCE``
      - RW
      - 0x0010
      - [7:0] largest centroid movement, in pixels, that continues a track
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
    * - 0x05
      - ``STATUS``
      - RO, W1C
@@ -335,12 +335,19 @@ whole, never taken in part:
      - [0] pixel FIFO overflowed (write 1 to clear); [1] BIST done; [2] BIST passed on all ten macros;
        [3] background loaded since the last reset
      - 1.0, 1.1, 2.0
+   * - 0x05
+     - ``STATUS``
+     - RO, W1C
+     - 0x0020
+     - [0] to [3] as before; [4] ``queue_high``: the event queue has had fewer than 32 free words
+       (write 1 to clear); [5] reads 1
+     - 2.1
    * - 0x06
      - ``FRAME_COUNT``
      - RO
      - 0x0000
      - trailers queued since reset, wrapping
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
    * - 0x07
      - ``DROP_COUNT``
      - RO
@@ -352,14 +359,14 @@ whole, never taken in part:
      - RO, WC
      - 0x0000
      - frames dropped since reset or since the last write, saturating
-     - 1.1, 2.0
+     - 1.1, 2.0, 2.1
    * - 0x08
      - ``FRAME_CYCLES``
      - RO
      - 0x0000
      - core cycles of the last frame from its last mask write to its trailer being queued, saturating
        at 65535
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
    * - 0x09
      - ``MAX_FRAME_CYCLES``
      - RO
@@ -371,14 +378,14 @@ whole, never taken in part:
      - RO, WC
      - 0x0000
      - the largest ``FRAME_CYCLES`` since reset or since the last write
-     - 1.1, 2.0
+     - 1.1, 2.0, 2.1
    * - 0x0A
      - ``BIST_RESULT``
      - RO
      - 0x0000
      - [9:0] pass bits of ``bg0``, ``bg1``, ``bg2``, ``bg3``, ``mask0``, ``mask1``, ``contour0``,
        ``contour1``, ``deque``, ``event``; [15] done
-     - 1.0, 1.1, 2.0
+     - 1.0, 1.1, 2.0, 2.1
 
 Other addresses read 0 and ignore writes. A frame uses the settings in force when it starts:
 ``THRESHOLD`` and ``enable`` at its first pixel, ``MIN_AREA`` when the tracer takes its mask, and
@@ -386,15 +393,32 @@ Other addresses read 0 and ignore writes. A frame uses the settings in force whe
 and the order of a write and a frame start in the same cycle is free. Frames that arrive while
 ``enable`` is 0 are ignored and not counted as dropped.
 
+Queue-high flag
+---------------
+
+From revision 2.1, ``STATUS[4]`` (``queue_high``) tells the host that its reads fell behind before
+any frame was lost. It is set at every ``core_clk`` edge at which the event queue has fewer than 32
+of its 512 words free, counting the words reserved for a record being written as used. That is less
+room than the largest record (28 words) with a small margin, so ordinary flow control never reaches
+it: the densest frame queues 309 words, and a host that takes words only in the first 25 us of each
+250 us frame leaves the bit at 0. A write to ``STATUS`` with bit 4 set clears it, and a set in the
+same cycle wins, as for bit 0. ``rst_n`` clears it, while a BIST and ``CTRL.camera_reset`` leave it as
+it is. A BIST resets the queue, so the bit is not set while the data path is held.
+
+``STATUS[5]`` reads 1 in revision 2.1 and 0 before, and ignores writes. A host on SPI alone therefore
+knows whether bit 4 exists: on a 2.0 part bit 4 always reads 0, which must not be taken as "keeping
+up".
+
 Counters cleared by a write
 ---------------------------
 
-In revisions 1.1 and 2.0 a write of any value to ``DROP_COUNT`` or ``MAX_FRAME_CYCLES`` clears that
+From revision 1.1 a write of any value to ``DROP_COUNT`` or ``MAX_FRAME_CYCLES`` clears that
 register to 0 (WC in the table), so that a host can measure the dropped frames and the worst frame
 time over one experiment without a reset, which would also lose the background and the tracks. In
-1.0 both registers are read-only and ignore writes. Revision 2.0 keeps the registers of 1.1 as they
-are. The SPI ``ID`` register reads 0x4B43 in all three revisions, so a host tells them apart
-by the version in the TAP's IDCODE: 1 in 1.0, 2 in 1.1 and 3 in 2.0.
+1.0 both registers are read-only and ignore writes. Revisions 2.0 and 2.1 keep the counters of 1.1
+as they are. The SPI ``ID`` register reads 0x4B43 in all four revisions, so a tester tells them apart
+by the version in the TAP's IDCODE: 1 in 1.0, 2 in 1.1, 3 in 2.0 and 4 in 2.1. A host on SPI alone
+sees 2.1 by ``STATUS[5]``.
 
 A read takes the register in the ``core_clk`` cycle in which the falling ``spi_sclk`` edge after the
 command byte is seen, and a write takes effect in the cycle in which the rising edge of its 24th bit is
@@ -432,7 +456,8 @@ IDCODE. The chip has no boundary-scan register.
    * - 0x1
      - ``IDCODE``
      - 32 bits: part 0x4B43, manufacturer field 0, and version 1 in revision 1.0 (0x14B43001),
-       version 2 in revision 1.1 (0x24B43001) or version 3 in revision 2.0 (0x34B43001)
+       version 2 in revision 1.1 (0x24B43001), version 3 in revision 2.0 (0x34B43001) or version 4
+       in revision 2.1 (0x44B43001)
    * - 0x8
      - ``BIST_START``
      - 1 bit, captures 0; an Update-DR with 1 starts the BIST
@@ -477,3 +502,5 @@ Requests that meet
      - The BIST runs on; its status is read after the TAP is set up again.
    * - ``host_ready`` falling inside a word
      - The word finishes; at most one further word follows.
+   * - ``STATUS`` write clearing bit 0 or bit 4 in a cycle that sets it (2.1 for bit 4)
+     - The set wins: the bit reads 1 afterwards, and a later write of 1 clears it.
