@@ -358,8 +358,8 @@ folder from the files of commit e8ddb2f (a trial ahead of the release run, not a
 
 Every check but ``record`` passed. The record needs a whole run with ``--record``, which the release
 run makes. Its main figures: setup +0.213 ns and hold +0.085 ns (as 2.0), BIST power 101.4 mW with
-0.479% static IR drop, 33,216 logic cells (2.0: 33,188, the 28 more being the used spare cells that
-now drive logic), wire 3,617,686 um (2.0: 3,612,907 um), coverage 99.24% of lines and 99.15% of
+0.479% static IR drop, 33,216 logic cells by the sign-off's count (2.0: 33,188; the count of the 19
+used spare cells against 28 more has not been traced), wire 3,617,686 um (2.0: 3,612,907 um), coverage 99.24% of lines and 99.15% of
 branches, mutants 29 of 30 and 17 of 20, the bench's runs 37.4 s beside other work. ``gatesim`` ran
 the 2.1 bench on the synthesized and the ECO's final netlists.
 
