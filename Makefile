@@ -42,7 +42,7 @@ floorplan-check: $(KIRKCONNEL)/place/kirkconnel.def
 floorplan-check-final: $(KIRKCONNEL)/final/kirkconnel.gds
 	python3 scripts/check_floorplan.py $(KIRKCONNEL)/final/kirkconnel.def --scan $(SCAN)/kirkconnel_scan.json
 
-ci: model-test bench place picture equivalence scan-sim signoff-early floorplan-check
+ci: model-test bench eco2-bench bench-queue-probe place picture equivalence scan-sim signoff-early floorplan-check
 
 # The whole sign-off with the kit's extra DRC rules, run once on a release GDS
 signoff-extra-rules: gds base-digest

@@ -11,6 +11,11 @@ This is revision 2.0: a new layout of every layer on the die of 1.0 and 1.1, wit
 spare cells for metal-only ECOs, decoupling cells in every free site of the core rows, and 1.1's
 function in the RTL (a write clears `DROP_COUNT` and `MAX_FRAME_CYCLES`; IDCODE 0x34B43001).
 
+Revision 2.1, a metal-only ECO on the routed 2.0 chip, is built and has passed a trial sign-off, but
+is not released yet (section Revision 2.1 below). It adds `STATUS[4]` (`queue_high`), `STATUS[5]`
+(reads 1) and IDCODE version 4 (0x44B43001) from 19 of the 2.0 spare cells, changing Via1 to Via3
+and Metal2 to Metal4 alone.
+
 ![Routed chip](runs/kirkconnel_routed.png)
 
 The picture shows the routed 2.0 chip: the background memories `bg0` to `bg3` and the deque along
@@ -88,6 +93,32 @@ reaches, are not answered yet (run record: mutants in review draws). Review draw
 and reach are checked only by the project's floorplan check. The decap capacitance is an estimate,
 and the IR drop is static, so the decaps' effect on dynamic drop is not analysed. No scan ATPG
 patterns exist yet.
+
+## Revision 2.1
+
+Revision 2.1 is ECO 2 on the routed 2.0 database (run record: ECO 2). `eco/eco2.patch` holds its RTL
+and bench, which make applies to a copy in `build/eco2/src`, so `rtl/` and `tb/` stay those of 2.0.
+`scripts/eco2_logic.py` finds the nets it needs by walking register fan-in cones on the 2.0
+netlist and builds the logic from 18 spare gates and one spare flop in islands 7, 14, 17 and 32. The
+ECO stage (`flow/eco2/`) joins them and routes the 49 changed nets on Metal2 to Metal4 with every
+other net's wiring held, and stops unless the 2.0 rebuild matches `signoff/base_layers_2_0.digest`.
+Its sign-off configuration is `signoff/kirkconnel_eco2.toml` (level `kirkconnel_eco2`).
+
+| Item | State | Run |
+|---|---|---|
+| Sign-off of the ECO layout | 32 checks pass; `record` fails for want of the ECO's first recorded row | whole sign-off on the files of commit e8ddb2f, this working folder (not a clean checkout) |
+| Setup and hold, every mode and corner | +0.213 ns and +0.085 ns, as 2.0; paths through the changed nets +2.549 ns setup, +0.227 ns hold | sign-off `slack`; `make eco2-touched-timing` |
+| Frozen | no cell added, removed, resized or moved; base layers, pins, outline, clock tree and Via4 up unchanged; 50 nets rerouted (49 nets and the metal fill) against the goal of 50 | sign-off `frozen` and `goals` |
+| Base layers | digest equal to 2.0's | sign-off `rebuilt` |
+| Masks changed | Via1, Metal2, Via2, Metal3, Via3, Metal4; every other layer equal | `make eco2-gds-compare` |
+| Equivalence with the patched RTL | proved | sign-off `equiv`; `make eco2-equivalence` |
+| The 2.1 bench | passes on the RTL and on both netlists; faults caught | sign-off `bench`, `gatesim`, `faults`; `make bench-queue-probe` |
+| Own checks of the ECO layout | floorplan with the used spares, scan shift, reset, routing layers, clock report pass | `make eco2-*` |
+
+Still open for 2.1: the release run from a clean checkout with `--record` at both levels, the
+release configuration run, the 2.1 hand-off views and their check, and the timing with the fill as
+grounded metal on the ECO layout. The 2.0 bench is being shortened and its unanswered mutants
+answered, after which the patch is cut again on the final bench.
 
 ## RTL freeze
 
@@ -173,7 +204,9 @@ and equivalence tools described in `tools/README.rst`, OpenROAD and OpenROAD-flo
 make ci          # the test command: what .ci/run runs
 make place       # synthesis, floorplan, spare islands, scan and global placement into build/kirkconnel
 make gds         # on through clock trees, routing, decaps and fill, and seal ring to the GDS
-make signoff     # the whole sign-off and the project's own checks of the routed chip
+make signoff     # the whole sign-off and the own checks of the routed chip, then of the ECO 2 layout
+make eco2-bench  # the 2.1 bench on the patched copy
+make bench-queue-probe  # the 2.1 bench with the event queue probe, on the patched copy
 make cases       # regenerate tests/cases from the model
 make signoff-extra-rules  # the whole sign-off with the kit's extra DRC rules (about three hours)
 make views       # the hand-off views in build/handoff
@@ -182,7 +215,7 @@ make pad-table   # regenerate doc/pads.rst from the routed layout
 ```
 
 `make ci` runs the model tests, the sign-off function checks (lock, design rules, the testbench,
-its mutants and its coverage), the flow through global placement, the equivalence of the placed
+its mutants and its coverage), the 2.1 bench and its queue probe runs on the patched copy, the flow through global placement, the equivalence of the placed
 netlist with the RTL, the scan shift simulation, the early sign-off of the constraints on the placed
 design and the floorplan check.
 
