@@ -166,3 +166,12 @@ command's ``--record`` option; later runs are compared with it.
      - n/a
      - n/a
      - 401db2b to f5bff5f
+   * - `ECO 2 <eco2.rst>`_, trial sign-off of the 2.1 layout in the working folder
+     - ECO on the routed 2.0 GDS; whole sign-off: 32 passed, ``record`` not yet written
+     - +0.213
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 938,925
+     - e8ddb2f
