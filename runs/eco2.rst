@@ -158,42 +158,137 @@ beside the SPI registers. The queue's own nets keep short branches that way.
 
 The flag's reset comes from the branch of the SPI registers' reset tree nearest island 32 that has
 room under the fanout limit and no wire above Metal4 (``net12112``, 6 loads). The first choice,
-``fifo_overflow``'s own branch, has 8. Every net whose pins change, with its loads against
-Liberty's limit of 8 (tie nets count their inputs):
+``fifo_overflow``'s own branch, has 8. The nets that gain a load, with their loads against the
+limit of 8, as ``scripts/eco2_logic.py`` lists them:
 
-.. list-table:: Nets whose pins change
+.. list-table:: Nets that gain a load
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 44 36 10 10
 
-   * - Nets
-     - Count
-     - Loads before
-     - Loads after
-   * - ``_20917_`` (write strobe, high address bits)
+   * - Net
+     - Driver
+     - Before
+     - After
+   * - ``_03036_``
+     - ``_27973_/Y``
      - 1
+     - 2
+   * - ``_20917_``
+     - ``_45854_/Y``
      - 7
      - 8
-   * - other tapped nets (``_03036_``, ``_20918_``, ``_20921_``, ``_23274_``, ``_23303_``,
-       ``_24126_``, ``free_words[5]``, ``shift[3]``)
-     - 8
-     - 1 to 5
-     - 2 to 6
-   * - flag output ``spare_32_dff_0_q`` and reset branch ``net12112``
-     - 2
-     - 1 and 6
-     - 3 and 7
-   * - old ``D`` nets of ``read_shift[5:4]`` and ``data_shift[30:28]``, now driving a spare input
+   * - ``_20918_``
+     - ``_45855_/Y``
+     - 3
+     - 4
+   * - ``_20921_``
+     - ``_45858_/Y``
+     - 3
+     - 4
+   * - ``_23274_``
+     - ``_48211_/X``
+     - 4
      - 5
-     - 1
-     - 1
-   * - new nets of spare outputs
-     - 18
+   * - ``_23303_``
+     - ``_48240_/Y``
+     - 3
+     - 4
+   * - ``_24126_``
+     - ``_49063_/Y``
+     - 2
+     - 5
+   * - ``eco2_idcode_bit28``
+     - spare cell
      - 0
-     - 1 or 2
-   * - tie nets of the four islands
-     - 15
-     - 6 or 7
-     - 2 to 6
+     - 1
+   * - ``eco2_idcode_bit29``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_idcode_bit29_old_n``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_idcode_bit30``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_idcode_bit30_n``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_high_keep``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_high_next``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_high_next_n``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_high_write_bit4_n``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_high_write_n``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_room_high_n``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_room_set``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_queue_room_set_buffer``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_status_read_bit4``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_status_read_bit5``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_status_read_bit5_old_n``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_status_read_status_load``
+     - spare cell
+     - 0
+     - 1
+   * - ``eco2_status_read_status_load_n``
+     - spare cell
+     - 0
+     - 2
+   * - ``net12112``
+     - ``fanout12112/X``
+     - 6
+     - 7
+   * - ``spare_32_dff_0_q``
+     - ``spare_32_dff_0/Q``
+     - 1
+     - 3
+   * - ``u_core.u_event_queue.free_words[5]``
+     - ``u_core.u_event_queue.free_words[5]$_DFF_PP0_/Q``
+     - 5
+     - 6
+   * - ``u_core.u_spi_regs.shift[3]``
+     - ``u_core.u_spi_regs.shift[3]$_DFFE_PP0P_/Q``
+     - 2
+     - 3
+
+Besides those 29, the five old ``D`` nets of ``read_shift[5:4]`` and ``data_shift[30:28]`` move from
+the flop to a spare input (1 load before and after), and 15 tie nets of the four islands lose 1 to 4
+inputs (6 or 7 loads before, 2 to 6 after).
 
 That is 49 nets: 18 new and 31 that gain or lose pins. No loaded net passes 8, so no ``buf_4`` is
 needed for fanout. The generated tables (``build/eco2/logic/before_routing/budget.rst`` and, after
