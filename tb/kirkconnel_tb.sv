@@ -11,7 +11,7 @@ module kirkconnel_tb;
   localparam int QUEUE_WORDS = 512;
   localparam int FRAME_CYCLES_SLACK = 1000;
   localparam int TINY_FRAMES = 24;
-  localparam int SATURATION_FRAMES = 300;
+  localparam int SATURATION_FRAMES = 510;
   localparam real CAM_PERIOD_NS = 16.666;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam logic [31:0] IDCODE = 32'h34B43001;
@@ -2425,6 +2425,8 @@ module kirkconnel_tb;
   // queue until one of them (held_frame) cannot queue its records: it keeps the tracer and one mask buffer,
   // the next frame takes the other buffer, and the burst of tiny frames after it is dropped. Both held frames
   // wait over 65,535 core cycles for their trailers, so FRAME_CYCLES saturates. No record may be cut or lost.
+  // The burst is long enough that the frame after it is numbered above 511, which takes bit 9 of the frame
+  // number through the mask buffers.
   //
   // Frame 2 follows frame 1 at once, so that it takes mask buffer 1 and the held frame buffer 0. After the
   // stall the host drains only until the held frame's last record but one has room, and stops again until
