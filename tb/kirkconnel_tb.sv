@@ -1828,7 +1828,8 @@ module kirkconnel_tb;
   // host bus rules are not watched until test_mode is 0 again. A tiny frame first moves the FIFO pointers off
   // zero.
   task automatic run_test_mode_reset();
-    logic host_clk_level;
+    logic        host_clk_level;
+    logic [15:0] status;
 
     pulse_reset_and_write(8, REG_THRESHOLD, 16'h0042);
     spi_expect(REG_THRESHOLD, 16'h0042, "THRESHOLD written three cycles after rst_n rose");
@@ -1896,6 +1897,22 @@ module kirkconnel_tb;
     wait_for_expected(200000, 1000, "frames after a reset in test_mode");
     check_counters(3, 0, "after a reset in test_mode");
     check_equal(trailers_received, 3, "trailers after a reset in test_mode");
+
+    // A BIST started in test_mode holds nothing in reset, since every internal reset follows rst_n there,
+    // so the background stays loaded. The run ends with the BIST still running.
+    monitor_armed = 1'b0;
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    test_mode = 1'b1;
+    tap_ir(IR_BIST_START);
+    tap_bist_start();
+    repeat (40) @(posedge core_clk);
+    spi_read(REG_STATUS, status);
+    if (status[3] !== 1'b1) begin
+      report_error($sformatf("STATUS 0x%04h after a BIST start in test_mode: the background must stay loaded",
+                             status));
+    end
+    spi_expect(REG_FRAME_COUNT, 16'h0003, "FRAME_COUNT after a BIST start in test_mode");
   endtask
 
   // ---------------------------------------------------------------------------------------------
