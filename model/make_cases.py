@@ -492,8 +492,12 @@ def overlap(max_objects):
 
 def linking(max_objects):
     case = Case("linking", "Cells that move, appear and disappear, an object at equal distance from two "
-                "previous cells (tie to the lower index), and moves of exactly and just over LINK_DISTANCE.",
-                seed=808)
+                "previous cells (tie to the lower index), and moves of exactly and just over LINK_DISTANCE. Then "
+                "two lanes of 4 x 4 squares 18 rows apart over four frames: a square that moves 10 pixels from a "
+                "centroid whose bit 7 is set, two squares that appear between tracked ones in the order of the scan, "
+                "and a square that appears where one was two frames before; last a diagonal streak whose start "
+                "pixel is the last of its tile, and a bar above a square whose start pixel lies on its tile's top "
+                "row, so that the tracer's first moves need tiles still in flight.", seed=808)
     cell = ellipse(0, 0, 6, 5)
 
     def at(x, y):
@@ -511,7 +515,32 @@ def linking(max_objects):
     case.add_frame([(at(50, upper), DARK), (at(112, lower), DARK), (at(128, lower), DARK), (at(218, lower), DARK)],
                    size=size, gap=64)
     case.add_frame([(at(67, upper), DARK), (at(113, lower), DARK), (at(222, lower), DARK)], size=size, gap=64)
+    add_tracks(case, max_objects)
     return case
+
+
+def add_tracks(case, max_objects):
+    """Squares of 4 x 4 in two lanes 18 rows apart, then a streak and a bar for the tracer's window.
+
+    The first frame of squares must be an odd frame since reset, so that it writes the linker's bank 0.
+    """
+    if max_objects < 11:
+        raise ValueError(f"{case.name}: the squares need MAX_OBJECTS of 11 or more")
+    size = (256, 24)
+
+    def square(x, top):
+        return rectangle(x, top, x + 3, top + 3), DARK
+
+    def lanes(upper, lower):
+        return [square(x, 1) for x in upper] + [square(x, 19) for x in lower]
+
+    upper = [4, 44, 84, 124, 164, 204]
+    lower = [8, 100, 140, 180, 220]
+    case.add_frame(lanes(upper, lower), size=size, gap=64)
+    case.add_frame(lanes(upper[:5] + [214], lower), size=size, gap=64)
+    case.add_frame(lanes(upper[:5], [8, 40, 70, 100, 140]), size=size, gap=64)
+    case.add_frame([(segment(7, 7, 23, 23), DARK), square(220, 19)], size=size, gap=64)
+    case.add_frame([(rectangle(10, 2, 13, 23), DARK), (rectangle(35, 24, 38, 27), DARK)], size=(64, 32), gap=64)
 
 
 def small_frames(max_objects):
