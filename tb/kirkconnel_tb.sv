@@ -982,15 +982,21 @@ module kirkconnel_tb;
   // With late_link_distance set, LINK_DISTANCE starts at 0 (see run_case)
   bit late_link_distance;
 
-  task automatic program_case_settings();
-    logic [15:0] link_distance;
-    link_distance = late_link_distance ? 16'h0000 : 16'(case_link_distance);
+  task automatic write_case_settings();
     spi_write(REG_THRESHOLD, 16'(case_threshold));
     spi_write(REG_MIN_AREA, 16'(case_min_area));
-    spi_write(REG_LINK_DISTANCE, link_distance);
+    spi_write(REG_LINK_DISTANCE, late_link_distance ? 16'h0000 : 16'(case_link_distance));
+  endtask
+
+  task automatic expect_case_settings();
     spi_expect(REG_THRESHOLD, 16'(case_threshold), "THRESHOLD");
     spi_expect(REG_MIN_AREA, 16'(case_min_area), "MIN_AREA");
-    spi_expect(REG_LINK_DISTANCE, link_distance, "LINK_DISTANCE");
+    spi_expect(REG_LINK_DISTANCE, late_link_distance ? 16'h0000 : 16'(case_link_distance), "LINK_DISTANCE");
+  endtask
+
+  task automatic program_case_settings();
+    write_case_settings();
+    expect_case_settings();
   endtask
 
   task automatic check_counters(input int frames, input int drops, input string what);
@@ -1398,27 +1404,40 @@ module kirkconnel_tb;
   // Frames 0..last of a case from reset (all of them for a negative last), compared word for word. With
   // late_link_distance set, LINK_DISTANCE is 0 until the background frame's trailer is out and takes the
   // case's value while frame 1 still comes in. Frame 1 must then link with that value, because the linker
-  // samples it at the first token of every frame.
-  task automatic run_case(input string name, input int last);
+  // samples it at the first token of every frame. The settings are read back while the background frame
+  // comes in, which uses none of them.
+  task automatic run_case(input string name, input int last, input bit reset_checks = 1'b0);
     load_case(name);
     if (last < 0 || last >= case_frames) begin
       last = case_frames - 1;
     end
-    program_case_settings();
+    if (!reset_checks) begin
+      write_case_settings();
+    end
     expect_words(1, frame_last_word[last], 0, 0);
     clear_host_counts();
     latency_checks_on = (host_ready === 1'b1) && !host_ready_random;
     fork
       send_case_frames(0, last);
-      if (late_link_distance) begin
-        wait (last_trailer_number >= 0);
-        spi_write(REG_LINK_DISTANCE, 16'(case_link_distance));
-        if (frames_since_reset > 1) begin
-          report_error($sformatf("case %s: LINK_DISTANCE set only after frame 1 ended", name));
+      begin
+        if (reset_checks) begin
+          check_reset_registers();
+          write_case_settings();
+          if (frames_since_reset > 0) begin
+            report_error($sformatf("case %s: settings written only after the background frame", name));
+          end
+        end
+        expect_case_settings();
+        if (late_link_distance) begin
+          wait (last_trailer_number >= 0);
+          spi_write(REG_LINK_DISTANCE, 16'(case_link_distance));
+          if (frames_since_reset > 1) begin
+            report_error($sformatf("case %s: LINK_DISTANCE set only after frame 1 ended", name));
+          end
         end
       end
     join
-    wait_for_expected(400000, 1000, {"case ", name});
+    wait_for_expected(400000, 400, {"case ", name});
     check_counters(last + 1, 0, {"case ", name});
     latency_checks_on = 1'b0;
     check_equal(trailers_received, last + 1, {"case ", name, " trailers"});
@@ -1452,12 +1471,13 @@ module kirkconnel_tb;
     // the dense window for power: from the first frame with cells to the end of the run
     fork
       begin
-        run_case("workload", -1);
+        run_case("workload", -1, 1'b1);
         workload_sent = 1'b1;
       end
       begin
         wait (camera_frame == 1);
         $display("FIGURE dense_start_ns %0d", longint'($realtime));
+        check_tap();
       end
 
       // FRAME_CYCLES of every frame, read while the next frame comes in; frames start 30,000 cycles apart
@@ -1496,27 +1516,11 @@ module kirkconnel_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // bist
-  task automatic run_bist();
+  // TAP instructions and states, and a BIST_START update with 0, before any BIST; run in the workload
+  task automatic check_tap();
     logic [63:0] data;
     logic [11:0] status;
-    realtime     done_capture;
-    realtime     previous_capture;
-    logic        unused;
-    logic [15:0] max_frame_cycles;
-    longint      upper;
-    longint      lower;
-    longint      received;
-    int          k;
 
-    load_case(case_argument);
-    set_watchdog(case_cycles() * 3.0 + 400000.0);
-    if (case_frames < 3) begin
-      report_error("bist needs a case of at least three frames");
-      finish_run();
-    end
-
-    // TAP basics
     tap_move(1'b0);
     tap_expect_idcode("IDCODE after tap_trst_n");
     tap_ir(IR_BYPASS);
@@ -1537,6 +1541,28 @@ module kirkconnel_tb;
     tap_ir(IR_BIST_STATUS);
     tap_bist_status(status);
     check_equal(status, 12'h000, "BIST_STATUS before any start");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // bist
+  task automatic run_bist();
+    logic [63:0] data;
+    logic [11:0] status;
+    realtime     done_capture;
+    realtime     previous_capture;
+    logic        unused;
+    logic [15:0] max_frame_cycles;
+    longint      upper;
+    longint      lower;
+    longint      received;
+    int          k;
+
+    load_case(case_argument);
+    set_watchdog(case_cycles() * 3.0 + 400000.0);
+    if (case_frames < 3) begin
+      report_error("bist needs a case of at least three frames");
+      finish_run();
+    end
 
     // Start in the middle of frame 2, while the records of frames 0 and 1 still wait for a stalled host
     k = 2;
@@ -1548,9 +1574,9 @@ module kirkconnel_tb;
         send_case_frames(0, 1);
         set_host_ready(1'b0);
         fork
-          repeat (2000) @(posedge core_clk);
+          repeat (1200) @(posedge core_clk);
           begin
-            repeat (1500) @(posedge core_clk);
+            repeat (900) @(posedge core_clk);
             spi_read(REG_MAX_FRAME_CYCLES, max_frame_cycles);
             if (max_frame_cycles == 16'h0000) begin
               report_error("MAX_FRAME_CYCLES 0 before the BIST, so its clear by the BIST cannot be seen");
@@ -1584,16 +1610,21 @@ module kirkconnel_tb;
     join
     received = words_received;
 
-    // A second start is ignored, and tap_trst_n does not stop the BIST
-    tap_ir(IR_BIST_START);
-    tap_dr(1, 64'h1, data);
-    #(TCK_PERIOD_NS * 1.3);
-    tap_trst_n = 1'b0;
-    #(TCK_PERIOD_NS * 2.1);
-    tap_trst_n = 1'b1;
-    tap_move(1'b0);
-    tap_ir(IR_BIST_STATUS);
-    tap_poll_bist_done(40000.0, done_capture, previous_capture);
+    // A second start is ignored, and tap_trst_n does not stop the BIST. The register checks use the wait.
+    fork
+      begin
+        tap_ir(IR_BIST_START);
+        tap_dr(1, 64'h1, data);
+        #(TCK_PERIOD_NS * 1.3);
+        tap_trst_n = 1'b0;
+        #(TCK_PERIOD_NS * 2.1);
+        tap_trst_n = 1'b1;
+        tap_move(1'b0);
+        tap_ir(IR_BIST_STATUS);
+        tap_poll_bist_done(40000.0, done_capture, previous_capture);
+      end
+      check_register_access();
+    join
     upper = longint'(((done_capture - bist_start_time) / core_period_ns) + 0.999);
     lower = longint'((previous_capture - bist_start_time) / core_period_ns);
     $display("FIGURE bist_end_ns %0d", longint'(done_capture) + 1);
@@ -1606,8 +1637,8 @@ module kirkconnel_tb;
     $display("FIGURE bist_cycles %0d", upper);
 
     // Frames give nothing while the data path is held
-    send_tiny_burst(4, 500);
-    repeat (1000) @(posedge core_clk);
+    send_tiny_burst(4, 300);
+    repeat (400) @(posedge core_clk);
 
     // rst_n clears the results but leaves the TAP alone (IR still BIST_STATUS); MAX_FRAME_CYCLES is written as
     // early as a transfer must be taken
@@ -1643,7 +1674,7 @@ module kirkconnel_tb;
     camera_style(1, 2, 6, 0);
     wait_frame_slot(1);
     send_frame(0);
-    repeat (1000) @(posedge core_clk);
+    repeat (400) @(posedge core_clk);
 
     first_trailer = {2'b11, 16'(first_number), 4'd0, 1'b0, 8'(first_drops), 33'd0};
     second_trailer = {2'b11, 16'(first_number + 1), 4'd0, 1'b0, 8'd0, 33'd0};
@@ -1671,7 +1702,7 @@ module kirkconnel_tb;
   // counted_drops is what DROP_COUNT must hold, which a clear can make less than the drops in the trailers
   task automatic finish_probe_case(input bit taken, input int first_drops, input int counted_drops,
                                    input int extra_frames, input int last, input string what);
-    wait_for_expected(400000, 1000, what);
+    wait_for_expected(400000, 400, what);
     check_counters(last + 1 + extra_frames + (taken ? 1 : 0), counted_drops, what);
     check_equal(trailers_received, last + 1 + extra_frames + (taken ? 1 : 0), {what, " trailers"});
     check_equal(trailer_drops_total, first_drops, {what, " drops in trailers"});
@@ -1700,7 +1731,7 @@ module kirkconnel_tb;
       begin
         send_case_frames(0, 1);
         set_host_ready(1'b0);
-        repeat (2000) @(posedge core_clk);
+        repeat (800) @(posedge core_clk);
         send_frame(2);
       end
       begin
@@ -1770,7 +1801,7 @@ module kirkconnel_tb;
     // camera_reset right after the last frame, while its records are on their way; a frame sent during it
     // gives nothing
     spi_write(REG_CTRL, 16'h0003);
-    send_tiny_burst(4, 1000);
+    send_tiny_burst(4, 300);
     spi_write(REG_CTRL, 16'h0001);
 
     // MAX_FRAME_CYCLES cleared by the next transfer after camera_reset ends; a tiny frame then sets it again
@@ -1803,8 +1834,8 @@ module kirkconnel_tb;
         spi_write(REG_CTRL, 16'h0003);
       end
     join
-    send_tiny_burst(4, 1000);
-    repeat (1000) @(posedge core_clk);
+    send_tiny_burst(4, 300);
+    repeat (400) @(posedge core_clk);
     if (trailers_received != 0) begin
       report_error("records came from frames sent during camera_reset");
     end
@@ -1838,7 +1869,7 @@ module kirkconnel_tb;
     received_words.delete();
     clear_host_counts();
     send_tiny_frame();
-    repeat (1000) @(posedge core_clk);
+    repeat (400) @(posedge core_clk);
     if (received_words.size() != 1 || received_words[0] !== {2'b11, 16'd0, 4'd0, 1'b0, 8'd0, 33'd0}) begin
       report_error($sformatf("test_mode: %0d words from a tiny frame after rst_n, one bare trailer expected",
                              received_words.size()));
@@ -1894,7 +1925,7 @@ module kirkconnel_tb;
     join
     camera_style(1, 2, 6, 0);
     send_case_frames(1, 2);
-    wait_for_expected(200000, 1000, "frames after a reset in test_mode");
+    wait_for_expected(200000, 400, "frames after a reset in test_mode");
     check_counters(3, 0, "after a reset in test_mode");
     check_equal(trailers_received, 3, "trailers after a reset in test_mode");
 
@@ -1916,17 +1947,9 @@ module kirkconnel_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // settings
-  task automatic run_settings();
-    logic [15:0] data;
-    logic [15:0] status;
-    logic [15:0] pattern;
-    int          k;
-    int          frame_count;
-    int          drops;
-
-    set_watchdog(2000000.0);
-
+  // Reset values, and read-only registers that ignore writes; run while the workload's background frame
+  // comes in, before any register is written
+  task automatic check_reset_registers();
     // Reset values
     spi_expect(REG_ID, 16'h4B43, "ID");
     spi_expect(REG_CTRL, 16'h0001, "CTRL reset value");
@@ -1939,17 +1962,6 @@ module kirkconnel_tb;
     spi_expect(REG_FRAME_CYCLES, 16'h0000, "FRAME_CYCLES reset value");
     spi_expect(REG_MAX_FRAME_CYCLES, 16'h0000, "MAX_FRAME_CYCLES reset value");
     spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT reset value");
-
-    // Unused addresses read 0 and ignore writes
-    for (int i = 0; i < 6; i++) begin
-      data = 16'(random_range(11, 127));
-      spi_write(data[6:0], 16'hFFFF);
-      spi_expect(data[6:0], 16'h0000, "unused address");
-    end
-    spi_write(7'h7F, 16'hA5A5);
-    spi_expect(7'h7F, 16'h0000, "unused address 0x7F");
-    spi_write(7'h0B, 16'hFFFF);
-    spi_expect(7'h0B, 16'h0000, "unused address 0x0B");
 
     // Read-only registers ignore writes, and the two counters that a write clears stay 0
     spi_write(REG_ID, 16'h0000);
@@ -1966,6 +1978,25 @@ module kirkconnel_tb;
     spi_expect(REG_MAX_FRAME_CYCLES, 16'h0000, "MAX_FRAME_CYCLES after a write");
     spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after a write");
     spi_expect(REG_STATUS, 16'h0000, "STATUS after writing ones");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Register access, run while a BIST holds the data path. Unused addresses, write and read back, cut
+  // transfers and transfers longer than 24 bits; CTRL is 1 again at the end.
+  task automatic check_register_access();
+    logic [15:0] data;
+    logic [15:0] pattern;
+
+    // Unused addresses read 0 and ignore writes
+    for (int i = 0; i < 6; i++) begin
+      data = 16'(random_range(11, 127));
+      spi_write(data[6:0], 16'hFFFF);
+      spi_expect(data[6:0], 16'h0000, "unused address");
+    end
+    spi_write(7'h7F, 16'hA5A5);
+    spi_expect(7'h7F, 16'h0000, "unused address 0x7F");
+    spi_write(7'h0B, 16'hFFFF);
+    spi_expect(7'h0B, 16'h0000, "unused address 0x0B");
 
     // Write and read back. The first two passes write CTRL ahead of the other registers, so CTRL must keep
     // both 1 and 0 through writes elsewhere.
@@ -2006,6 +2037,19 @@ module kirkconnel_tb;
     check_equal(data, 16'h4B43, "ID read in a 40-bit transfer");
     spi_write(REG_THRESHOLD, 16'h0033);
 
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // settings
+  task automatic run_settings();
+    logic [15:0] data;
+    logic [15:0] status;
+    int          k;
+    int          frame_count;
+    int          drops;
+
+    set_watchdog(2000000.0);
+
     // A threshold written during frame k applies from frame k + 1
     pulse_reset(8);
     load_case(case_argument);
@@ -2032,7 +2076,7 @@ module kirkconnel_tb;
         spi_write(REG_THRESHOLD, 16'h00FF);
       end
     join
-    wait_for_expected(200000, 1000, "threshold change");
+    wait_for_expected(200000, 400, "threshold change");
     check_counters(k + 2, 0, "threshold change");
     spi_expect(REG_STATUS, 16'h0008, "STATUS with the background loaded");
 
@@ -2040,7 +2084,7 @@ module kirkconnel_tb;
     spi_write(REG_CTRL, 16'h0000);
     send_tiny_frame();
     disabled_frames = 1;
-    repeat (1000) @(posedge core_clk);
+    repeat (400) @(posedge core_clk);
     check_counters(k + 2, 0, "enable 0");
     spi_write(REG_CTRL, 16'h0001);
 
@@ -2050,8 +2094,8 @@ module kirkconnel_tb;
     received_words.delete();
     clear_host_counts();
     send_frame(k + 1);
-    send_tiny_burst(TINY_FRAMES, 1000);
-    repeat (1000) @(posedge core_clk);
+    send_tiny_burst(TINY_FRAMES, 300);
+    repeat (400) @(posedge core_clk);
     foreach (received_words[i]) begin
       if (received_words[i][63:62] !== 2'b11 || received_words[i][45:41] !== 5'd0) begin
         report_error($sformatf("drop test: %016h (%s) where only bare trailers can come", received_words[i],
@@ -2070,9 +2114,9 @@ module kirkconnel_tb;
     // counters cleared by a write
     frame_count = k + 2 + trailers_received;
     clear_in_traffic(frame_count, drops);
-    check_counter_writes(frame_count, drops);
+    spi_write(REG_DROP_COUNT, 16'(next_random()));
     check_clear_timing();
-    check_counter_writes_after();
+    check_counter_writes_after(16'h00FF);
 
     // Short lines are padded up to the width of their own region, which the camera's blank cycles leave time
     // for, so the FIFO must not overflow. THRESHOLD is still 255, so the frame gives a bare trailer, which
@@ -2096,7 +2140,7 @@ module kirkconnel_tb;
     send_tiny_frame();
     repeat (500) @(posedge core_clk);
     send_tiny_frame();
-    repeat (1000) @(posedge core_clk);
+    repeat (400) @(posedge core_clk);
     if (trailers_received < 1) begin
       report_error("no trailer from the frames after a FIFO overflow");
     end
@@ -2137,11 +2181,11 @@ module kirkconnel_tb;
     endcase
   endfunction
 
-  // Settings as the drop test leaves them; counters from first_counter on are read
-  task automatic snapshot_registers(input int first_counter);
+  // Settings as the run leaves them; counters from first_counter on are read
+  task automatic snapshot_registers(input int first_counter, input logic [15:0] threshold);
     register_snapshot[0] = 16'h4B43;
     register_snapshot[1] = 16'h0001;
-    register_snapshot[2] = 16'h00FF;
+    register_snapshot[2] = threshold;
     register_snapshot[3] = 16'(case_min_area);
     register_snapshot[4] = 16'(case_link_distance);
     register_snapshot[5] = 16'h0008;
@@ -2235,13 +2279,13 @@ module kirkconnel_tb;
 
   // A write of any value clears DROP_COUNT; cut writes and writes to neighbouring addresses clear nothing.
   // MAX_FRAME_CYCLES keeps its value for the check of its own clear later.
-  task automatic check_counter_writes(input int frame_count, input int drops);
+  task automatic check_counter_writes(input int frame_count, input int drops, input logic [15:0] threshold);
     logic [15:0] unused;
     logic [6:0]  neighbours [0:3];
 
     register_snapshot[6] = 16'(frame_count);
     register_snapshot[7] = 16'(drops);
-    snapshot_registers(8);
+    snapshot_registers(8, threshold);
     neighbours = '{7'h06, 7'h08, 7'h47, 7'h49};
     spi_transfer(1'b0, REG_DROP_COUNT, 16'hFFFF, 23, unused);
     spi_transfer(1'b0, REG_MAX_FRAME_CYCLES, 16'hFFFF, 23, unused);
@@ -2257,8 +2301,8 @@ module kirkconnel_tb;
   endtask
 
   // A write of any value clears MAX_FRAME_CYCLES and leaves DROP_COUNT and the rest alone
-  task automatic check_counter_writes_after();
-    snapshot_registers(6);
+  task automatic check_counter_writes_after(input logic [15:0] threshold);
+    snapshot_registers(6, threshold);
     spi_write(REG_MAX_FRAME_CYCLES, 16'h0000);
     register_snapshot[9] = 16'h0000;
     check_registers("after a write to MAX_FRAME_CYCLES");
@@ -2506,10 +2550,14 @@ module kirkconnel_tb;
     set_host_ready(1'b0);
     send_frame(2);
     send_case_frames(3, held_frame + 1);
-    release_cycle = core_cycle + 67000;
+    release_cycle = core_cycle + 66000;
     for (int i = 0; i < SATURATION_FRAMES; i++) begin
       send_tiny_frame();
     end
+
+    // DROP_COUNT holds the whole burst; its clear by a write is checked while the chip waits
+    spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES), "DROP_COUNT after the burst");
+    check_counter_writes(held_frame, SATURATION_FRAMES, 16'(case_threshold));
     while (core_cycle < release_cycle) begin
       @(posedge core_clk);
     end
@@ -2556,7 +2604,7 @@ module kirkconnel_tb;
                              frame_cycles, latency_last));
     end
     $display("INFO at most %0d transfers followed a fall of host_ready", most_transfers_after_ready_fall);
-    check_counters(case_frames, SATURATION_FRAMES, "host_stall");
+    check_counters(case_frames, 0, "host_stall");
     check_equal(trailers_received, case_frames, "host_stall trailers");
     check_equal(trailer_drops_total, 255, "host_stall drops reported in trailers");
   endtask
@@ -2593,7 +2641,7 @@ module kirkconnel_tb;
       if (i > 0) begin
         pulse_reset(8);
       end
-      camera_style(random_range(0, 3), 1, 4, 2);
+      camera_style(random_range(0, 3), 1, 2, 1);
       run_case(names[i], -1);
     end
   endtask
