@@ -83,7 +83,7 @@
       "+test=host_stall +case=stall",
       "+test=shapes +cases=geometry +frame_period=16384",
       "+test=shapes +cases=specks_long +frame_period=16384",
-      "+test=shapes +cases=linking_ragged,blobs_pixels +frame_period=16384"
+      "+test=shapes +cases=ragged_blobs +frame_period=16384"
     ]
   },
   "spec": "doc/specification.rst",
