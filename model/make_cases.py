@@ -428,7 +428,7 @@ def long_contour(max_objects):
     case.add_frame()
     case.add_frame([(rectangle(2, 3, 201, 60), DARK), (cell, DARK)], size=(244, 62), gap=16)
     case.add_frame([(comb(4, 2, 55, 1, 2, 3, 40), DARK), (comb(120, 6, 12, 3, 8, 4, 40), DARK),
-                    (rectangle(2, 53, 252, 60) - {(252, 53)}, DARK), (shifted(cell, 2), DARK)])
+                    (rectangle(2, 53, 252, 60) - {(252, 53)}, DARK), (shifted(cell, 2), DARK)], size=(254, 62))
     return case
 
 
@@ -549,9 +549,9 @@ def add_tracks(case, max_objects):
 
 
 def small_frames(max_objects):
-    case = Case("small_frames", "Regions of 96 x 24 with three or four cells that move, appear and leave, for the "
+    case = Case("small_frames", "Regions of 96 x 23 with three or four cells that move, appear and leave, for the "
                 "runs that need frames around resets, settings and BIST rather than the full region.", seed=909)
-    size = (96, 24)
+    size = (96, 23)
 
     def at(x, y, sign=DARK):
         return ellipse(x, y, 5, 4), sign
@@ -565,9 +565,9 @@ def small_frames(max_objects):
 
 
 def stall(max_objects):
-    case = Case("stall", "Regions of 256 x 24 where frames of long thin objects give more words than the event "
+    case = Case("stall", "Regions of 256 x 22 where frames of long thin objects give more words than the event "
                 "queue holds, between frames with a few cells, for a host stall that fills the queue.", seed=1010)
-    size = (256, 24)
+    size = (256, 22)
     rng = random.Random(23)
 
     def light(shift):
