@@ -105,6 +105,112 @@ A weakness of the new host check: ``host_clk`` is seen only at ``core_clk`` edge
 that begins and ends between two edges would pass. Watching it for every change costs a fifth of
 every run (measured at 10 to 25% with a watch on its falling edge alone).
 
+Second cut, after the review draws
+==================================
+
+The checks added for the review draws brought the bench to 1,008,706 core cycles at commit 64bb17a,
+and its runs took 40.0 s in CI on a clean clone of f5bff5f beside a whole sign-off, at the target. The
+checks for the last open survivors (commits d094d7c to a7a0806) added about 33,000 more, most of it
+the five frames at the end of the linking part. Commits f166330, 2353360 and 6347400 then cut the runs
+to 903,742 core cycles, 10.4% fewer than at 64bb17a, without dropping a check:
+
+- Checks that need no frames run inside waits that the runs already have. Register access (unused
+  addresses, write and read back, cut transfers, transfers over 24 bits) runs while the BIST holds the
+  data path in ``test=bist``. Reset values and read-only registers are read while the workload's
+  background frame comes in, and the TAP's instruction and state checks, with the ``BIST_START``
+  update of 0, run while the workload waits between frames. The checks of the ``DROP_COUNT`` clear by
+  a write run while ``host_stall`` waits with a full queue. Every case's settings are read back while
+  its background frame comes in.
+- Waits after tiny frames and after the last record went from 1,000 to 400 core cycles, pauses in
+  bursts of tiny frames from 1,000 to 300, and the host stalls before a reset and before a BIST from
+  2,000 to 800 and 1,200.
+- Small frames of the shape runs and of ``stall`` follow each other after 256 core cycles instead of
+  1,024 (512 in ``pixel_rule``), and small_region's smaller frames no longer wait for the frame period.
+  A part's first frame waits 4,096 cycles only when it is smaller than the frame before it.
+- Regions shrink to the lines and pixel pairs that their objects use, where the check does not need
+  the full region: small_region's overflow frames (238 x 62), the second hull frame (256 x 48), the
+  specks frame (256 x 56), the debris frame (its 60 specks in three bands, 256 x 32), the long_contour
+  frames (244 x 62 and 254 x 62), the squares (224 x 24), ``small_frames`` (96 x 23) and ``stall``
+  (256 x 22).
+- ragged and linking run at ``MIN_AREA`` 1, so that blobs and pixel_rule follow them in one case,
+  ``ragged_blobs``, without a reset and a background frame. The ragged frames now report their
+  fragments below 16 pixels as well.
+- The shape runs blank the camera for one or two cycles after each line instead of one to four, and
+  hold ``cam_dval`` low before about 1% of the pairs instead of 2%.
+
+The workload's frames keep their timing of 4,000 frames per second. Its dense window holds the same
+frames as before (145,800 to 1,707,234 ns, 5,000 ns shorter), and the BIST window is as long as before
+(76,916 to 384,545 ns). Both windows now also hold the register and TAP checks, which toggle a few
+dozen flip-flops at the SPI and TAP clocks. The power of neither window was measured again.
+
+.. list-table:: Core cycles of each run (the run's last INFO line), commits 64bb17a and 6347400
+   :header-rows: 1
+
+   * - Run
+     - 64bb17a
+     - 6347400
+   * - ``test=workload``
+     - 208,145
+     - 205,751
+   * - ``test=bist,case=small_frames``
+     - 74,075
+     - 65,922
+   * - ``test=resets,case=small_frames``
+     - 65,545
+     - 57,970
+   * - ``test=settings,case=small_frames``
+     - 75,887
+     - 40,300
+   * - ``test=host_stall,case=stall``
+     - 122,785
+     - 116,153
+   * - ``test=shapes,cases=geometry``
+     - 175,989
+     - 152,859
+   * - ``test=shapes,cases=specks_long``
+     - 117,140
+     - 98,120
+   * - ``test=shapes,cases=linking_ragged,blobs_pixels``, then ``cases=ragged_blobs``
+     - 169,140
+     - 166,667
+   * - all
+     - 1,008,706
+     - 903,742
+
+The run time follows the machine's load more than the cycles, as the sign-off's ``bench`` check shows
+(``rtl_simulation_s``, the sum of the runs' wall times, with the load average on 15 cores at the start
+and end of the check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Core cycles
+     - Runs
+     - Load average
+   * - 64bb17a
+     - 1,008,706
+     - 26.9 s
+     - 0.1 to 3.4
+   * - 2353360
+     - 910,231
+     - 32.9 s
+     - 10.5 to 9.3
+   * - 6347400
+     - 903,742
+     - 34.1 s
+     - 5.4 to 9.3
+
+Run one at a time on one core, alternately, while the mutant draws used four others (load average 10.5
+to 13.5), all runs of 64bb17a took 28.0 and 30.3 s of wall time and those of 6347400 took 25.3 and
+25.2 s, 13% less. CI was not run. Scaled by the cycles, the 40.0 s of CI on f5bff5f become 35.8 s, and
+scaled by these timings 34.6 s. Both are estimates, under the 36 s that leaves room below the target
+on a busy machine, and the first has little room of its own.
+With no mutant on, the function checks of 6347400 passed (``signoff run signoff/kirkconnel.toml --only
+lock,design,bench,coverage -j 4``, 3 passed, lock not applicable), with coverage at 99.24% of lines and
+99.15% of branches as before, ``FIGURE trace_cycles`` 17,808, no dropped frame and a BIST of 36,918
+cycles. ``gatesim`` was not run on the new bench.
+
 Power over the BIST and over the dense frames
 =============================================
 
