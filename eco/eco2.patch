@@ -124,13 +124,13 @@ index 4874836..f98f18b 100644
    // controller
    state_t state;
 diff --git a/tb/kirkconnel_tb.sv b/tb/kirkconnel_tb.sv
-index 22406f0..6a81ba9 100644
+index 395a6ff..88209e7 100644
 --- a/tb/kirkconnel_tb.sv
 +++ b/tb/kirkconnel_tb.sv
 @@ -12,9 +12,14 @@ module kirkconnel_tb;
    localparam int FRAME_CYCLES_SLACK = 1000;
    localparam int TINY_FRAMES = 24;
-   localparam int SATURATION_FRAMES = 300;
+   localparam int SATURATION_FRAMES = 510;
 +  localparam string BIST_FILL_CASE = "stall";
    localparam real CAM_PERIOD_NS = 16.666;
    localparam real TCK_PERIOD_NS = 50.0;
@@ -356,7 +356,7 @@ index 22406f0..6a81ba9 100644
    // With late_link_distance set, LINK_DISTANCE starts at 0 (see run_case)
    bit late_link_distance;
  
-@@ -1000,9 +1134,10 @@ module kirkconnel_tb;
+@@ -1006,9 +1140,10 @@ module kirkconnel_tb;
      spi_expect(REG_FRAME_COUNT, 16'(frames), {what, " FRAME_COUNT"});
      spi_expect(REG_DROP_COUNT, 16'(drops), {what, " DROP_COUNT"});
      spi_read(REG_STATUS, status);
@@ -370,7 +370,7 @@ index 22406f0..6a81ba9 100644
      end
      spi_read(REG_FRAME_CYCLES, frame_cycles);
      spi_read(REG_MAX_FRAME_CYCLES, max_frame_cycles);
-@@ -1378,6 +1513,8 @@ module kirkconnel_tb;
+@@ -1384,6 +1519,8 @@ module kirkconnel_tb;
      latency_sum = 0.0;
      latency_count = 0;
      host_compare_on = 1'b1;
@@ -379,7 +379,7 @@ index 22406f0..6a81ba9 100644
      tap_state = TEST_LOGIC_RESET;
      camera_style(2, 4, 8, 0);
  
-@@ -1435,6 +1572,9 @@ module kirkconnel_tb;
+@@ -1454,6 +1591,9 @@ module kirkconnel_tb;
  
    // ---------------------------------------------------------------------------------------------
    // workload
@@ -389,7 +389,7 @@ index 22406f0..6a81ba9 100644
    bit workload_sent;
  
    task automatic run_workload();
-@@ -1442,6 +1582,7 @@ module kirkconnel_tb;
+@@ -1461,6 +1601,7 @@ module kirkconnel_tb;
      logic [15:0] frame_cycles;
      logic [15:0] drop_count;
      logic [15:0] worst_cycles;
@@ -397,8 +397,8 @@ index 22406f0..6a81ba9 100644
  
      load_case("workload");
      set_watchdog(case_cycles() * 1.5 + 500000.0);
-@@ -1460,7 +1601,8 @@ module kirkconnel_tb;
-         $display("FIGURE dense_start_ns %0d", longint'($realtime));
+@@ -1480,7 +1621,8 @@ module kirkconnel_tb;
+         check_tap();
        end
  
 -      // FRAME_CYCLES of every frame, read while the next frame comes in; frames start 30,000 cycles apart
@@ -407,7 +407,7 @@ index 22406f0..6a81ba9 100644
        begin
          for (int k = 0; k < case_frames && !workload_sent; k++) begin
            wait (last_trailer_number >= k || workload_sent);
-@@ -1470,14 +1612,51 @@ module kirkconnel_tb;
+@@ -1490,14 +1632,51 @@ module kirkconnel_tb;
              if (frame_cycles > worst_cycles) begin
                worst_cycles = frame_cycles;
              end
@@ -461,7 +461,7 @@ index 22406f0..6a81ba9 100644
      join
      $display("FIGURE dense_end_ns %0d", longint'($realtime) + 1);
  
-@@ -1491,6 +1670,10 @@ module kirkconnel_tb;
+@@ -1511,6 +1690,10 @@ module kirkconnel_tb;
                 latency_sum / latency_count, latency_max, latency_count);
      end
      $display("INFO FRAME_CYCLES of the last frame %0d", frame_cycles);
@@ -472,7 +472,7 @@ index 22406f0..6a81ba9 100644
      $display("FIGURE trace_cycles %0d", max_frame_cycles);
      $display("FIGURE dropped_frames %0d", drop_count);
    endtask
-@@ -1507,39 +1690,38 @@ module kirkconnel_tb;
+@@ -1555,17 +1738,38 @@ module kirkconnel_tb;
      longint      upper;
      longint      lower;
      longint      received;
@@ -489,27 +489,8 @@ index 22406f0..6a81ba9 100644
        finish_run();
      end
  
--    // TAP basics
--    tap_move(1'b0);
--    tap_expect_idcode("IDCODE after tap_trst_n");
--    tap_ir(IR_BYPASS);
--    tap_expect_bypass("BYPASS 0xF");
--    tap_ir(4'h5);
--    tap_expect_bypass("unused instruction 0x5");
--    tap_reset_by_tms();
--    tap_expect_idcode("IDCODE after Test-Logic-Reset by TMS");
--    tap_ir(IR_IDCODE);
--    tap_expect_idcode("IDCODE instruction");
--
--    tap_state_walk();
--
--    // Update-DR with 0 starts nothing, with or without a shift
--    tap_ir(IR_BIST_START);
--    tap_dr(1, 64'h0, data);
--    tap_dr_no_shift();
--    tap_ir(IR_BIST_STATUS);
--    tap_bist_status(status);
--    check_equal(status, 12'h000, "BIST_STATUS before any start");
+-    // Start in the middle of frame 2, while the records of frames 0 and 1 still wait for a stalled host
+-    k = 2;
 +    // The frames before the BIST come from the stall case, whose frames from 1 on fill the event queue
 +    // for a stalled host, so that queue_high is set when the BIST starts
 +    load_case(BIST_FILL_CASE);
@@ -526,16 +507,14 @@ index 22406f0..6a81ba9 100644
 +      report_error({"case ", BIST_FILL_CASE, " does not fill the event queue with two frames after it"});
 +      finish_run();
 +    end
- 
--    // Start in the middle of frame 2, while the records of frames 0 and 1 still wait for a stalled host
--    k = 2;
++
 +    // Start in the middle of the frame after the fill, while the records of the frames before it wait for
-+    // a stalled host. The TAP basics go on meanwhile.
++    // a stalled host
 +    k = fill_frame + 1;
      camera_style(1, 2, 6, 0);
      program_case_settings();
      expect_case(0, 0);
-@@ -1557,11 +1739,42 @@ module kirkconnel_tb;
+@@ -1583,6 +1787,15 @@ module kirkconnel_tb;
              end
            end
          join
@@ -551,34 +530,7 @@ index 22406f0..6a81ba9 100644
          send_frame(k);
          camera_style(1, 2, 6, 0);
          send_frame(k + 1 < case_frames ? k + 1 : 0);
-       end
-       begin
-+        // TAP basics
-+        tap_move(1'b0);
-+        tap_expect_idcode("IDCODE after tap_trst_n");
-+        tap_ir(IR_BYPASS);
-+        tap_expect_bypass("BYPASS 0xF");
-+        tap_ir(4'h5);
-+        tap_expect_bypass("unused instruction 0x5");
-+        tap_reset_by_tms();
-+        tap_expect_idcode("IDCODE after Test-Logic-Reset by TMS");
-+        tap_ir(IR_IDCODE);
-+        tap_expect_idcode("IDCODE instruction");
-+
-+        tap_state_walk();
-+
-+        // Update-DR with 0 starts nothing, with or without a shift
-+        tap_ir(IR_BIST_START);
-+        tap_dr(1, 64'h0, data);
-+        tap_dr_no_shift();
-+        tap_ir(IR_BIST_STATUS);
-+        tap_bist_status(status);
-+        check_equal(status, 12'h000, "BIST_STATUS before any start");
-+
-         tap_move(1'b0);
-         tap_ir(IR_BIST_START);
-         tap_move(1'b1);
-@@ -1579,7 +1792,7 @@ module kirkconnel_tb;
+@@ -1605,7 +1818,7 @@ module kirkconnel_tb;
          tap_ir(IR_BIST_STATUS);
          tap_bist_status(status);
          check_equal(status[1:0], 2'b10, "BIST_STATUS running, not done");
@@ -587,7 +539,7 @@ index 22406f0..6a81ba9 100644
        end
      join
      received = words_received;
-@@ -1600,7 +1813,14 @@ module kirkconnel_tb;
+@@ -1631,7 +1844,14 @@ module kirkconnel_tb;
      tap_bist_status(status);
      check_equal(status, 12'hFFD, "BIST_STATUS at the end (done, ten pass bits)");
      spi_expect(REG_BIST_RESULT, 16'h83FF, "BIST_RESULT");
@@ -603,7 +555,7 @@ index 22406f0..6a81ba9 100644
      spi_expect(REG_MAX_FRAME_CYCLES, 16'h0000, "MAX_FRAME_CYCLES after the BIST's data-path reset");
      $display("INFO BIST done first seen through the TAP at %0d core cycles, not yet at %0d", upper, lower);
      $display("FIGURE bist_cycles %0d", upper);
-@@ -1615,7 +1835,7 @@ module kirkconnel_tb;
+@@ -1646,7 +1866,7 @@ module kirkconnel_tb;
      tap_bist_status(status);
      check_equal(status, 12'h000, "BIST_STATUS after rst_n");
      spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after rst_n");
@@ -612,7 +564,7 @@ index 22406f0..6a81ba9 100644
  
      // Normal frames again, the first only loads the background; the words before the BIST matched the model
      expected_queue.delete();
-@@ -1916,7 +2136,7 @@ module kirkconnel_tb;
+@@ -1956,7 +2176,7 @@ module kirkconnel_tb;
      spi_expect(REG_THRESHOLD, 16'h0014, "THRESHOLD reset value");
      spi_expect(REG_MIN_AREA, 16'h0010, "MIN_AREA reset value");
      spi_expect(REG_LINK_DISTANCE, 16'h0010, "LINK_DISTANCE reset value");
@@ -621,26 +573,26 @@ index 22406f0..6a81ba9 100644
      spi_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT reset value");
      spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT reset value");
      spi_expect(REG_FRAME_CYCLES, 16'h0000, "FRAME_CYCLES reset value");
-@@ -1948,7 +2168,7 @@ module kirkconnel_tb;
+@@ -1977,7 +2197,7 @@ module kirkconnel_tb;
      spi_expect(REG_FRAME_CYCLES, 16'h0000, "FRAME_CYCLES after a write");
      spi_expect(REG_MAX_FRAME_CYCLES, 16'h0000, "MAX_FRAME_CYCLES after a write");
      spi_expect(REG_BIST_RESULT, 16'h0000, "BIST_RESULT after a write");
 -    spi_expect(REG_STATUS, 16'h0000, "STATUS after writing ones");
 +    spi_expect(REG_STATUS, STATUS_REVISION, "STATUS after writing ones");
+   endtask
  
-     // Write and read back. The first two passes write CTRL ahead of the other registers, so CTRL must keep
-     // both 1 and 0 through writes elsewhere.
-@@ -2017,7 +2237,7 @@ module kirkconnel_tb;
+   // ---------------------------------------------------------------------------------------------
+@@ -2078,7 +2298,7 @@ module kirkconnel_tb;
      join
-     wait_for_expected(200000, 1000, "threshold change");
+     wait_for_expected(200000, 400, "threshold change");
      check_counters(k + 2, 0, "threshold change");
 -    spi_expect(REG_STATUS, 16'h0008, "STATUS with the background loaded");
 +    spi_expect(REG_STATUS, STATUS_REVISION | 16'h0008, "STATUS with the background loaded");
  
      // Frames are ignored while enable is 0
      spi_write(REG_CTRL, 16'h0000);
-@@ -2127,7 +2347,7 @@ module kirkconnel_tb;
-     register_snapshot[2] = 16'h00FF;
+@@ -2188,7 +2408,7 @@ module kirkconnel_tb;
+     register_snapshot[2] = threshold;
      register_snapshot[3] = 16'(case_min_area);
      register_snapshot[4] = 16'(case_link_distance);
 -    register_snapshot[5] = 16'h0008;
@@ -648,7 +600,24 @@ index 22406f0..6a81ba9 100644
      register_snapshot[10] = 16'h0000;
      for (int i = first_counter; i <= 9; i++) begin
        spi_read(7'(i), register_snapshot[i]);
-@@ -2445,6 +2665,8 @@ module kirkconnel_tb;
+@@ -2199,11 +2419,15 @@ module kirkconnel_tb;
+     end
+   endtask
+ 
++  // STATUS bit 4 may be set by the queue filling while these reads go on, so it is left to the
++  // queue_high checks here
+   task automatic check_registers(input string what);
+     logic [15:0] data;
++    logic [15:0] mask;
+     for (int i = 0; i <= 10; i++) begin
+       spi_read(7'(i), data);
+-      if (data !== register_snapshot[i]) begin
++      mask = i == 5 ? ~STATUS_QUEUE_HIGH : 16'hFFFF;
++      if ((data & mask) !== (register_snapshot[i] & mask)) begin
+         report_error($sformatf("%s: %s read 0x%04h, expected 0x%04h", what, register_name(i), data,
+                                register_snapshot[i]));
+       end
+@@ -2508,6 +2732,8 @@ module kirkconnel_tb;
      longint      release_cycle;
      logic [15:0] frame_cycles;
      logic [15:0] frames_counted;
@@ -657,7 +626,7 @@ index 22406f0..6a81ba9 100644
  
      load_case(case_argument);
      set_watchdog(case_cycles() * 1.5 + 300000.0);
-@@ -2461,7 +2683,7 @@ module kirkconnel_tb;
+@@ -2524,7 +2750,7 @@ module kirkconnel_tb;
          words_before = words_before + frame_word_count(k);
        end
      end
@@ -666,7 +635,7 @@ index 22406f0..6a81ba9 100644
        report_error({"case ", case_argument, " does not fill the event queue in one frame with two more after it"});
        finish_run();
      end
-@@ -2485,12 +2707,41 @@ module kirkconnel_tb;
+@@ -2548,8 +2774,28 @@ module kirkconnel_tb;
      send_case_frames(0, 1);
      host_ready_random = 1'b0;
      set_host_ready(1'b0);
@@ -694,11 +663,13 @@ index 22406f0..6a81ba9 100644
 +        repeat (2) spi_read(REG_STATUS, status);
 +      end
 +    join
-     release_cycle = core_cycle + 67000;
+     release_cycle = core_cycle + 66000;
      for (int i = 0; i < SATURATION_FRAMES; i++) begin
        send_tiny_frame();
-     end
-+
+@@ -2558,6 +2804,14 @@ module kirkconnel_tb;
+     // DROP_COUNT holds the whole burst; its clear by a write is checked while the chip waits
+     spi_expect(REG_DROP_COUNT, 16'(SATURATION_FRAMES), "DROP_COUNT after the burst");
+     check_counter_writes(held_frame, SATURATION_FRAMES, 16'(case_threshold));
 +    // the held frame waits for room, so a clear in this stall finds the queue below 32 free words
 +    while (core_cycle < release_cycle - 1200) begin
 +      @(posedge core_clk);
@@ -710,7 +681,7 @@ index 22406f0..6a81ba9 100644
      while (core_cycle < release_cycle) begin
        @(posedge core_clk);
      end
-@@ -2527,6 +2778,22 @@ module kirkconnel_tb;
+@@ -2594,6 +2848,22 @@ module kirkconnel_tb;
      spi_expect(REG_FRAME_CYCLES, 16'hFFFF, "FRAME_CYCLES of the second frame held over 65,535 cycles");
      spi_expect(REG_MAX_FRAME_CYCLES, 16'hFFFF, "MAX_FRAME_CYCLES after the stall");
  
@@ -733,8 +704,8 @@ index 22406f0..6a81ba9 100644
      host_ready_random = 1'b1;
      wait_for_expected(100000, 0, "host_stall, frames after the stall");
      host_ready_random = 1'b0;
-@@ -2540,6 +2807,52 @@ module kirkconnel_tb;
-     check_counters(case_frames, SATURATION_FRAMES, "host_stall");
+@@ -2607,6 +2877,52 @@ module kirkconnel_tb;
+     check_counters(case_frames, 0, "host_stall");
      check_equal(trailers_received, case_frames, "host_stall trailers");
      check_equal(trailer_drops_total, 255, "host_stall drops reported in trailers");
 +
@@ -786,7 +757,7 @@ index 22406f0..6a81ba9 100644
    endtask
  
    // ---------------------------------------------------------------------------------------------
-@@ -2619,6 +2932,14 @@ module kirkconnel_tb;
+@@ -2686,6 +3002,14 @@ module kirkconnel_tb;
      watchdog_ns = 200000.0 * core_period_ns;
      $display("INFO test %s, case %s, core_clk period %0.3f ns, frame period %0d cycles, seed %0d", test_name,
               case_argument, core_period_ns, frame_period, seed);
@@ -801,7 +772,7 @@ index 22406f0..6a81ba9 100644
  
      power_on();
  
-@@ -2635,6 +2956,10 @@ module kirkconnel_tb;
+@@ -2702,6 +3026,10 @@ module kirkconnel_tb;
      if (partial_words_dropped > 0) begin
        $display("INFO %0d partial host words dropped at resets", partial_words_dropped);
      end
