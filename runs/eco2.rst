@@ -35,8 +35,9 @@ Patch
    * - ``tb/kirkconnel_tb.sv``
      - the 2.1 expectations of every ``STATUS`` and IDCODE read, and the 2.1 checks listed below
 
-The 2.1 checks sit in the existing runs, which cost 28,374 core cycles more (1,037,080 against
-1,008,706 on the bench of commit 64bb17a):
+The 2.1 checks sit in the existing runs, which cost 29,317 core cycles more (933,059 against the
+903,742 of the final 2.0 bench, commit 4ef0dfd), nearly all of it in ``test=bist`` (92,718 against
+65,922) and ``test=host_stall`` (118,674 against 116,153):
 
 - ``test=workload`` (R22): the host pauses at random through the cell frames and takes the
   densest frame's 309 words only in the first 25 us of the next 250 us slot. ``queue_high`` must stay
@@ -70,8 +71,8 @@ free words, which two clears in ``test=host_stall`` meet in the cycle of a set.
      - the bench, ``test=bist`` ("STATUS after writing 1 to queue_high: read 0x0036, expected
        0x0026"); the probe runs in ``test=host_stall`` too
    * - ``eco2_queue_high_below_28.patch``
-     - the probe runs only, in ``test=host_stall`` ("STATUS 0x0028 after a clear with the queue held
-       at 31 free words"); the bench at the pins passes it
+     - the probe runs only, in ``test=host_stall`` ("queue_high is 0 after an edge with fewer than 32
+       free words"); the bench at the pins passes it
    * - ``eco2_queue_high_clear_first.patch``
      - the probe runs only: "queue_high is 0 after an edge with fewer than 32 free words, in the
        cycle of a clear"
@@ -492,7 +493,9 @@ What failed or was not run
   clean checkout, the release configuration run, the 2.1 views and their check have not been run.
 - ``make eco2-fill-timing-check`` (timing with the density fill as grounded metal) has not been run
   on the ECO layout.
-- The 2.0 bench is being shortened and its unanswered mutants answered; the 2.1 bench in the patch
-  was written on the bench of commit 64bb17a, and the patch is cut again on the final 2.0 bench.
+- The 2.1 bench was first written on the 2.0 bench of commit 64bb17a, and the trial sign-off above
+  ran with it. The patch was then cut again on the final 2.0 bench (commit 58d25cf), where it passes
+  the bench (13 of 13) and the probe runs (8 of 8), and its four faults fail as listed; the whole
+  sign-off has not been run again on it.
 - The set in the very cycle of a clear is judged by the queue probe runs, not by the sign-off's
   bench, whose checks at the pins cannot tell it from a set one cycle later.
