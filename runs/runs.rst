@@ -175,3 +175,12 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 938,925
      - e8ddb2f
+   * - `mutants in review draws <mutant_draws.rst>`_ and `bench run time <bench_time.rst>`_, the open survivors and the second cut
+     - sign-off ``mutants`` with ``--seed`` 1 to 8 and the default draw; bench and coverage of the new bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d094d7c to 6347400
