@@ -45,6 +45,13 @@ SIGNOFF PASS again on that layout, with the same figures and every own check pas
 commits, up to f5bff5f, were judged by the sign-off's function checks alone (bench, coverage,
 mutants, `gatesim`: see the run record), and CI passed on a clean clone of f5bff5f.
 
+The thirteen survivors that no check answered then got seven new checks and six written arguments,
+every review draw was rerun, and the bench was cut to 903,742 core cycles (10.4% fewer) without
+dropping a check (commits d094d7c to 99c8801; run records: mutants in review draws, bench run time).
+The sign-off's function checks and `gatesim` (16 of 16 on the 2.0 netlists) pass with the new bench,
+and CI passed on a clean clone of f8db379 (10 of 10, 9 min 57 s). Its figures move the bench's BIST
+window, so the record of the 2.0 level is renewed by a whole sign-off with `--record`.
+
 | Target | Limit | 2.0 | Run |
 |---|---|---|---|
 | Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output, as in 1.0) | sign-off `slack` |
@@ -61,9 +68,9 @@ mutants, `gatesim`: see the run record), and CI passed on a clean clone of f5bff
 | Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | sign-off bench |
 | Dropped frames in the workload | 0 | 0 | sign-off bench |
 | BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
-| Bench run time, all runs | 40 s | 40.0 s, at the target, in CI on a clean clone of f5bff5f beside a whole sign-off; 42.6 s in the release's clean run beside two other whole sign-offs, over the target there | sign-off bench; CI |
+| Bench run time, all runs | 40 s | 25.7 s in CI on a clean clone of f8db379, beside a whole sign-off (the 2.1 bench: 21.1 s); the release bench took 40.0 s in CI at f5bff5f | sign-off bench; CI |
 | Coverage of lines and branches | 90% | 99.24% and 99.15% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 2, 4 and 6 miss the bar (25, 25 and 24 of 30) | sign-off `mutants`; review draws: run record mutants in review draws |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 1, 3, 4, 5 and 8 pass, draws 2, 6 and 7 miss the bar at 25 of 30 (bench of 6347400) | sign-off `mutants`; review draws: run record mutants in review draws |
 | Scan chains | 8, balanced within 2% | 8 of 1,193 to 1,194 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation |
 | Static IR drop | 1.6% at the workload's power | 0.479% over the BIST (101.4 mW); 0.234% over the dense frames (42.4 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
 | DRC | no violation | none with the main, density and extra rules (the extra rules in a whole sign-off of their own, SIGNOFF PASS, 11,569 s) | sign-off `drc`; extra rules: whole sign-off with `signoff/kirkconnel_extra_rules.toml` |
@@ -83,13 +90,14 @@ The density fill is added to the GDS after extraction, so the sign-off's own tim
 it; `make fill-timing-check` times a copy of the layout that holds the fill as grounded metal (an
 upper bound on its coupling).
 
-Known weaknesses: the bench's run time has little room under its target when the machine is busy;
-a `host_clk` pulse that begins and ends between two `core_clk` edges would pass the bench's host
-check unseen (run record: bench run time). The default mutant draw passes, but three of the five review
-draws rerun on the final bench miss the bar of 26 of 30; most of their survivors are argued equivalent
-or change only scan data, and thirteen, most of which need new cases or states that no case
-reaches, are not answered yet (run record: mutants in review draws). Review draw 5 puts a mutant on the clear of
-`DROP_COUNT`, and the bench catches it. The sign-off counts spare cells as logic; their islands
+Known weaknesses: a `host_clk` pulse that begins and ends between two `core_clk` edges would pass
+the bench's host check unseen (run record: bench run time). The default mutant draw passes, but
+review draws 2, 6 and 7 miss the bar of 26 of 30 at 25; each of their survivors is argued equivalent
+(reasoning, not a proof), changes only scan data or needs a failing memory, and one (draw 6 number
+22, an object's start one cycle later) is answered only weakly (run record: mutants in review
+draws). Review draw 5 puts a mutant on the clear of `DROP_COUNT`, and the bench catches it. Some
+bench cuts weaken stimulus without removing a check: the ragged and linking frames run at
+`MIN_AREA` 1, and the shape runs blank the camera less. The sign-off counts spare cells as logic; their islands
 and reach are checked only by the project's floorplan check. The decap capacitance is an estimate,
 and the IR drop is static, so the decaps' effect on dynamic drop is not analysed. No scan ATPG
 patterns exist yet.
