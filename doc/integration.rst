@@ -801,9 +801,10 @@ Known limits
        has been run.
    * - Mutants
      - The sign-off's default draw passes with four survivors, each argued to change no port but
-       none proved. Review draws with other seeds found gaps that new bench checks closed in part:
-       three of the five rerun on the final bench still miss the bar, and thirteen survivors are not
-       answered (run record: mutants in review draws).
+       none proved. Review draws with other seeds found gaps that new bench checks closed: on the
+       final bench draws 2, 6 and 7 still miss the bar at 25 of 30, and every survivor of them is
+       argued equivalent, changes only scan data or needs a failing memory (run record: mutants in
+       review draws).
    * - Spare cells in 1.0 and 1.1
      - The 1.0 layout holds no spare cells. Every ECO on it, revision 1.1's among them, therefore
        adds cells to the base layers, and no change can be made in metal alone.
@@ -816,5 +817,10 @@ Known limits
        own floorplan check, which also reports their count. The sign-off does not check them, and
        its placement figures count the spare cells as logic. A metal-only ECO can use only what the
        islands within reach of its logic hold.
+   * - Revision 2.1
+     - The ECO layout passed a whole sign-off in the working folder, but no release run from a clean
+       checkout has been made, and the fill-as-ground timing has not been run on it. The exact
+       32-word point and the set winning over a clear in the same cycle are checked only in the queue
+       probe runs, not at the pins.
    * - Package and silicon
      - No package, bonding diagram or package model has been chosen, and there is no silicon.
