@@ -231,8 +231,12 @@ design and the floorplan check.
 then the project's own checks of the routed layout: the floorplan, scan chain balance, utilization
 and spare-cell check, the shift simulation through every chain of the final netlist, the four-state
 reset simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
-report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`. The BIST read back through the TAP on the final netlist is the bench's
+report, and the timing with the density fill as grounded metal. It then builds the ECO 2 layout
+from the 2.0 one, runs `signoff run signoff/kirkconnel_eco2.toml` in full, and the ECO's own checks:
+the queue probe runs, the floorplan check with the used spares, the GDS layer comparison with 2.0,
+the shift and reset simulations of the ECO netlist, the routing layers, the clock report, the
+fill-as-ground timing and the equivalence with the patched RTL. `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv` for both levels. The BIST read back through the TAP on the final netlist is the bench's
 `test=bist` run, which the sign-off's `gatesim` check runs on the final netlist.
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
