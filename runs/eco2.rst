@@ -489,13 +489,15 @@ own checks of the ECO layout, run on the same files:
 What failed or was not run
 ==========================
 
-- ``record`` fails until a whole run with ``--record`` writes the ECO's row; the release run from a
-  clean checkout, the release configuration run, the 2.1 views and their check have not been run.
+- The release run from a clean checkout and the release configuration run have not been made. The
+  2.1 views and their check (16 of 16) were made from the first trial run only.
 - ``make eco2-fill-timing-check`` (timing with the density fill as grounded metal) has not been run
   on the ECO layout.
 - The 2.1 bench was first written on the 2.0 bench of commit 64bb17a, and the trial sign-off above
   ran with it. The patch was then cut again on the final 2.0 bench (commit 58d25cf), where it passes
-  the bench (13 of 13) and the probe runs (8 of 8), and its four faults fail as listed; the whole
-  sign-off has not been run again on it.
+  the bench (13 of 13) and the probe runs (8 of 8), and its four faults fail as listed. A second
+  whole sign-off with ``--record`` on the files of commit 58d25cf read SIGNOFF PASS (32 passed) and
+  wrote the ECO's row in ``runs/signoff.csv``; the 2.0 level, signed off beside it with the new 2.0
+  bench, read SIGNOFF PASS (31 passed).
 - The set in the very cycle of a clear is judged by the queue probe runs, not by the sign-off's
   bench, whose checks at the pins cannot tell it from a set one cycle later.

@@ -1,9 +1,9 @@
 name,figure,value
-kirkconnel,bench_bist_cycles,36925
-kirkconnel,bench_bist_end_ns,429060
-kirkconnel,bench_bist_start_ns,121369
-kirkconnel,bench_dense_end_ns,1.72718e+06
-kirkconnel,bench_dense_start_ns,160752
+kirkconnel,bench_bist_cycles,36918
+kirkconnel,bench_bist_end_ns,384545
+kirkconnel,bench_bist_start_ns,76916
+kirkconnel,bench_dense_end_ns,1.70723e+06
+kirkconnel,bench_dense_start_ns,145800
 kirkconnel,bench_dropped_frames,0
 kirkconnel,bench_trace_cycles,17808
 kirkconnel,cell_area_um2,938925
@@ -15,8 +15,29 @@ kirkconnel,hold_slack_ns,0.084899
 kirkconnel,max_delays_ns,84.333
 kirkconnel,multicycles,3
 kirkconnel,period_ns,8.333
-kirkconnel,power_mw,101.37
+kirkconnel,power_mw,101.34
 kirkconnel,setup_slack_ns,0.212978
 kirkconnel,synth_cells,34688
 kirkconnel,timed_endpoints,121670
 kirkconnel,wire_length_um,3.61291e+06
+kirkconnel_eco2,bench_bist_cycles,36929
+kirkconnel_eco2,bench_bist_end_ns,597635
+kirkconnel_eco2,bench_bist_start_ns,289916
+kirkconnel_eco2,bench_dense_end_ns,1.70723e+06
+kirkconnel_eco2,bench_dense_start_ns,145800
+kirkconnel_eco2,bench_dropped_frames,0
+kirkconnel_eco2,bench_trace_cycles,17808
+kirkconnel_eco2,cell_area_um2,938925
+kirkconnel_eco2,core_area_um2,3.77741e+06
+kirkconnel_eco2,die_area_um2,7.77395e+06
+kirkconnel_eco2,excepted_endpoints,38984
+kirkconnel_eco2,exceptions,28
+kirkconnel_eco2,hold_slack_ns,0.084922
+kirkconnel_eco2,max_delays_ns,84.333
+kirkconnel_eco2,multicycles,3
+kirkconnel_eco2,period_ns,8.333
+kirkconnel_eco2,power_mw,101.321
+kirkconnel_eco2,setup_slack_ns,0.212978
+kirkconnel_eco2,synth_cells,34674
+kirkconnel_eco2,timed_endpoints,121678
+kirkconnel_eco2,wire_length_um,3.61769e+06

@@ -11,8 +11,9 @@ This is revision 2.0: a new layout of every layer on the die of 1.0 and 1.1, wit
 spare cells for metal-only ECOs, decoupling cells in every free site of the core rows, and 1.1's
 function in the RTL (a write clears `DROP_COUNT` and `MAX_FRAME_CYCLES`; IDCODE 0x34B43001).
 
-Revision 2.1, a metal-only ECO on the routed 2.0 chip, is built and has passed a trial sign-off, but
-is not released yet (section Revision 2.1 below). It adds `STATUS[4]` (`queue_high`), `STATUS[5]`
+Revision 2.1, a metal-only ECO on the routed 2.0 chip, is built and reads SIGNOFF PASS in the working
+folder at commit 58d25cf's files, but is not released yet: no run from a clean checkout has been made
+(section Revision 2.1 below). It adds `STATUS[4]` (`queue_high`), `STATUS[5]`
 (reads 1) and IDCODE version 4 (0x44B43001) from 19 of the 2.0 spare cells, changing Via1 to Via3
 and Metal2 to Metal4 alone.
 
@@ -50,7 +51,8 @@ every review draw was rerun, and the bench was cut to 903,742 core cycles (10.4%
 dropping a check (commits d094d7c to 99c8801; run records: mutants in review draws, bench run time).
 The sign-off's function checks and `gatesim` (16 of 16 on the 2.0 netlists) pass with the new bench,
 and CI passed on a clean clone of f8db379 (10 of 10, 9 min 57 s). Its figures move the bench's BIST
-window, so the record of the 2.0 level is renewed by a whole sign-off with `--record`.
+window, so the 2.0 level was signed off again with `--record` on the files of commit 58d25cf in the
+working folder: SIGNOFF PASS, 31 passed, with the 2.0 layout rebuilt to its digest.
 
 | Target | Limit | 2.0 | Run |
 |---|---|---|---|
@@ -114,7 +116,7 @@ Its sign-off configuration is `signoff/kirkconnel_eco2.toml` (level `kirkconnel_
 
 | Item | State | Run |
 |---|---|---|
-| Sign-off of the ECO layout | 32 checks pass; `record` fails for want of the ECO's first recorded row | whole sign-off on the files of commit e8ddb2f, this working folder (not a clean checkout) |
+| Sign-off of the ECO layout | SIGNOFF PASS, 32 passed, its row written to `runs/signoff.csv` | whole sign-off with `--record` on the files of commit 58d25cf, working folder (not a clean checkout); a first run on e8ddb2f passed all but `record` |
 | Setup and hold, every mode and corner | +0.213 ns and +0.085 ns, as 2.0; paths through the changed nets +2.549 ns setup, +0.227 ns hold | sign-off `slack`; `make eco2-touched-timing` |
 | Frozen | no cell added, removed, resized or moved; base layers, pins, outline, clock tree and Via4 up unchanged; 50 nets rerouted (49 nets and the metal fill) against the goal of 50 | sign-off `frozen` and `goals` |
 | Base layers | digest equal to 2.0's | sign-off `rebuilt` |
@@ -123,10 +125,9 @@ Its sign-off configuration is `signoff/kirkconnel_eco2.toml` (level `kirkconnel_
 | The 2.1 bench | passes on the RTL and on both netlists; faults caught | sign-off `bench`, `gatesim`, `faults`; `make bench-queue-probe` |
 | Own checks of the ECO layout | floorplan with the used spares, scan shift, reset, routing layers, clock report pass | `make eco2-*` |
 
-Still open for 2.1: the release run from a clean checkout with `--record` at both levels, the
-release configuration run, the 2.1 hand-off views and their check, and the timing with the fill as
-grounded metal on the ECO layout. The 2.0 bench is being shortened and its unanswered mutants
-answered, after which the patch is cut again on the final bench.
+Still open for 2.1: `make signoff` from a clean checkout at both levels, the release configuration
+run, the 2.1 hand-off views and their check on that run (they were built once from the first trial
+run and passed 16 of 16), and the timing with the fill as grounded metal on the ECO layout.
 
 ## RTL freeze
 
