@@ -8,7 +8,6 @@ include tools/queue_probe.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/pads.mk
-include flow/eco2.mk
 
 SIGNOFF_CONFIG = signoff/kirkconnel.toml
 SIGNOFF_CORES ?= 8
@@ -42,7 +41,7 @@ floorplan-check: $(KIRKCONNEL)/place/kirkconnel.def
 floorplan-check-final: $(KIRKCONNEL)/final/kirkconnel.gds
 	python3 scripts/check_floorplan.py $(KIRKCONNEL)/final/kirkconnel.def --scan $(SCAN)/kirkconnel_scan.json
 
-ci: model-test bench eco2-bench bench-queue-probe place picture equivalence scan-sim signoff-early floorplan-check
+ci: model-test bench bench-queue-probe place picture equivalence scan-sim signoff-early floorplan-check
 
 # The whole sign-off with the kit's extra DRC rules, run once on a release GDS
 signoff-extra-rules: gds base-digest
@@ -72,20 +71,13 @@ runs/kirkconnel_placed.png: $(KIRKCONNEL)/place/kirkconnel.png
 
 OWN_SIGNOFF_CHECKS = floorplan-check floorplan-check-final scan-sim-final reset-x-final routing-layers-check clock-report fill-timing-check
 
-# Whole sign-off: the chip from the RTL to the GDS, then the own checks of the layout, and the same
-# for the ECO 2 layout of revision 2.1. Every step runs even when an earlier one fails, and the exit
-# status reports them all.
-signoff: gds final-picture base-digest eco2-layout
+# Whole sign-off: the chip from the RTL to the GDS, then the own checks of the layout. Every step runs
+# even when an earlier one fails, and the exit status reports them all.
+signoff: gds final-picture base-digest
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_kirkconnel.log 2>&1 || status=1; \
 	cat build/signoff_kirkconnel.log; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || { echo "own check $$check failed"; status=1; }; \
-	done; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_kirkconnel_eco2.log 2>&1 \
-		|| status=1; \
-	cat build/signoff_kirkconnel_eco2.log; \
-	for check in $(ECO2_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -28,7 +28,8 @@ module event_queue
   output logic        word_valid,
   input  logic        word_ready,
   output logic [63:0] word,
-  output logic        trailer_committed
+  output logic        trailer_committed,
+  output logic        queue_room_low
 );
 
   localparam int CODES_PER_WORD = 21;
@@ -303,6 +304,9 @@ module event_queue
       free_words <= free_words - reserved + 10'(read_pending[0]);
     end
   end
+
+  // fewer than 32 free words, less room than one largest record
+  assign queue_room_low = (free_words[9:5] == 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -61,6 +61,7 @@ module kirkconnel_core
   logic        fifo_overflow_toggle;
   logic        background_valid;
   logic        trailer_committed;
+  logic        queue_room_low;
   logic        frame_drop;
   logic [15:0] frame_cycles;
   logic [15:0] max_frame_cycles;
@@ -89,7 +90,8 @@ module kirkconnel_core
     .max_frame_cycles     (max_frame_cycles),
     .bist_done            (bist_done),
     .bist_pass            (bist_pass),
-    .max_frame_cycles_clear (max_frame_cycles_clear)
+    .max_frame_cycles_clear (max_frame_cycles_clear),
+    .queue_room_low       (queue_room_low)
   );
 
   // camera capture and pixel FIFO
@@ -398,7 +400,8 @@ module kirkconnel_core
     .word_valid        (word_valid),
     .word_ready        (word_ready),
     .word              (word),
-    .trailer_committed (trailer_committed)
+    .trailer_committed (trailer_committed),
+    .queue_room_low    (queue_room_low)
   );
 
   frame_timer u_frame_timer (

@@ -4,7 +4,8 @@
 // is a command byte {read, address[6:0]} and 16 data bits, MSB first. A write takes effect at the 24th
 // SCLK rising edge, so a transfer cut short by spi_cs_n writes nothing. After a reset we wait for
 // spi_cs_n high before we accept a transfer, so one already running when the reset ends is ignored.
-// From revision 1.1 on, a write of any value to DROP_COUNT or MAX_FRAME_CYCLES clears it.
+// From revision 1.1 on, a write of any value to DROP_COUNT or MAX_FRAME_CYCLES clears it. Revision 2.1
+// adds the sticky queue-high bit to STATUS and a bit that reads 1 to tell 2.1 from earlier parts.
 module spi_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,7 +26,8 @@ module spi_regs (
   input  logic [15:0] max_frame_cycles,
   input  logic        bist_done,
   input  logic [9:0]  bist_pass,
-  output logic        max_frame_cycles_clear
+  output logic        max_frame_cycles_clear,
+  input  logic        queue_room_low
 );
 
   // register addresses
@@ -159,6 +161,19 @@ module spi_regs (
     end
   end
 
+  // Sticky queue-high flag, write 1 to clear; a set wins over the clear
+  logic queue_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_high <= 1'b0;
+    end else if (queue_room_low) begin
+      queue_high <= 1'b1;
+    end else if (write_strobe && (command[6:0] == STATUS_ADDRESS) && write_value[4]) begin
+      queue_high <= 1'b0;
+    end
+  end
+
   // Counters. A drop in the cycle of a clear is counted after it, so the count reads 1.
   logic [15:0] frame_count;
   logic [15:0] drop_count;
@@ -189,7 +204,8 @@ module spi_regs (
       THRESHOLD_ADDRESS:        read_value = {8'd0, threshold};
       MIN_AREA_ADDRESS:         read_value = {1'b0, min_area};
       LINK_DISTANCE_ADDRESS:    read_value = {8'd0, link_distance};
-      STATUS_ADDRESS:           read_value = {12'd0, background_valid, &bist_pass, bist_done, fifo_overflow};
+      STATUS_ADDRESS:           read_value = {10'd0, 1'b1, queue_high, background_valid, &bist_pass, bist_done,
+                                                  fifo_overflow};
       FRAME_COUNT_ADDRESS:      read_value = frame_count;
       DROP_COUNT_ADDRESS:       read_value = drop_count;
       FRAME_CYCLES_ADDRESS:     read_value = frame_cycles;

@@ -37,8 +37,8 @@ module tap (
   localparam logic [3:0] BIST_STATUS = 4'h9;
   localparam logic [3:0] IR_CAPTURE  = 4'b0001;
 
-  // version 3 in revision 2.0 (version 1 in 1.0, 2 in 1.1)
-  localparam logic [31:0] IDCODE_VALUE = 32'h34B4_3001;
+  // version 4 in revision 2.1 (version 1 in 1.0, 2 in 1.1, 3 in 2.0)
+  localparam logic [31:0] IDCODE_VALUE = 32'h44B4_3001;
 
   // controller
   state_t state;

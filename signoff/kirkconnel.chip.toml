@@ -118,6 +118,15 @@ fails = "bench:run/test=bist,case=small_frames"
 patch = "tests/faults/drop_count_clear_ignored.patch"
 fails = "bench"
 
+# STATUS[4] never set, and its clear ignored
+[[fault]]
+patch = "tests/faults/eco2_queue_high_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_queue_high_clear_ignored.patch"
+fails = "bench"
+
 # The own checks of the routed chip, run as make runs them. Each fault's build damages the built file
 # itself in the project copy, because the clean run reads the same path.
 [[fault]]
