@@ -8,9 +8,8 @@ QUEUE_PROBE_BUILD = poppy verilate --binary --timing -j $(QUEUE_PROBE_JOBS) -Wno
 	--top-module kirkconnel_tb --Mdir $(QUEUE_PROBE_DIR)/build -o bench
 QUEUE_PROBE_RUN = $(QUEUE_PROBE_DIR)/build/bench +verilator+seed+1
 QUEUE_PROBE_ONLY ?=
-QUEUE_PROBE_DESIGN = build/eco2/design.json
+QUEUE_PROBE_DESIGN = design.json
 
-# The probe serves the 2.1 bench on the patched copy
 .PHONY: bench-queue-probe
 bench-queue-probe: $(QUEUE_PROBE_DESIGN)
 	python3 scripts/queue_probe_bench.py --work $(QUEUE_PROBE_DIR) --build "$(QUEUE_PROBE_BUILD)" \
