@@ -262,7 +262,9 @@ and the constraints of each mode hold them at every sign-off corner.
      - setup +6.884 ns (``cam_data[10]``, slow corner), hold +1.236 ns (``cam_dval``, fast corner)
    * - ``host_data``, ``host_valid``
      - ``host_clk`` rising
-     - valid 7.5 ns after the edge at most, and held until the next rising edge (0 ns hold)
+     - valid 9.17 ns after the edge at most, leaving 7.5 ns before the next rising edge for the
+       host's setup and the board (output delay 7.5 ns), and held until the next rising edge (0 ns
+       hold)
      - output setup +2.856 ns (``host_data[4]``, slow corner), output hold +0.658 ns
        (``host_data[15]``, fast corner)
    * - ``tap_tms``, ``tap_tdi``
@@ -271,7 +273,7 @@ and the constraints of each mode hold them at every sign-off corner.
      - setup +27.105 ns (``tap_tms``, slow corner), hold +0.176 ns (``tap_tdi``, fast corner)
    * - ``tap_tdo``
      - ``tap_tck`` falling
-     - valid 5 ns after the falling edge at most (20 ns after the rising edge)
+     - valid 5 ns after the falling edge at most (20 ns before the next rising edge)
      - +0.213 ns setup, the chip's worst path
    * - tester inputs in scan (``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``, ``scan_en``,
        ``test_mode``)
@@ -305,7 +307,9 @@ edge are not covered, and the camera and TAP budgets assume edges at least as fa
 The SPI pins pass through two-flop synchronizers on ``core_clk``, so their timing is set by the
 oversampling and not by a constraint. Reading the RTL and the constraints gives the following.
 ``spi_mosi`` must be stable from one ``core_clk`` cycle before to two cycles after each rising
-``spi_sclk`` edge, which a mode 0 master meets by changing it on the falling edge. ``spi_miso``
+``spi_sclk`` edge, which a mode 0 master meets by changing it on the falling edge. ``spi_cs_n``
+must fall at least one ``core_clk`` cycle before the first rising ``spi_sclk`` edge and rise at
+least two cycles after the last one. ``spi_miso``
 changes two to three ``core_clk`` cycles after the falling ``spi_sclk`` edge, plus at most 8.333 ns
 of output path and about 2.5 ns of clock insertion delay at the slow corner, so it is valid about 36
 ns after the falling edge. At 10 MHz that leaves the master about 14 ns for its own setup and the

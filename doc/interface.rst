@@ -104,7 +104,8 @@ Pin timing
        than 7 ns after the edge
    * - ``host_data``, ``host_valid``
      - ``host_clk`` rising, at the pins
-     - output delay 7.5 ns: the host has the rest of the 16.67 ns period for setup
+     - output delay 7.5 ns: data valid at most 9.17 ns after the edge, and the 7.5 ns before the
+       next rising edge are the host's for setup and board
    * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
      - ``tap_tck``
      - 20 ns
