@@ -336,7 +336,9 @@ record formats are in the interface specification, sections SPI registers and Re
 #. Check the SPI port (mode 0, at most 10 MHz) by reading ``ID`` and the reset values of the
    settings.
 #. Write ``THRESHOLD``, ``MIN_AREA`` and ``LINK_DISTANCE`` if the reset values do not suit the
-   optics. A write takes effect at the next frame. ``CTRL.enable`` is 1 after reset.
+   optics. A write of ``THRESHOLD`` takes effect at the next frame, and one of ``MIN_AREA`` or
+   ``LINK_DISTANCE`` at every frame that the tracer or the linker has not reached yet.
+   ``CTRL.enable`` is 1 after reset.
 #. Raise ``host_ready`` and start the camera. The first frame after any reset or BIST only loads
    the background, so its only record is a trailer with no objects, and ``STATUS`` bit 3 sets.
 #. From the second frame on, objects give records. ``FRAME_COUNT`` counts trailers, and

@@ -273,8 +273,8 @@ when the 24th bit is taken; a transfer ended early writes nothing. ``spi_cs_n`` 
 least 4 ``core_clk`` cycles between transfers. While ``rst_n`` is low, transfers are ignored.
 
 After ``rst_n`` rises, each port needs a few cycles before its logic leaves reset, because every
-domain releases its reset through a two-flop synchronizer. A transfer that starts earlier is ignored
-whole, never taken in part:
+domain releases its reset through a two-flop synchronizer. A transfer that starts earlier may be
+ignored, and is never taken in part:
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +285,12 @@ whole, never taken in part:
      - ``spi_cs_n`` falling 3 ``core_clk`` cycles or more after ``rst_n`` rises
    * - camera
      - ``cam_fval`` rising 4 ``core_clk`` and 3 ``cam_clk`` cycles or more after ``rst_n`` rises, or
-       after ``CTRL.camera_reset`` is cleared
+       after the write that clears ``CTRL.camera_reset`` takes effect; both counts run from that point
    * - TAP
      - the first rising ``tap_tck`` edge after ``tap_trst_n`` rises
+   * - BIST start
+     - the rising ``tap_tck`` edge that ends Update-DR of ``BIST_START``, 3 ``core_clk`` cycles or more
+       after ``rst_n`` rises; one while ``rst_n`` is low is ignored
 
 .. list-table::
    :header-rows: 1
@@ -385,14 +388,16 @@ whole, never taken in part:
      - RO
      - 0x0000
      - [9:0] pass bits of ``bg0``, ``bg1``, ``bg2``, ``bg3``, ``mask0``, ``mask1``, ``contour0``,
-       ``contour1``, ``deque``, ``event``; [15] done
+       ``contour1``, ``deque``, ``event``; [15] done; reads 0 until the BIST is done
      - 1.0, 1.1, 2.0, 2.1
 
-Other addresses read 0 and ignore writes. A frame uses the settings in force when it starts:
-``THRESHOLD`` and ``enable`` at its first pixel, ``MIN_AREA`` when the tracer takes its mask, and
-``LINK_DISTANCE`` at its first object. A write during a frame therefore takes effect at the next frame,
-and the order of a write and a frame start in the same cycle is free. Frames that arrive while
-``enable`` is 0 are ignored and not counted as dropped.
+Other addresses read 0 and ignore writes. Bits outside the fields read 0 and ignore writes. A frame
+samples each setting once: ``THRESHOLD`` and ``enable`` at its first pixel, ``MIN_AREA`` when the
+tracer takes its mask, and ``LINK_DISTANCE`` at its first object. A write of ``THRESHOLD`` or
+``enable`` during a frame takes effect at the next frame; ``MIN_AREA`` and ``LINK_DISTANCE`` apply to
+every frame that the tracer or the linker has not reached yet. The order of a write and a frame start
+in the same cycle is free. Frames that arrive while ``enable`` is 0 are ignored and not counted as
+dropped.
 
 Queue-high flag
 ---------------
@@ -402,7 +407,9 @@ any frame was lost. It is set at every ``core_clk`` edge at which the event queu
 of its 512 words free, counting the words reserved for a record being written as used. That is less
 room than the largest record (28 words) with a small margin, so ordinary flow control never reaches
 it: the densest frame queues 309 words, and a host that takes words only in the first 25 us of each
-250 us frame leaves the bit at 0. A write to ``STATUS`` with bit 4 set clears it, and a set in the
+250 us frame leaves the bit at 0. Words already read from the queue for the host port count as
+free: at most two waiting to be sent and the one being sent.
+A write to ``STATUS`` with bit 4 set clears it, and a set in the
 same cycle wins, as for bit 0. ``rst_n`` clears it, while a BIST and ``CTRL.camera_reset`` leave it as
 it is. A BIST resets the queue, so the bit is not set while the data path is held.
 
@@ -439,8 +446,9 @@ an update of the same register fall in the same cycle, the clear goes first:
 ``MAX_FRAME_CYCLES`` takes each new ``FRAME_CYCLES`` one cycle after ``FRAME_CYCLES`` is loaded, which
 is the first cycle in which a read returns it. A trailer queued in the clear's cycle, or in the cycle
 before it, therefore sets the maximum after the clear, and one queued earlier is cleared with it. The
-counters keep their reset behaviour: ``rst_n`` clears both, and the data-path reset of a BIST clears
-``MAX_FRAME_CYCLES``.
+counters keep their reset behaviour: ``rst_n`` clears both. The data-path reset of a BIST clears
+``FRAME_CYCLES``, ``MAX_FRAME_CYCLES`` and ``STATUS[3]`` and keeps ``FRAME_COUNT`` and
+``DROP_COUNT``.
 
 TAP
 ===
@@ -473,7 +481,8 @@ IDCODE. The chip has no boundary-scan register.
 Data shift out least significant bit first. A BIST takes about 36,900 ``core_clk`` cycles, at most
 40,000. The chip holds its data path in reset from the start of a BIST until the next ``rst_n``, so a
 test sequence is: start the BIST, poll ``BIST_STATUS`` until done, read the pass bits, then pulse
-``rst_n``. A second ``BIST_START`` while a BIST runs is ignored. ``tap_trst_n`` does not stop a BIST, and
+``rst_n``. Until the next ``rst_n`` a further ``BIST_START`` is ignored, during a BIST or after it.
+``tap_trst_n`` does not stop a BIST, and
 the results stay readable until ``rst_n``.
 
 Requests that meet
