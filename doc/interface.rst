@@ -250,13 +250,14 @@ Freeman directions with ``y`` growing downwards: 0 east, 1 north-east, 2 north, 
    * - 41
      - overflow: the object table was full and an object was left untraced
    * - 40:33
-     - frames dropped since the previous trailer, saturating at 255
+     - frames dropped between the previous processed frame and this one, saturating at 255
    * - 32:0
      - 0
 
 Frame numbers count every frame start after reset, from 0, including dropped frames and frames
-ignored while ``enable`` is 0. The first frame
-after a reset or a BIST only loads the background, so its only record is its trailer with no objects.
+ignored while ``enable`` is 0. Frames sent while ``camera_reset`` is set are not numbered. The first
+frame processed after a reset or a BIST only loads the background, so its only record is its trailer
+with no objects.
 
 The area, centroid and hull are taken over the object with its holes filled row by row. Objects
 smaller than ``MIN_AREA`` pixels are left out and do not count. An object lying between another
