@@ -247,7 +247,8 @@ are named by their plusargs (for example ``test=shapes``), model cases by their 
        pulse with data changing at the host's edge.
      - serious
      - ``host_if`` is reset synchronously from a synchronizer without asynchronous clear, stops
-       ``host_clk`` only after a full high phase, and changes data only at rising ``host_clk`` edges.
+       ``host_clk`` only after a full high phase, and changes data only at rising ``host_clk`` edges
+       outside a reset.
      - assertions at the host pins in every bench run; bench ``test=resets``
    * - S5
      - A one-pixel tail or a one-row streak defeats the deque start: the tail's end is lost (hull area

@@ -474,8 +474,9 @@ Memory BIST
 
 The BIST runs at speed, so the tester supplies ``core_clk`` at 120 MHz, holds ``test_mode`` and
 ``scan_en`` low, and releases ``rst_n`` before it starts. It is started and read through the TAP
-with ``tap_tck`` at up to 20 MHz. Data shift least significant bit first, and the 4-bit instruction
-codes are those of the interface specification's section TAP.
+with ``tap_tck`` at up to 20 MHz. The start reaches the core only while ``core_clk`` runs faster than
+``tap_tck``, six times faster at these clocks. Data shift least significant bit first, and the 4-bit
+instruction codes are those of the interface specification's section TAP.
 
 .. list-table:: BIST through the TAP
    :header-rows: 1

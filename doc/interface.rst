@@ -128,8 +128,8 @@ left to right.
 The length of the first line sets the region width ``W`` (at most 256 pixels), and the number of lines
 sets ``H`` (at most 64). Pixels past column 255 and lines past the 64th are ignored. Every line should
 have ``W`` pixels; a shorter one is padded with background. The padding takes one pixel clock for each
-missing group of eight pixels, so ``cam_lval`` must then stay low for at least that many ``cam_clk``
-cycles before the next line starts.
+missing group of eight pixels (a partly missing group counts), so ``cam_lval`` must then stay low for
+at least that many ``cam_clk`` cycles before the next line starts.
 
 At 60 MHz a full 256 x 64 frame takes 8,192 pixel clocks. Frames may follow each other at up to 4,000
 frames per second, that is one frame start every 250 us. The camera port never back-pressures the
@@ -153,7 +153,8 @@ and one more) can follow, so the host must have room for two words when it lower
 
 After any reset of the chip, and when a BIST starts, ``host_clk`` stops low after a complete high phase,
 and ``host_valid`` is low at every later rising edge until at least four ``host_clk`` cycles after the
-reset ends. A host that sees ``host_valid`` fall after one, two or three transfers of a word therefore
+reset ends. ``host_clk`` runs again within five ``core_clk`` cycles after ``rst_n`` rises.
+A host that sees ``host_valid`` fall after one, two or three transfers of a word therefore
 drops that partial word and waits for a word with bit 63 set, the start of a record.
 
 Records

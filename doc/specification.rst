@@ -110,7 +110,8 @@ background unchanged and writes an empty mask. The threshold is sampled at the s
 
 The region width ``W`` is the length of the first line, at most 256 pixels, and ``H`` is the number of
 lines, at most 64. Pixels past column 255 and lines past the 64th are ignored. A line shorter than
-``W`` is padded with background. The mask is stored as 8 x 8 pixel tiles, one tile per 64-bit word at
+``W`` is padded with background. The background outside ``W`` x ``H`` is left as it is.
+The mask is stored as 8 x 8 pixel tiles, one tile per 64-bit word at
 address ``(y/8) * 32 + x/8``, with pixel ``(x, y)`` in bit ``(y mod 8) * 8 + (x mod 8)``. The front end
 writes one tile row of eight pixels per write with a bit mask, one write every four cycles.
 
@@ -247,7 +248,8 @@ Linker and records
 The linker keeps the centroids and track numbers of the previous frame's objects. Each new object,
 in index order, takes the nearest previous entry not yet claimed in this frame, if its squared
 distance in 1/16 pixel is at most ``(16 * LINK_DISTANCE)^2``. Ties go to the lowest entry. An object
-with no such entry starts a new track, numbered from a counter that wraps at 256. At the trailer the
+with no such entry starts a new track, numbered from a counter that starts at 0 after a reset or a
+BIST and wraps at 256. At the trailer the
 current objects become the previous frame's table. ``LINK_DISTANCE`` is sampled at the first token of
 each frame.
 
@@ -357,7 +359,9 @@ two-cycle multicycle against ``host_clk``, and the testbench asserts that the ho
 other edge: it samples them at every falling ``core_clk`` edge, where a change needs a ``host_clk`` rise,
 and just before every rising edge, where they must still hold their value from the falling edge before.
 A change that returned within half a period would pass unseen; in the zero-delay simulation it would
-need two events between two ``core_clk`` edges, which the bench never makes.
+need two events between two ``core_clk`` edges, which the bench never makes. In a reset they may also
+change at an edge at which ``host_clk`` falls or stays low, and ``host_clk`` then stays low for at
+least one more cycle.
 
 Every crossing between the clocks goes through a two-flop synchronizer, a Gray-coded FIFO pointer or a
 toggle handshake:
@@ -380,7 +384,8 @@ toggle handshake:
    * - ``tap_tck``
      - ``core_clk``
      - BIST start
-     - toggle through a synchronizer
+     - pulse of one ``tap_tck`` cycle through a synchronizer, seen only while ``core_clk`` runs faster
+       than ``tap_tck`` (six times at the rated clocks)
    * - ``core_clk``
      - ``tap_tck``
      - BIST done and running, pass bits
@@ -412,8 +417,10 @@ synchronizer in each domain. ``tap_trst_n`` resets the TAP alone. The ``camera_r
      - The TAP goes to Test-Logic-Reset with IDCODE selected. A running BIST and the data path go on.
    * - ``camera_reset``
      - ``cam_if`` and both sides of the FIFO are held in reset. The frame in flight is dropped and
-       counted, its mask buffer is freed, and the background is kept. Frames sent during the reset
-       are ignored. The first frame after the release is processed normally.
+       counted, its mask buffer is freed, and the background keeps the updates from the pixels that
+       the front end took before the reset; a load frame that it cuts leaves the background
+       unloaded, so the next frame loads it. Frames sent during the reset are ignored. The first
+       frame after the release is processed normally.
    * - BIST start
      - Holds every unit from the FIFO's read side to ``host_if`` in reset until the next ``rst_n``.
        ``host_valid`` falls between transfers at a ``host_clk`` low phase, so the host sees no runt
