@@ -107,17 +107,20 @@ module kirkconnel_tb;
     end
   end
 
-  // A frame that must start at a given core_clk edge holds cam_clk low until camera_rise_ns
+  // A frame that must start at a given core_clk edge holds cam_clk low until camera_rise_ns. Only the
+  // overflow test moves camera_period_ns off CAM_PERIOD_NS.
   real camera_rise_ns;
+  real camera_period_ns;
 
   initial begin
     cam_clk = 1'b0;
     camera_rise_ns = 0.0;
+    camera_period_ns = CAM_PERIOD_NS;
     #3.1;
     forever begin
-      #(CAM_PERIOD_NS / 2.0);
+      #(camera_period_ns / 2.0);
       cam_clk = 1'b1;
-      #(CAM_PERIOD_NS / 2.0);
+      #(camera_period_ns / 2.0);
       cam_clk = 1'b0;
       if (camera_rise_ns > $realtime + CAM_PERIOD_NS / 2.0) begin
         #(camera_rise_ns - $realtime - CAM_PERIOD_NS / 2.0);
@@ -1873,6 +1876,80 @@ module kirkconnel_tb;
     host_compare_on = 1'b1;
     $display("INFO %0d host words before the BIST matched the model", received);
     run_case(case_argument, -1);
+    check_overflow_holds();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // FIFO overflow flag through the resets of the pixel domain
+
+  // One line of pairs with the camera at three times its rated clock, faster than the front end's one
+  // word a core cycle, so the FIFO overflows whatever the front end's line handling. The pair count makes
+  // the number of dropped words odd on this front end, which leaves the overflow toggle at 1. The camera
+  // is back at its rated clock before cam_fval falls, so the end-of-frame word gets in.
+  localparam int OVERFLOW_PAIRS = 128;
+
+  task automatic send_overflow_frame();
+    camera_frame = MAX_FRAMES;
+    camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+    camera_period_ns = CAM_PERIOD_NS / 3.0;
+    for (int pair = 0; pair < OVERFLOW_PAIRS; pair++) begin
+      camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
+    end
+    camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+    camera_period_ns = CAM_PERIOD_NS;
+    repeat (8) camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    camera_cycle(1'b0, 1'b0, 1'b0, 16'h0000);
+    frames_since_reset = frames_since_reset + 1;
+    camera_frame = -1;
+  endtask
+
+  task automatic overflow_then_clear(input string what);
+    logic [15:0] status;
+    send_overflow_frame();
+    repeat (200) @(posedge core_clk);
+    spi_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      report_error($sformatf("STATUS 0x%04h after the overflow frame before %s: bit 0 not set", status, what));
+    end
+    spi_write(REG_STATUS, 16'h0001);
+    spi_read(REG_STATUS, status);
+    if (status[0] !== 1'b0) begin
+      report_error($sformatf("STATUS 0x%04h after writing 0x0001 before %s: bit 0 not cleared", status, what));
+    end
+  endtask
+
+  // Both resets clear the pixel domain and keep the registers, so bit 0 must stay clear through them
+  task automatic check_overflow_holds();
+    logic [15:0] status;
+    logic [11:0] bist_status;
+    realtime     done_capture;
+    realtime     previous_capture;
+
+    set_watchdog(80000.0);
+    host_compare_on = 1'b0;
+
+    overflow_then_clear("camera_reset");
+    spi_write(REG_CTRL, 16'h0003);
+    repeat (40) @(posedge core_clk);
+    spi_write(REG_CTRL, 16'h0001);
+    repeat (40) @(posedge core_clk);
+    spi_read(REG_STATUS, status);
+    $display("INFO STATUS 0x%04h after an overflow, its clear and camera_reset", status);
+    if (status[0] !== 1'b0) begin
+      report_error($sformatf("STATUS 0x%04h after camera_reset: a FIFO overflow seen with the camera idle", status));
+    end
+
+    overflow_then_clear("the BIST");
+    tap_ir(IR_BIST_START);
+    tap_bist_start();
+    tap_ir(IR_BIST_STATUS);
+    tap_poll_bist_done(40000.0, done_capture, previous_capture);
+    tap_bist_status(bist_status);
+    check_equal(bist_status, 12'hFFD, "BIST_STATUS at the end of a BIST after a FIFO overflow");
+    spi_read(REG_STATUS, status);
+    $display("INFO STATUS 0x%04h after an overflow, its clear and a passing BIST", status);
+    check_equal(status, STATUS_REVISION | 16'h0006, "STATUS after an overflow, its clear and a passing BIST");
   endtask
 
   // ---------------------------------------------------------------------------------------------
