@@ -83,6 +83,7 @@ module kirkconnel_core
     .min_area             (min_area),
     .link_distance        (link_distance),
     .fifo_overflow_toggle (fifo_overflow_toggle),
+    .fifo_overflow_rst_n  (fifo_read_rst_n),
     .background_valid     (background_valid),
     .trailer_committed    (trailer_committed),
     .frame_drop           (frame_drop),

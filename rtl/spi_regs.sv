@@ -19,6 +19,7 @@ module spi_regs (
   output logic [14:0] min_area,
   output logic [7:0]  link_distance,
   input  logic        fifo_overflow_toggle,
+  input  logic        fifo_overflow_rst_n,
   input  logic        background_valid,
   input  logic        trailer_committed,
   input  logic        frame_drop,
@@ -61,12 +62,13 @@ module spi_regs (
     .q     ({sclk, cs_n, mosi})
   );
 
+  // The FIFO's resets clear the toggle, so its receiving end is reset with the FIFO's read side
   synchronizer #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_overflow_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (fifo_overflow_rst_n),
     .d     (fifo_overflow_toggle),
     .q     (overflow_toggle)
   );
@@ -143,16 +145,21 @@ module spi_regs (
     end
   end
 
-  // Sticky FIFO overflow, write 1 to clear; a new overflow wins over the clear. The camera reset
-  // also clears the FIFO's toggle, so changes are ignored while that reset is set.
-  assign overflow_seen = (overflow_toggle != overflow_toggle_last) && !camera_reset;
+  // Sticky FIFO overflow, write 1 to clear; a new overflow wins over the clear
+  assign overflow_seen = overflow_toggle != overflow_toggle_last;
+
+  always_ff @(posedge clk or negedge fifo_overflow_rst_n) begin
+    if (!fifo_overflow_rst_n) begin
+      overflow_toggle_last <= 1'b0;
+    end else begin
+      overflow_toggle_last <= overflow_toggle;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overflow_toggle_last <= 1'b0;
-      fifo_overflow        <= 1'b0;
+      fifo_overflow <= 1'b0;
     end else begin
-      overflow_toggle_last <= overflow_toggle;
       if (overflow_seen) begin
         fifo_overflow <= 1'b1;
       end else if (write_strobe && (command[6:0] == STATUS_ADDRESS) && write_value[0]) begin
