@@ -415,9 +415,14 @@ synchronizer in each domain. ``tap_trst_n`` resets the TAP alone. The ``camera_r
        counted, its mask buffer is freed, and the background is kept. Frames sent during the reset
        are ignored. The first frame after the release is processed normally.
    * - BIST start
-     - Holds every unit from the FIFO's read side to ``host_if`` in reset until the next ``rst_n``.
+     - Holds ``cam_if``, both sides of the FIFO and every unit up to ``host_if`` in reset until the
+       next ``rst_n``.
        ``host_valid`` falls between transfers at a ``host_clk`` low phase, so the host sees no runt
        pulse and drops the partial word.
+
+Neither ``camera_reset`` nor a BIST sets ``STATUS[0]``. Both return the FIFO's overflow toggle to 0,
+so the toggle's synchronizer in ``spi_regs`` and the register that detects its changes are reset with
+the FIFO's read side. A change that reaches ``spi_regs`` is then always a word dropped at a full FIFO.
 
 The host interface is reset synchronously from a reset synchronizer without asynchronous clear, so
 that an asynchronous ``rst_n`` edge can neither cut a ``host_clk`` pulse short nor change
