@@ -507,7 +507,8 @@ instruction codes are those of the interface specification's section TAP.
 A tester may also wait 40,000 ``core_clk`` cycles and read once. A failing macro shows as a 0 in its
 pass bit, ``BIST_STATUS`` bit 2 for ``bg0`` up to bit 11 for ``event``, in the order of the
 interface specification's ``BIST_RESULT`` register. Over SPI, ``BIST_RESULT`` reads 0x83FF and
-``STATUS`` 0x0006 after a passing BIST, and ``STATUS`` reads 0x0000 while it runs. A second
+``STATUS`` 0x0026 after a passing BIST, and ``STATUS`` reads 0x0020 while it runs (0x0006 and 0x0000
+before revision 2.1, which has ``STATUS[5]``). A second
 ``BIST_START`` during a BIST is ignored, and ``tap_trst_n`` does not stop it. The data path stays
 held until ``rst_n``, after which the first frame only loads the background.
 
