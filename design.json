@@ -83,7 +83,8 @@
       "+test=host_stall +case=stall",
       "+test=shapes +cases=geometry +frame_period=16384",
       "+test=shapes +cases=specks_long +frame_period=16384",
-      "+test=shapes +cases=ragged_blobs +frame_period=16384"
+      "+test=shapes +cases=ragged_blobs +frame_period=16384",
+      "+test=lines +case=narrow_lines +gap_frames=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2963,6 +2963,57 @@ module kirkconnel_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // lines: every line followed by one blank cycle, the least the camera port allows, so that lines of one
+  // pair come every four core cycles. The last gap_frames frames also have cam_dval gaps. STATUS[0] is read
+  // after each frame's trailer, and the host words are compared as they come.
+  task automatic run_lines();
+    int          gap_frames;
+    int          pairs;
+    longint      limit;
+    string       style;
+    logic [15:0] status;
+
+    gap_frames = 0;
+    void'($value$plusargs("gap_frames=%d", gap_frames));
+    load_case(case_argument);
+    set_watchdog(case_cycles() + 200000.0);
+    write_case_settings();
+    expect_case(0, 0);
+
+    for (int k = 0; k < case_frames; k++) begin
+      style = (k >= case_frames - gap_frames) ? "one blank cycle and dval gaps" : "one blank cycle";
+      camera_style(1, 1, 1, (k >= case_frames - gap_frames) ? 25 : 0);
+      if (k > 0) begin
+        wait_frame_slot(k);
+      end
+      send_frame(k);
+
+      limit = core_cycle + 30000;
+      while (last_trailer_number < k && core_cycle < limit) begin
+        @(posedge core_clk);
+      end
+      pairs = int'(frame_memory[frame_offset[k]][7:0]);
+      spi_read(REG_STATUS, status);
+      $display("INFO frame %0d: W %0d, %0d lines, %s, last trailer %0d, STATUS 0x%04h", k, 2 * pairs,
+               frame_memory[frame_offset[k]][14:8], style, last_trailer_number, status);
+      if (last_trailer_number != k) begin
+        report_error($sformatf("frame %0d of W %0d: last trailer is of frame %0d", k, 2 * pairs, last_trailer_number));
+      end
+      if (status[0] !== 1'b0) begin
+        report_error($sformatf("frame %0d of W %0d: STATUS 0x%04h, the pixel FIFO overflowed", k, 2 * pairs, status));
+      end
+      if (expected_queue.size() != case_expected_count - frame_last_word[k]) begin
+        report_error($sformatf("frame %0d of W %0d: %0d host words still expected, %0d due", k, 2 * pairs,
+                               expected_queue.size(), case_expected_count - frame_last_word[k]));
+      end
+    end
+
+    wait_for_expected(100000, 400, {"case ", case_argument});
+    check_counters(case_frames, 0, {"case ", case_argument});
+    check_equal(trailers_received, case_frames, {"case ", case_argument, " trailers"});
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     int seed;
     monitor_armed = 1'b0;
@@ -3020,6 +3071,7 @@ module kirkconnel_tb;
       "settings":      run_settings();
       "host_stall":    run_host_stall();
       "shapes":        run_shapes();
+      "lines":         run_lines();
       default:         report_error({"unknown test ", test_name});
     endcase
 
