@@ -96,11 +96,19 @@ The camera interface registers ``cam_data``, ``cam_fval``, ``cam_lval`` and ``ca
 the left pixel. Each pair goes into the FIFO with a two-bit kind: a plain pair, the first pair of a
 line, the first pair of a frame, or an end-of-frame word written when ``cam_fval`` falls.
 
-The front end reads one FIFO word a core cycle at most, so it drains the FIFO faster than a 60 MHz
-camera fills it. Each group of eight pixels of a line shares one background word, eight pixels wide.
-Image row ``y`` lives in ``bg[y/16]`` at address ``(y mod 16) * 32 + x/8``. The front end reads the
-word when the group starts and writes it back once all four pairs are in, so each macro sees at most
+Each group of eight pixels of a line shares one background word, eight pixels wide. Image row ``y``
+lives in ``bg[y/16]`` at address ``(y mod 16) * 32 + x/8``. The front end reads the word when the group
+starts and writes it back once all four pairs are in or the line has ended, so each macro sees at most
 two accesses in four cycles.
+
+The front end reads at most one FIFO word a core cycle and starts a group at most every four core
+cycles, in the cycle in which the group before is computed. A line that ends inside a group closes that
+group where it stands, and the next line's first pair is taken as soon as the group is computed. A line
+of ``P`` pairs therefore takes the front end ``4 * ceil(P/4)`` core cycles. The camera needs at least
+``P + 1`` cycles of ``cam_clk`` for the same line, its pairs and one cycle of ``cam_lval`` low, which is
+``2 * (P + 1)`` core cycles at 60 MHz. That is never less than the front end's time, so the FIFO does
+not fill for any line length. The two are equal only for lines of one pair (``W`` = 2), at four core cycles a line, and the
+margin grows with the line, for example 2 cycles a line at ``W`` = 4 and 6 at ``W`` = 8.
 
 For a pixel ``p`` and its background ``b``, the mask bit is ``|p - b| > threshold`` and the new
 background is ``b + 1`` if ``p > b``, ``b - 1`` if ``p < b``, and ``b`` otherwise. This is the usual

@@ -3,6 +3,9 @@
 // read when its first pair arrives and is back by the time its last pair is
 // in, so a group is computed in the cycle after its last pair and written
 // back one or two cycles later, and the FIFO is read at one word a cycle.
+// A line that ends inside a group closes the group where it stands, and the
+// next line's first word is taken in the cycle that computes it, so a line
+// costs four cycles for each group it touches and no more.
 // Each group's tile row goes to the mask buffer claimed at frame start, and
 // a short line is padded up to the first line's width by a background job
 // that uses the mask port between group writes.
@@ -50,7 +53,6 @@ module frontend (
     IDLE   = 3'd0,
     SKIP   = 3'd1,
     RUN    = 3'd2,
-    CLOSE  = 3'd3,
     FINISH = 3'd4,
     ABORT  = 3'd5,
     SETTLE = 3'd6
@@ -181,16 +183,19 @@ module frontend (
   logic       partial;
   logic [5:0] line_groups;
   logic       pad_needed;
+  logic       pad_busy;
   logic       first_line;
 
   assign first_line  = lines == 7'd1;
   assign partial     = line_open & (pair[1:0] != 2'd0);
   assign line_groups = pair[7:2] + {5'd0, partial};
   assign pad_needed  = line_open & ~first_line & (pair < pad_limit);
+  assign pad_busy    = pad_needed & pad_active;
 
   // group flow
   logic compute;
   logic stall;
+  logic close_group;
   logic start_frame;
   logic pixel_word;
   logic read_now;
@@ -202,6 +207,10 @@ module frontend (
 
   assign compute = gather_complete & background_ready & ~result_pending;
   assign stall   = gather_complete & ~compute;
+
+  // A line end waits for the last line's padding before it closes its group
+  assign close_group = state == RUN & ~stall & partial &
+                       (head_frame | camera_reset_seen | ((head_line | head_end) & ~pad_busy));
 
   always_comb begin
     pop         = 1'b0;
@@ -226,13 +235,13 @@ module frontend (
             if (head_pair) begin
               pop        = 1'b1;
               pixel_word = line_open & ~pair[7];
-            end else if (head_line && !partial && !(pad_needed && pad_active)) begin
+            end else if (head_line && !partial && !pad_busy) begin
               pop        = 1'b1;
               pixel_word = ~lines[6];
               word_slot  = 2'd0;
               word_row   = lines[5:0];
               word_group = 5'd0;
-            end else if (head_end && !partial && !(pad_needed && pad_active)) begin
+            end else if (head_end && !partial && !pad_busy) begin
               pop = 1'b1;
             end
           end
@@ -309,7 +318,7 @@ module frontend (
 
       if (pixel_word && word_slot == 2'd3) begin
         gather_complete <= 1'b1;
-      end else if (state == RUN && !stall && partial && (head_line || head_end || head_frame || camera_reset_seen)) begin
+      end else if (close_group) begin
         gather_complete <= 1'b1;
       end else if (compute) begin
         gather_complete <= 1'b0;
@@ -558,15 +567,15 @@ module frontend (
               if (head_frame) begin
                 pad_active <= 1'b0;
                 state      <= ABORT;
-              end else if (partial) begin
-                state <= CLOSE;
-              end else if (!(pad_needed && pad_active)) begin
+              end else if (!pad_busy) begin
                 if (pad_needed) begin
                   pad_active <= 1'b1;
                   pad_row    <= row;
                   pad_group  <= line_groups;
                 end
-                if (head_end) begin
+                if (partial) begin
+                  line_open <= 1'b0;
+                end else if (head_end) begin
                   line_open <= 1'b0;
                   state     <= FINISH;
                 end else if (!lines[6]) begin
@@ -578,24 +587,6 @@ module frontend (
                   line_open <= 1'b0;
                 end
               end
-            end
-          end
-        end
-
-        CLOSE: begin
-          if (camera_reset_seen) begin
-            pad_active <= 1'b0;
-            state      <= ABORT;
-          end else if (!gather_complete) begin
-            if (!pad_needed) begin
-              line_open <= 1'b0;
-              state     <= RUN;
-            end else if (!pad_active) begin
-              pad_active <= 1'b1;
-              pad_row    <= row;
-              pad_group  <= line_groups;
-              line_open  <= 1'b0;
-              state      <= RUN;
             end
           end
         end
