@@ -84,7 +84,7 @@
       "+test=shapes +cases=geometry +frame_period=16384",
       "+test=shapes +cases=specks_long +frame_period=16384",
       "+test=shapes +cases=ragged_blobs +frame_period=16384",
-      "+test=lines +case=narrow_lines +gap_frames=3"
+      "+test=lines +case=narrow_lines +gap_frames=3 +fast_frames=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -603,16 +603,17 @@ def narrow_lines(max_objects):
     case = Case("narrow_lines", "Regions of 2 to 34 pixels and 64 lines after a full background frame, for lines "
                 "sent with one blank cycle between them: first a pixel on every fourth row of a region of 2 "
                 "pixels (at x = 1 where y is a multiple of 8, else at x = 0), then one frame of each width with "
-                "one-pixel objects at the line end and inside the line, and last three widths again.",
-                seed=1212, min_area=1)
+                "one-pixel objects at the line end and inside the line, three widths again, and last 32 lines of 4 "
+                "pixels.", seed=1212, min_area=1)
     case.add_frame()
     dots = [({(1 if y % 8 == 0 else 0, y)}, DARK if y % 8 else BRIGHT) for y in range(0, 64, 4)]
     case.add_frame(dots, size=(2, 64), gap=64, objects=min(len(dots), max_objects),
                    overflow=len(dots) > max_objects)
-    for width in list(range(2, 36, 2)) + [2, 10, 18]:
-        dots = [({(width - 1 if i % 2 == 0 else (5 * i + width) % width, 6 * i)}, DARK if i % 3 else BRIGHT)
+    for width, lines in [(width, 64) for width in list(range(2, 36, 2)) + [2, 10, 18]] + [(4, 32)]:
+        pitch = lines // 10
+        dots = [({(width - 1 if i % 2 == 0 else (5 * i + width) % width, pitch * i)}, DARK if i % 3 else BRIGHT)
                 for i in range(min(11, max_objects))]
-        case.add_frame(dots, size=(width, 64), gap=64)
+        case.add_frame(dots, size=(width, lines), gap=64)
     return case
 
 

@@ -109,15 +109,17 @@ module kirkconnel_tb;
 
   // A frame that must start at a given core_clk edge holds cam_clk low until camera_rise_ns
   real camera_rise_ns;
+  real camera_half_ns;
 
   initial begin
     cam_clk = 1'b0;
     camera_rise_ns = 0.0;
+    camera_half_ns = CAM_PERIOD_NS / 2.0;
     #3.1;
     forever begin
-      #(CAM_PERIOD_NS / 2.0);
+      #(camera_half_ns);
       cam_clk = 1'b1;
-      #(CAM_PERIOD_NS / 2.0);
+      #(camera_half_ns);
       cam_clk = 1'b0;
       if (camera_rise_ns > $realtime + CAM_PERIOD_NS / 2.0) begin
         #(camera_rise_ns - $realtime - CAM_PERIOD_NS / 2.0);
@@ -2964,29 +2966,44 @@ module kirkconnel_tb;
 
   // ---------------------------------------------------------------------------------------------
   // lines: every line followed by one blank cycle, the least the camera port allows, so that lines of one
-  // pair come every four core cycles. The last gap_frames frames also have cam_dval gaps. STATUS[0] is read
-  // after each frame's trailer, and the host words are compared as they come.
+  // pair come every four core cycles. The gap_frames frames before the last fast_frames also have cam_dval
+  // gaps. The last fast_frames frames come with cam_clk at 100 MHz, above its rating, so that words wait
+  // in the FIFO and the front end takes lines back to back. STATUS[0] is read after each frame's trailer,
+  // and the host words are compared as they come.
+  localparam real FAST_CAM_PERIOD_NS = 10.0;
+
   task automatic run_lines();
     int          gap_frames;
+    int          fast_frames;
+    bit          fast;
+    bit          gaps;
     int          pairs;
     longint      limit;
     string       style;
     logic [15:0] status;
 
     gap_frames = 0;
+    fast_frames = 0;
     void'($value$plusargs("gap_frames=%d", gap_frames));
+    void'($value$plusargs("fast_frames=%d", fast_frames));
     load_case(case_argument);
     set_watchdog(case_cycles() + 200000.0);
     write_case_settings();
     expect_case(0, 0);
 
     for (int k = 0; k < case_frames; k++) begin
-      style = (k >= case_frames - gap_frames) ? "one blank cycle and dval gaps" : "one blank cycle";
-      camera_style(1, 1, 1, (k >= case_frames - gap_frames) ? 25 : 0);
+      fast = k >= case_frames - fast_frames;
+      gaps = !fast && k >= case_frames - fast_frames - gap_frames;
+      style = fast ? "one blank cycle at 100 MHz" : gaps ? "one blank cycle and dval gaps" : "one blank cycle";
+      camera_style(1, 1, 1, gaps ? 25 : 0);
       if (k > 0) begin
         wait_frame_slot(k);
       end
+      @(negedge cam_clk);
+      camera_half_ns = (fast ? FAST_CAM_PERIOD_NS : CAM_PERIOD_NS) / 2.0;
       send_frame(k);
+      @(negedge cam_clk);
+      camera_half_ns = CAM_PERIOD_NS / 2.0;
 
       limit = core_cycle + 30000;
       while (last_trailer_number < k && core_cycle < limit) begin
