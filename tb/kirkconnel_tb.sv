@@ -108,7 +108,7 @@ module kirkconnel_tb;
   end
 
   // A frame that must start at a given core_clk edge holds cam_clk low until camera_rise_ns. Only the
-  // overflow test moves camera_period_ns off CAM_PERIOD_NS.
+  // overflow test and the fast frame of the lines run move camera_period_ns off CAM_PERIOD_NS.
   real camera_rise_ns;
   real camera_period_ns;
 
@@ -3040,6 +3040,72 @@ module kirkconnel_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // lines: every line followed by one blank cycle, the least the camera port allows, so that lines of one
+  // pair come every four core cycles. The gap_frames frames before the last fast_frames also have cam_dval
+  // gaps. The last fast_frames frames come with cam_clk at 100 MHz, above its rating, so that words wait
+  // in the FIFO and the front end takes lines back to back. STATUS[0] is read after each frame's trailer,
+  // and the host words are compared as they come.
+  localparam real FAST_CAM_PERIOD_NS = 10.0;
+
+  task automatic run_lines();
+    int          gap_frames;
+    int          fast_frames;
+    bit          fast;
+    bit          gaps;
+    int          pairs;
+    longint      limit;
+    string       style;
+    logic [15:0] status;
+
+    gap_frames = 0;
+    fast_frames = 0;
+    void'($value$plusargs("gap_frames=%d", gap_frames));
+    void'($value$plusargs("fast_frames=%d", fast_frames));
+    load_case(case_argument);
+    set_watchdog(case_cycles() + 200000.0);
+    write_case_settings();
+    expect_case(0, 0);
+
+    for (int k = 0; k < case_frames; k++) begin
+      fast = k >= case_frames - fast_frames;
+      gaps = !fast && k >= case_frames - fast_frames - gap_frames;
+      style = fast ? "one blank cycle at 100 MHz" : gaps ? "one blank cycle and dval gaps" : "one blank cycle";
+      camera_style(1, 1, 1, gaps ? 25 : 0);
+      if (k > 0) begin
+        wait_frame_slot(k);
+      end
+      @(negedge cam_clk);
+      camera_period_ns = fast ? FAST_CAM_PERIOD_NS : CAM_PERIOD_NS;
+      send_frame(k);
+      @(negedge cam_clk);
+      camera_period_ns = CAM_PERIOD_NS;
+
+      limit = core_cycle + 30000;
+      while (last_trailer_number < k && core_cycle < limit) begin
+        @(posedge core_clk);
+      end
+      pairs = int'(frame_memory[frame_offset[k]][7:0]);
+      spi_read(REG_STATUS, status);
+      $display("INFO frame %0d: W %0d, %0d lines, %s, last trailer %0d, STATUS 0x%04h", k, 2 * pairs,
+               frame_memory[frame_offset[k]][14:8], style, last_trailer_number, status);
+      if (last_trailer_number != k) begin
+        report_error($sformatf("frame %0d of W %0d: last trailer is of frame %0d", k, 2 * pairs, last_trailer_number));
+      end
+      if (status[0] !== 1'b0) begin
+        report_error($sformatf("frame %0d of W %0d: STATUS 0x%04h, the pixel FIFO overflowed", k, 2 * pairs, status));
+      end
+      if (expected_queue.size() != case_expected_count - frame_last_word[k]) begin
+        report_error($sformatf("frame %0d of W %0d: %0d host words still expected, %0d due", k, 2 * pairs,
+                               expected_queue.size(), case_expected_count - frame_last_word[k]));
+      end
+    end
+
+    wait_for_expected(100000, 400, {"case ", case_argument});
+    check_counters(case_frames, 0, {"case ", case_argument});
+    check_equal(trailers_received, case_frames, {"case ", case_argument, " trailers"});
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     int seed;
     monitor_armed = 1'b0;
@@ -3097,6 +3163,7 @@ module kirkconnel_tb;
       "settings":      run_settings();
       "host_stall":    run_host_stall();
       "shapes":        run_shapes();
+      "lines":         run_lines();
       default:         report_error({"unknown test ", test_name});
     endcase
 
