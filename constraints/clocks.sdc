@@ -25,8 +25,9 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_cl
 # Synchronized into core_clk, so no hold check applies.
 set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]
 
-# The BIST start toggle crosses from the TAP into core_clk through a synchronizer; one core
-# period keeps the crossing shorter than any synchronizer stage.
+# The BIST start request is a pulse of one tap_tck cycle, at least six core cycles long, and
+# crosses into core_clk through a synchronizer; one core period keeps the crossing shorter than
+# any synchronizer stage.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks core_clk]
 # Synchronized into core_clk, so no hold check applies.
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]

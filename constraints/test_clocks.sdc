@@ -11,8 +11,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Clock domain crossings
 
-# The BIST start toggle still crosses from the TAP into core_clk through a synchronizer;
-# bounded to one tester period.
+# The BIST start request, a pulse of one tap_tck cycle, still crosses into core_clk through a
+# synchronizer; bounded to one tester period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks core_clk]
 # Synchronized into core_clk, so no hold check applies.
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
