@@ -273,11 +273,15 @@ and the constraints of each mode hold them at every sign-off corner.
      - ``tap_tck`` falling
      - valid 5 ns after the falling edge at most (20 ns after the rising edge)
      - +0.213 ns setup, the chip's worst path
-   * - tester inputs in scan (``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``, ``scan_en``,
-       ``test_mode``)
+   * - tester inputs in scan (``cam_data``, ``cam_fval``, ``cam_lval``, ``cam_dval``)
      - the 25 MHz tester clock
      - 16 ns
      - at least +0.085 ns hold
+   * - ``scan_en``
+     - the 25 MHz tester clock
+     - change no earlier than the edge and settle no later than 16 ns after it, timed in the
+       ``capture`` mode
+     - setup +16.63 ns (clock gate ``SCE``, slow corner), hold +0.33 ns (fast corner), see below
    * - tester outputs in scan (``host_data``, ``host_valid``, ``host_clk``)
      - the 25 MHz tester clock
      - 16 ns
@@ -286,6 +290,15 @@ and the constraints of each mode hold them at every sign-off corner.
      - asynchronous
      - none at the pins (see below)
      - 
+
+Only the ``capture`` mode times ``scan_en``, because every other mode holds it by case analysis. It
+reaches the ``SCE`` pin of every scan flop and clock gate (9,739 pins on the layout named below).
+The timing run of the sign-off on the layout built from commit 30f8f5d (parasitics, slack,
+constrained, exceptions and sdc) passes ``capture`` at every corner. Read from that run's
+parasitics, the worst ``scan_en`` setup slack is +16.63 ns at the slow corner, into the ``SCE`` pin
+of a linker clock gate, and the worst hold slack is +0.33 ns at the fast corner and +1.00 ns at the
+slow corner. ``test_mode`` is held in every mode, so the tester sets it before the first shift and
+keeps it steady.
 
 The budgets include no board skew. At the fast corner the host outputs change only 0.658 ns after
 ``host_clk`` at the pins, and that margin must cover the host's own hold time and any skew between

@@ -552,7 +552,15 @@ Modes
      - ``test_mode`` = 1, ``scan_en`` = 1
    * - ``capture``
      - as ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1 (``scan_en`` free)
+
+The ``capture`` mode leaves ``scan_en`` free, so that its 16 ns tester budget is timed into the
+``SCE`` pin of every scan flop and clock gate, setup and hold. That covers the change from shift to
+capture and back, which no other mode can time. Nothing else in ``capture`` gains or loses a check,
+because the flops' scan-data check does not depend on the enable, so the chain paths are timed there
+as in ``shift``. The flow repairs ``capture`` after the clock tree along with the other modes. Its
+hold repair puts delay cells near the root of the ``scan_en`` buffer tree, because the ``core_clk``
+tree reaches its registers later than the short branches of that tree reach their enables.
 
 Each mode has its own constraint file. Timing is signed off at ``slow_1p08V_125C`` with setup and hold,
 and at ``fast_1p32V_m40C`` with hold, with 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
