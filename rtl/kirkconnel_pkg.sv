@@ -4,6 +4,9 @@ package kirkconnel_pkg;
   // objects traced per frame, also the size of the track table
   localparam int MAX_OBJECTS = 11;
 
+  // core cycles from the tracer's claim of a mask buffer to the end of its trace work on that frame
+  localparam int TRACE_BOUND = 17000;
+
   // object or frame trailer, from the tracer
   typedef struct packed {
     logic        trailer;

@@ -126,6 +126,8 @@ module tracer
   logic [14:0] area_limit;
   logic [3:0]  accepted;
   logic        overflow;
+  logic [14:0] trace_time;
+  logic        expired;
 
   // scan
   logic [4:0] scan_column;
@@ -209,7 +211,7 @@ module tracer
     end
   end
 
-  assign tracing       = (state == STATE_TRACE);
+  assign tracing       = (state == STATE_TRACE) && !expired;
   assign fetching      = (state == STATE_START) || (state == STATE_INIT) || (state == STATE_TRACE);
   assign contour_ready = !obj_valid && tw_free && !tw_handoff;
 
@@ -818,28 +820,40 @@ module tracer
           state        <= STATE_SCAN;
         end
         STATE_SCAN: begin
-          if (found && at_limit) begin
+          if (found && (at_limit || expired)) begin
             overflow <= 1'b1;
             state    <= STATE_TRAILER;
           end else if (found) begin
             state <= STATE_START;
           end else if (scan_done) begin
             state <= STATE_TRAILER;
+          end else if (expired) begin
+            overflow <= 1'b1;
+            state    <= STATE_TRAILER;
           end
         end
         STATE_START: begin
-          if (contour_ready) begin
+          if (expired) begin
+            overflow <= 1'b1;
+            state    <= STATE_TRAILER;
+          end else if (contour_ready) begin
             trace_buffer <= tw_buffer;
             state        <= STATE_INIT;
           end
         end
         STATE_INIT: begin
-          if (init_load) begin
+          if (expired) begin
+            overflow <= 1'b1;
+            state    <= STATE_TRAILER;
+          end else if (init_load) begin
             state <= STATE_TRACE;
           end
         end
         STATE_TRACE: begin
-          if (finish) begin
+          if (expired) begin
+            overflow <= 1'b1;
+            state    <= STATE_TRAILER;
+          end else if (finish) begin
             state <= STATE_MEASURE;
           end
         end
@@ -868,6 +882,24 @@ module tracer
 
   assign tr_claim   = claim_pulse;
   assign tr_release = release_pulse;
+
+  // Trace-time bound. TRACE_BOUND cycles after the claim the frame ends as one with too many objects,
+  // and no object is started. A walk in progress is dropped: tracing falls with the bound, so no last
+  // point reaches the moment unit, which stays idle until the next start clears it. A measurement
+  // already under way runs to its end and its object is taken as usual, because its clearing writes
+  // must not reach a released buffer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_time <= '0;
+      expired    <= 1'b0;
+    end else if (state == STATE_IDLE) begin
+      trace_time <= '0;
+      expired    <= 1'b0;
+    end else if (!expired) begin
+      trace_time <= trace_time + 15'd1;
+      expired    <= (trace_time == 15'(TRACE_BOUND - 1));
+    end
+  end
 
   // tokens
   logic    token_clock;
