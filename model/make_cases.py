@@ -853,7 +853,64 @@ def ragged_blobs(max_objects):
                  pixel_rule(max_objects))
 
 
-BUILDERS = (workload, geometry, specks_long, ragged_blobs, small_frames, stall)
+# Debris on a flat background: pixels of 100, foreground of 200
+
+def flat_frame(pixels, size):
+    width, lines = size
+    return lambda background: [[200 if (x, y) in pixels else 100 for x in range(width)] for y in range(lines)]
+
+
+def speck_grid(rows, pitch=2, size=1, first=None):
+    """Squares of size pixels on a grid of pitch pixels over rows, the first ones in tile order."""
+    corners = [(x, y) for x, y in model.TILE_ORDER
+               if y in rows and x % pitch == 0 and y % pitch == 0 and x + size <= 256 and y + size <= 64]
+    pixels = set()
+    for x, y in corners[:first]:
+        pixels |= rectangle(x, y, x + size - 1, y + size - 1)
+    return pixels
+
+
+def add_flat(case, pixels, objects, size=FULL):
+    case.add_frame([(pixels, BRIGHT)] if pixels else [], size=size, draw=flat_frame(pixels, size), objects=objects)
+
+
+def four_squares(shift, size):
+    return set().union(*(rectangle(20 + 60 * i + shift, 2, 20 + 60 * i + shift + size - 1, 1 + size)
+                         for i in range(4)))
+
+
+def debris(max_objects):
+    # Two large hulls below 382 specks: the first is taken by the hull unit and the second is measured
+    # just as the trace-time bound falls, so both hull passes run after it. The specks in the bottom
+    # right corner keep the scan busy until the bound.
+    case = Case("debris", "Debris that reaches the tracer's trace-time bound, at MIN_AREA 2 with pixels of 100 and 200: "
+                "1,024 one-pixel specks in rows 0 to 14, three frames of four squares, all 4,096 even positions, "
+                "four squares, two large ellipses below 382 specks that give the most hull work after the bound, "
+                "and four squares again.", seed=29, min_area=2)
+    add_flat(case, set(), 0)
+    add_flat(case, speck_grid(range(0, 15)), 0)
+    for shift in range(3):
+        add_flat(case, four_squares(2 * shift, 4), 4)
+    add_flat(case, speck_grid(range(64)), 0)
+    add_flat(case, four_squares(0, 4), 4)
+    large = ellipse(64, 35.5, 62, 27.9) | ellipse(186, 35.5, 50, 27.9)
+    corner = speck_grid(range(56, 64)) - rectangle(0, 56, 245, 63)
+    add_flat(case, speck_grid(range(8), first=382) | large | corner, 2)
+    add_flat(case, four_squares(0, 4), 4)
+    return case
+
+
+def debris_grid(max_objects):
+    case = Case("debris_grid", "Squares of 2 x 2 pixels on a 3-pixel grid over the whole region (1,785 objects "
+                "below MIN_AREA 16), which reach the trace-time bound, then a frame of four squares of 5 x 5.",
+                seed=31)
+    add_flat(case, set(), 0)
+    add_flat(case, speck_grid(range(64), pitch=3, size=2), 0)
+    add_flat(case, four_squares(0, 5), 4)
+    return case
+
+
+BUILDERS = (workload, geometry, specks_long, ragged_blobs, small_frames, stall, debris, debris_grid)
 
 
 def main():
