@@ -1694,8 +1694,139 @@ module kirkconnel_tb;
       $display("INFO at most %0d words in the event queue, with frame %0d held for the host's window",
                QUEUE_WORDS - queue_fewest_free, HOST_WINDOW_FRAME);
     end
+    run_debris(max_frame_cycles, drop_count);
     $display("FIGURE trace_cycles %0d", max_frame_cycles);
     $display("FIGURE dropped_frames %0d", drop_count);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // debris: frames that reach the tracer's trace-time bound, after the workload, each case from rst_n
+  localparam int FRAME_BUDGET_CYCLES = 21808;
+
+  logic [15:0] debris_worst_cycles;
+  int          debris_drops;
+
+  task automatic run_debris(inout logic [15:0] worst_cycles, inout logic [15:0] drops);
+    debris_worst_cycles = '0;
+    debris_drops = 0;
+    run_debris_case("debris", 16'b0000_0000_1010_0010);
+    run_debris_case("debris_grid", 16'b0000_0000_0000_0010);
+    if (debris_worst_cycles > worst_cycles) begin
+      worst_cycles = debris_worst_cycles;
+    end
+    drops = drops + 16'(debris_drops);
+  endtask
+
+  // Frames set in bounded must reach the bound. Such a frame reports the objects accepted before the bound,
+  // which depends on cycle timing, so the model's records of it are not expected whole: its trailer must carry
+  // the overflow flag, and the records it does send must be the model's first ones. The frames after it must
+  // give the model's records, with new tracks numbered on from the objects that the cut frame reported; the
+  // cases draw those frames' objects clear of the cut frame's, so that every one of them starts a track.
+  // MIN_AREA is written after the background frame's trailer, and THRESHOLD and LINK_DISTANCE keep their
+  // reset values.
+  task automatic run_debris_case(input string name, input logic [15:0] bounded);
+    logic [15:0] cycles;
+    logic [15:0] case_worst;
+    logic [15:0] value;
+    int          track_shift;
+    bit          lost;
+    string       note;
+
+    load_case(name);
+    if (case_threshold != 20 || case_link_distance != 16) begin
+      report_error($sformatf("case %s: THRESHOLD and LINK_DISTANCE must be at their reset values", name));
+    end
+    set_watchdog(case_cycles() * 2.0 + 200000.0);
+    pulse_reset(8);
+    repeat (8) @(posedge core_clk);
+    host_compare_on = 1'b0;
+    received_words.delete();
+    clear_host_counts();
+    case_worst = '0;
+    track_shift = 0;
+    lost = 1'b0;
+
+    fork
+      send_case_frames(0, case_frames - 1);
+      for (int k = 0; k < case_frames && !lost; k++) begin
+        judge_debris_frame(k, bounded[k], track_shift, lost);
+        spi_read(REG_FRAME_CYCLES, cycles);
+        note = bounded[k] ? ", cut by the trace-time bound" : "";
+        $display("INFO case %s frame %0d: FRAME_CYCLES %0d%s", name, k, cycles, note);
+        if (cycles > FRAME_BUDGET_CYCLES) begin
+          report_error($sformatf("case %s frame %0d: FRAME_CYCLES %0d over the budget of %0d", name, k, cycles,
+                                 FRAME_BUDGET_CYCLES));
+        end
+        if (cycles > case_worst) begin
+          case_worst = cycles;
+        end
+        if (k == 0) begin
+          spi_write(REG_MIN_AREA, 16'(case_min_area));
+        end
+      end
+    join
+
+    repeat (400) @(posedge core_clk);
+    spi_read(REG_DROP_COUNT, value);
+    check_equal(value, 0, {"case ", name, " DROP_COUNT"});
+    debris_drops = debris_drops + int'(value);
+    spi_expect(REG_FRAME_COUNT, 16'(case_frames), {"case ", name, " FRAME_COUNT"});
+    spi_read(REG_MAX_FRAME_CYCLES, value);
+    check_equal(value, case_worst, {"case ", name, " MAX_FRAME_CYCLES against the largest FRAME_CYCLES read"});
+    check_equal(received_words.size(), 0, {"case ", name, " host words after the last trailer"});
+    if (case_worst > debris_worst_cycles) begin
+      debris_worst_cycles = case_worst;
+    end
+    host_compare_on = 1'b1;
+  endtask
+
+  // The host words of frame k against the model's, up to and including its trailer
+  task automatic judge_debris_frame(input int k, input bit bounded, inout int track_shift, output bit lost);
+    logic [63:0] word;
+    logic [63:0] expected;
+    int          first;
+    int          last;
+    int          objects;
+
+    first = frame_first_word(k);
+    last = frame_last_word[k];
+    objects = 0;
+    lost = 1'b0;
+    for (int i = first; ; i++) begin
+      wait (received_words.size() > 0);
+      word = received_words.pop_front();
+      expected = (i <= last) ? expected_memory[i] : '0;
+      if (expected[63] && !expected[62]) begin
+        expected[41:34] = expected[41:34] + 8'(track_shift);
+      end
+
+      if (word[63] && word[62]) begin
+        if (int'(word[61:46]) != k) begin
+          report_error($sformatf("frame %0d: trailer of frame %0d instead (%s)", k, word[61:46],
+                                 describe_word(word)));
+          lost = 1'b1;
+        end else if (bounded) begin
+          if (!word[41] || int'(word[45:42]) != objects || objects > frame_objects[k] || !expected[63]
+              || word[40:33] !== expected_memory[last][40:33]) begin
+            report_error($sformatf("frame %0d: %s after %0d records; the bound must set overflow, and the model has %0d",
+                                   k, describe_word(word), objects, frame_objects[k]));
+          end
+          track_shift = track_shift + objects - frame_objects[k];
+        end else if (word !== expected) begin
+          report_error($sformatf("frame %0d: got %016h (%s), expected %016h (%s)", k, word, describe_word(word),
+                                 expected, describe_word(expected)));
+        end
+        return;
+      end
+
+      if (word[63]) begin
+        objects = objects + 1;
+      end
+      if (word !== expected) begin
+        report_error($sformatf("frame %0d word %0d: got %016h (%s), expected %016h (%s)", k, i - first, word,
+                               describe_word(word), expected, describe_word(expected)));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
