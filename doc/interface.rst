@@ -247,11 +247,20 @@ Freeman directions with ``y`` growing downwards: 0 east, 1 north-east, 2 north, 
    * - 45:42
      - number of objects in the frame
    * - 41
-     - overflow: the object table was full and an object was left untraced
+     - overflow: the frame ended early, because the object table was full or the frame reached the
+       trace-time bound, and objects may be left untraced
    * - 40:33
      - frames dropped since the previous trailer, saturating at 255
    * - 32:0
      - 0
+
+A frame ends early in two cases: when ``MAX_OBJECTS`` (11) objects have been accepted and the tracer
+finds another one, and when the tracer has worked on the frame for its trace-time bound (design
+specification, Frame budget). Only a mask crowded with debris reaches the bound, such as several
+hundred specks below ``MIN_AREA``. In both cases the records of the objects accepted so far are sent
+as usual, and the trailer counts them and has the overflow flag set. The objects left untraced get no
+record, and their cells can start new tracks in the next frame. Such a frame still keeps to the frame
+budget, so no later frame is dropped for it.
 
 Frame numbers count every frame start after reset, from 0, including dropped frames and frames
 ignored while ``enable`` is 0. The first frame

@@ -137,7 +137,8 @@ pixels of a tile row-major. The first set pixel is the start pixel ``s``. Pixels
 background. The one north-east of it need not be.
 
 When ``MAX_OBJECTS`` objects have been accepted in the frame, finding another start pixel sets the
-trailer's overflow flag and ends the scan.
+trailer's overflow flag and ends the scan. The scan ends in the same way when the frame reaches the
+trace-time bound (see Frame budget).
 
 Boundary walk
 -------------
@@ -278,7 +279,8 @@ the frame's last mask write to its trailer being queued. The ``FRAME_CYCLES`` an
 ``MAX_FRAME_CYCLES`` registers measure exactly this interval in hardware, and the testbench reads them.
 
 The tracer and the hull engine form a pipeline, so each object costs the slower of the two. For the
-contours of real cells that is the hull engine.
+contours of real cells that is the hull engine. For an object with ``L`` moves, ``P`` polygon points
+and ``V`` hull vertices the steps take:
 
 .. list-table::
    :header-rows: 1
@@ -293,35 +295,118 @@ contours of real cells that is the hull engine.
      - rows of the object plus about 20
    * - clearing
      - one write per tile the object covers
-   * - hull pass and Melkman, overlapped with the next walk
-     - ``L`` plus about 8 per polygon point
+   * - record open and contour pass, overlapped with the next walk
+     - ``L + 13``
+   * - Melkman's loop and hull edges
+     - at most ``7 P + 7 V``
+   * - area root, deformation division and hand-over to the linker
+     - at most 40
 
-The worst case that the specification allows is ``MAX_OBJECTS`` (11) objects whose walks fill the
-512-word contour buffer, with as much debris below ``MIN_AREA`` as the region holds beside them. A
-256 x 64 region only has room for such walks in thin shapes, so the workload run of the testbench
-(``+test=workload``) uses combs of 31 lines, each a spine two pixels wide with 16 teeth of 15 pixels
-(``L`` = 512, 62 polygon points). It sends them alone and then below 60 specks of 10 x 10 pixels,
-which ``MIN_AREA`` = 120 discards, and it prints ``FRAME_CYCLES`` for every frame:
+The loop makes one test a cycle, alternating between the deque's ends. Each point costs 3 cycles plus
+2 for every pop on the busier end, and a frame's pops number at most ``2 P - V``. Each hull edge then
+waits about 9 cycles for its square root, which gives ``3 P + 2 (2 P - V) + 9 V = 7 P + 7 V``.
+
+Trace-time bound
+----------------
+
+Discarded objects cost tracer time but no hull time, and nothing else bounds their number. A speck
+of one pixel takes about 45 cycles from its start pixel to the resumed scan, so the 4,096 specks that
+a 256 x 64 region holds at every even position would take about 180,000 cycles. The tracer therefore
+stops work on a frame ``TRACE_BOUND`` = 17,000 cycles after it claims the mask buffer. It then ends the
+frame as one with more than ``MAX_OBJECTS`` objects, with the overflow flag in the trailer and the
+records of the objects accepted before the bound. A walk in progress is dropped and no object is
+started, while a measurement already under way finishes and its object is taken as usual.
+
+After the bound, at most two accepted objects still need the hull engine, because the tracer walks
+an object only once the hull has taken the one before it: object B in the hull and object C in the
+tracer's output register. Each has at most 512 moves, 128 polygon points (two in each of 64 rows)
+and 87 hull vertices. The vertex count follows because the edges of a strictly convex lattice polygon
+point in distinct directions, and in a 256 x 64 region their ``|dy|`` add up to at most 126 and their
+``|dx|`` to at most 510, which no 88 such edges can meet. One object then takes at most
+525 + 1,505 + 40 = 2,070 cycles in the hull engine. C was walked while B was in the hull, so B has at
+most 2,070 - ``L(C)`` - 12 cycles left, and C's record opens about 25 cycles after B's header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the worst frame
+     - Cycles
+   * - last mask write to the claim, with the tracer idle
+     - at most 10
+   * - trace work up to the bound
+     - 17,000
+   * - bound to the trailer token
+     - 1
+   * - rest of B in the hull
+     - 2,058 - ``L(C)``
+   * - C in the hull, with its wait for B's record
+     - ``L(C)`` + 1,583
+   * - trailer through hull, linker and event queue
+     - 24
+   * - worst ``FRAME_CYCLES``
+     - 20,676
+
+This leaves 1,132 cycles (5%) of the 21,808. If the bound falls during a measurement, the measurement
+runs for at most about 360 more cycles (64 rows, the clearing writes and the division), in parallel
+with B, and only C is left to follow it, so that case is shorter.
+
+Measured frames
+---------------
+
+The budget's worst case without the bound is ``MAX_OBJECTS`` (11) objects whose walks fill the
+512-word contour buffer, with debris below ``MIN_AREA`` beside them. A 256 x 64 region only has room
+for such walks in thin shapes, so the workload run of the testbench (``+test=workload``) uses combs
+of 31 lines, each a spine two pixels wide with 16 teeth of 15 pixels (``L`` = 512, 62 polygon points),
+alone and then below 60 specks of 10 x 10 pixels, which ``MIN_AREA`` = 120 discards. The same run
+then takes the debris cases from reset, on flat frames of pixels 100 with foreground pixels of 200.
+The worst of them has 382 one-pixel specks in the top tile row and two ellipses of 56 rows below them
+(``L`` = 270 and 226, 112 polygon points, 36 and 32 hull vertices), so that the second ellipse is
+measured as the bound falls and both hull passes follow it. The run prints ``FRAME_CYCLES`` for
+every frame, and its largest value is the sign-off's figure ``bench_trace_cycles``. These are the
+figures of the sign-off's bench at commit ec3d8d6:
 
 .. list-table::
    :header-rows: 1
 
    * - Frame of the workload run
+     - ``MIN_AREA``
      - ``FRAME_CYCLES``
    * - first frame, background load only
+     - 120
      - 269
    * - 11 elliptical cells of 50 to 64 moves, the worst of four
+     - 120
      - 5,491
    * - 11 combs of 512 moves
+     - 120
      - 11,848
    * - the same combs with 60 specks of 10 x 10
+     - 120
      - 17,808
+   * - 1,024 one-pixel specks in rows 0 to 14, cut by the bound
+     - 2
+     - 17,022
+   * - four squares of 4 x 4, 250 us after the frame before
+     - 2
+     - 705 to 709
+   * - 4,096 one-pixel specks, cut by the bound
+     - 2
+     - 17,022
+   * - 1,785 squares of 2 x 2 on a 3-pixel grid, cut by the bound
+     - 16
+     - 17,036
+   * - two ellipses below 382 specks, cut by the bound
+     - 2
+     - 19,354
 
 After the scan and the first walk each comb takes about 1,000 cycles, which is the hull pass of 512
 moves and 62 polygon points. Discarded specks cost their own walk, moments and clearing once and never
-reach the hull, so the 60 specks add 5,960 cycles, about 100 each. The worst frame leaves 4,000 of the
-21,808 cycles to spare. Its 11 records of 28 words and its trailer make 309 queue words, which the
-host bus drains at eight core cycles a word, in 2,472 cycles.
+reach the hull, so the 60 specks add 5,960 cycles, about 100 each. That frame ends its scan 16,492
+cycles after the claim, 508 before the bound, so the bound leaves it as it was. Its 11 records of 28
+words and its trailer make 309 queue words, which the host bus drains at eight core cycles a word, in
+2,472 cycles. The worst frame measured, 19,354 cycles, stays below the derived 20,676 because the
+ellipses' hull passes (1,318 and 1,270 cycles) do not reach the largest vertex and pop counts at once.
+No frame of the run is dropped.
 
 Clocks
 ======
