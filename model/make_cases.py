@@ -886,7 +886,8 @@ def debris(max_objects):
     case = Case("debris", "Debris that reaches the tracer's trace-time bound, at MIN_AREA 2 with pixels of 100 and 200: "
                 "1,024 one-pixel specks in rows 0 to 14, three frames of four squares, all 4,096 even positions, "
                 "four squares, two large ellipses below 382 specks that give the most hull work after the bound, "
-                "and four squares again.", seed=29, min_area=2)
+                "four squares, then frames where the bound falls in a walk, in a wait for the hull and in a "
+                "window fill, and four squares again.", seed=29, min_area=2)
     add_flat(case, set(), 0)
     add_flat(case, speck_grid(range(0, 15)), 0)
     for shift in range(3):
@@ -896,6 +897,15 @@ def debris(max_objects):
     large = ellipse(64, 35.5, 62, 27.9) | ellipse(186, 35.5, 50, 27.9)
     corner = speck_grid(range(56, 64)) - rectangle(0, 56, 245, 63)
     add_flat(case, speck_grid(range(8), first=382) | large | corner, 2)
+    add_flat(case, four_squares(0, 4), 4)
+
+    # The bound falls in the walk of a long comb, while the tracer waits for the hull with the ellipses
+    # and specks beside them, and in the window fill of a speck after a line of 8 pixels. Each frame's
+    # objects lie clear of those of the frame before.
+    add_flat(case, speck_grid(range(8), first=330) | side_comb(0, 8, 55, 1, 60), 1)
+    beside = speck_grid(range(8, 15)) - rectangle(0, 8, 239, 15)
+    add_flat(case, speck_grid(range(8), first=370) | large | beside, 2)
+    add_flat(case, rectangle(0, 3, 7, 3) | (speck_grid(range(64)) - rectangle(0, 0, 15, 63)), 1)
     add_flat(case, four_squares(0, 4), 4)
     return case
 

@@ -1709,7 +1709,7 @@ module kirkconnel_tb;
   task automatic run_debris(inout logic [15:0] worst_cycles, inout logic [15:0] drops);
     debris_worst_cycles = '0;
     debris_drops = 0;
-    run_debris_case("debris", 16'b0000_0000_1010_0010);
+    run_debris_case("debris", 16'b0000_1110_1010_0010);
     run_debris_case("debris_grid", 16'b0000_0000_0000_0010);
     if (debris_worst_cycles > worst_cycles) begin
       worst_cycles = debris_worst_cycles;
