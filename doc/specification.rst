@@ -363,7 +363,7 @@ The worst of them has 382 one-pixel specks in the top tile row and two ellipses 
 (``L`` = 270 and 226, 112 polygon points, 36 and 32 hull vertices), so that the second ellipse is
 measured as the bound falls and both hull passes follow it. The run prints ``FRAME_CYCLES`` for
 every frame, and its largest value is the sign-off's figure ``bench_trace_cycles``. These are the
-figures of the sign-off's bench at commit ec3d8d6:
+figures of the sign-off's bench at commit b4c0a66:
 
 .. list-table::
    :header-rows: 1
@@ -398,11 +398,21 @@ figures of the sign-off's bench at commit ec3d8d6:
    * - two ellipses below 382 specks, cut by the bound
      - 2
      - 19,354
+   * - a comb of 3,414 moves below 330 specks, cut in its walk
+     - 2
+     - 17,008
+   * - the two ellipses below 370 specks, cut while the tracer waits for the hull
+     - 2
+     - 18,843
+   * - a line of 8 pixels before 3,840 specks, cut in a window fill
+     - 2
+     - 17,008
 
 After the scan and the first walk each comb takes about 1,000 cycles, which is the hull pass of 512
 moves and 62 polygon points. Discarded specks cost their own walk, moments and clearing once and never
 reach the hull, so the 60 specks add 5,960 cycles, about 100 each. That frame ends its scan 16,492
-cycles after the claim, 508 before the bound, so the bound leaves it as it was. Its 11 records of 28
+cycles after the claim, 508 before the bound, so the bound leaves it as it was (this and the hull
+passes below were read from the same run with the tracer's and the hull's events printed). Its 11 records of 28
 words and its trailer make 309 queue words, which the host bus drains at eight core cycles a word, in
 2,472 cycles. The worst frame measured, 19,354 cycles, stays below the derived 20,676 because the
 ellipses' hull passes (1,318 and 1,270 cycles) do not reach the largest vertex and pop counts at once.
