@@ -171,9 +171,9 @@ build = "python3 tests/faults/cell_moved.py build/kirkconnel/final/kirkconnel.de
 fails = "rebuilt"
 needs = ["build/kirkconnel/final/kirkconnel.def", "build/kirkconnel/final/kirkconnel.gds"]
 
-# the base layers of release 2.0, which metal-only ECOs must leave as they are
+# the base layers of revision 2.1, which metal-only ECOs must leave as they are
 [[rebuilt]]
-committed = "signoff/base_layers_2_0.digest"
+committed = "signoff/base_layers_2_1.digest"
 built = "build/kirkconnel/final/base_layers.digest"
 
 # Crossings of the functional modes
