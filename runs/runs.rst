@@ -184,3 +184,21 @@ command's ``--record`` option; later runs are compared with it.
      - n/a
      - n/a
      - d094d7c to 6347400
+   * - `revision 2.1 <revision_2_1.rst>`_, trial sign-off of the folded 2.1 RTL before the mends
+     - GDS, whole sign-off at four threads: all passed but ``rebuilt`` (2.0 digest), its fault and ``record``
+     - +0.214
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 937,148
+     - 32de2ec
+   * - `revision 2.1 <revision_2_1.rst>`_, new layout with the four mends, working folder
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS, 31 passed; own checks pass
+     - +0.213
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 948,871
+     - cb39b74

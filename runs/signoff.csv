@@ -1,25 +1,25 @@
 name,figure,value
-kirkconnel,bench_bist_cycles,36918
-kirkconnel,bench_bist_end_ns,384545
-kirkconnel,bench_bist_start_ns,76916
+kirkconnel,bench_bist_cycles,36929
+kirkconnel,bench_bist_end_ns,597635
+kirkconnel,bench_bist_start_ns,289916
 kirkconnel,bench_dense_end_ns,1.70723e+06
 kirkconnel,bench_dense_start_ns,145800
 kirkconnel,bench_dropped_frames,0
-kirkconnel,bench_trace_cycles,17808
-kirkconnel,cell_area_um2,938925
+kirkconnel,bench_trace_cycles,19354
+kirkconnel,cell_area_um2,948871
 kirkconnel,core_area_um2,3.77741e+06
 kirkconnel,die_area_um2,7.77395e+06
-kirkconnel,excepted_endpoints,38980
-kirkconnel,exceptions,28
-kirkconnel,hold_slack_ns,0.084899
+kirkconnel,excepted_endpoints,39040
+kirkconnel,exceptions,27
+kirkconnel,hold_slack_ns,0.084647
 kirkconnel,max_delays_ns,84.333
 kirkconnel,multicycles,3
 kirkconnel,period_ns,8.333
-kirkconnel,power_mw,101.34
-kirkconnel,setup_slack_ns,0.212978
-kirkconnel,synth_cells,34688
-kirkconnel,timed_endpoints,121670
-kirkconnel,wire_length_um,3.61291e+06
+kirkconnel,power_mw,101.436
+kirkconnel,setup_slack_ns,0.212806
+kirkconnel,synth_cells,34864
+kirkconnel,timed_endpoints,131625
+kirkconnel,wire_length_um,3.61677e+06
 kirkconnel_eco2,bench_bist_cycles,36929
 kirkconnel_eco2,bench_bist_end_ns,597635
 kirkconnel_eco2,bench_bist_start_ns,289916

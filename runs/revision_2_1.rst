@@ -1,0 +1,120 @@
+============
+Revision 2.1
+============
+
+Revision 2.1 was first built as ECO 2, a metal-only change on the routed 2.0 chip (run record: ECO
+2). Four defects of its RTL and constraints then needed logic that the spare cells could not give:
+the frame budget under dense debris, the pixel FIFO overflowing on lines of two pixels, ``STATUS[0]``
+set by a BIST, and ``scan_en`` left untimed. We mended all four on the 2.1 RTL, folded ECO 2's patch
+into ``rtl/`` and ``tb/``, and laid the chip out anew with the 2.0 flow, floorplan and islands. ECO 2
+was never released; its scripts and patch stay in the tree and run at commit 024e7cb.
+
+Dense debris
+============
+
+Every object that the tracer finds costs a walk, moments, a division and clearing, about 45 cycles
+for a one-pixel speck, and nothing bounded their number. A frame of 1,024 one-pixel specks below
+``MIN_AREA`` read 48,342 cycles, one of 4,096 saturated ``FRAME_CYCLES`` at 65,535, and at 4,000
+frames per second the next frame was dropped. No per-object cost fits every legal frame: a region
+full of specks is 4,096 objects, about 5 cycles each, and one-pixel lines below ``MIN_AREA`` cost
+about 1.5 cycles per region pixel in the walk and moments alone.
+
+The tracer now stops work on a frame 17,000 cycles after it claims the mask buffer (``TRACE_BOUND``)
+and ends the frame as one with more than ``MAX_OBJECTS`` objects: the trailer's overflow flag is set,
+and the objects accepted before the bound are reported. The worst frame is then the bound plus at most
+two 512-move contours of hull work, 20,676 cycles by the derivation in the design specification,
+section Frame budget. The workload run now sends the debris frames, the worst frame of that
+derivation and frames cut in a walk, a hull wait and a window fill.
+
+Lines of two pixels
+===================
+
+A line that ended inside a group of eight pixels sent the front end to ``CLOSE``, where the next
+line's first word waited until the group was computed and one more cycle. A line of one pair took 6
+core cycles against the camera's 4, so the 16-word FIFO filled after about 30 lines, words were lost
+and the frame count slipped. The front end now closes the partial group in ``RUN`` and takes the held
+word in the cycle that computes it, so a line of ``P`` pairs costs 4 x ceil(``P``/4) core cycles
+against the camera's 2(``P`` + 1) at least. The bench's ``test=lines`` sends regions of 2 to 34
+pixels with one blank cycle per line, with and without ``cam_dval`` gaps, and a frame of 4-pixel lines
+at a 100 MHz camera clock.
+
+STATUS[0] after a BIST
+======================
+
+The BIST hold resets the pixel domain, which clears the FIFO's overflow toggle, while the toggle's
+synchronizer and last value in the SPI registers stayed on the core reset. A toggle that stood at 1
+then read as a new overflow after the BIST. The receiving registers now take the FIFO's read-side
+reset, which every pixel-domain reset asserts together with the toggle's own. The bench's
+``test=bist`` makes an overflow with the camera at three times its rated clock, clears the bit,
+runs a BIST and reads 0x0026.
+
+scan_en
+=======
+
+Every mode held ``scan_en`` by case analysis, so its 16 ns tester budget timed nothing. The capture
+mode now leaves it free, so the change between shift and capture is timed into the scan enable of
+every scan flop and clock gate at every corner. The flow's repair after the clock tree already reads
+the capture constraints as a second view, so it added the delay cells that hold needed.
+
+Layout and sign-off
+===================
+
+``make gds`` built the layout from commit f2ad94d in 11 min 49 s at eight threads, with the 2.0
+flow, floorplan and islands unchanged. Its digest (``signoff/base_layers_2_1.digest``, 170,579
+components) replaced 2.0's in the ``rebuilt`` check at cb39b74. ``signoff run
+signoff/kirkconnel.toml -j 8 --record`` on the files of cb39b74, in the working folder, read:
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 340 s
+            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        78 of 78 items passed, 510 s
+    PASS  gatesim      18 of 18 items passed, 2903 s
+    PASS  mutants      2 of 2 items passed, 3390 s
+    PASS  lvs          26 of 26 items passed, 3738 s
+    PASS  drc          3 of 3 items passed, 4767 s
+    PASS  faults       10 of 10 items passed, 200 s
+    figures: ... bench_trace_cycles=19354 bench_dropped_frames=0 ... bench_bist_cycles=36929
+    synth_cells=34864 ... cell_area_um2=9.4887e+05 ... power_mw=101.44 period_ns=8.333
+    setup_slack_ns=0.21281 hold_slack_ns=0.084647 ...
+    SIGNOFF PASS kirkconnel: 31 passed; not applicable: frozen, levels, record
+
+The own checks of the routed chip (``OWN_SIGNOFF_CHECKS``) ran beside it on the same layout and
+passed: floorplan checks after placement and routing, the shift simulation through all eight chains,
+the four-state reset simulation, the routing layers, the clock report and the timing with the fill as
+grounded metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0 (release 2.0 and the later re-run on 58d25cf)
+     - 2.1 (this run)
+   * - setup / hold slack
+     - +0.213 / +0.085 ns
+     - +0.213 / +0.085 ns
+   * - worst ``FRAME_CYCLES`` of the workload run
+     - 17,808
+     - 19,354 (17,808 without the debris frames)
+   * - logic cells, buffers and ties aside (sign-off ``size``)
+     - 33,188
+     - 33,084
+   * - standard-cell area
+     - 938,925 um2
+     - 948,870 um2
+   * - power over the BIST
+     - 101.4 mW
+     - 101.4 mW
+   * - bench runs, all together
+     - 21.1 s (CI on f8db379)
+     - 43 s in this sign-off, 44 s in CI on 85e8bde
+
+Before the mends, a trial sign-off of the folded 2.1 RTL (commit 32de2ec, layout built at six
+threads) passed every check but ``rebuilt`` (the 2.0 digest), its fault and ``record``, which is what
+a new layout must give.
+
+What is open: the bench's runs take 43 to 44 s against the 40 s target, most of it the debris frames
+of the workload run at 4,000 frames per second. ``make signoff`` from a clean checkout, the release
+configuration run, the hand-off views and the whole sign-off with the kit's extra DRC rules have not
+been run for 2.1.
