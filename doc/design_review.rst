@@ -7,7 +7,8 @@ who had only the customer's specification and the plan. Each finding came with a
 fails, and the plan was changed before the RTL was written. A second reading of the plan later added
 cases S1 to S5, and writing the reference model found M1. The plan of revision 2.0, a new layout
 with spare-cell islands and decoupling cells, added R14 to R21, and the plan of revision 2.1, a
-metal-only ECO on those spare cells, added R22 to R26. The table gives the case, the fix
+metal-only ECO on those spare cells, added R22 to R26. Revision 2.1 was later laid out anew with
+further changes, so the runs named for R23 and R24 are those of that ECO. The table gives the case, the fix
 and the test or run that covers it, and says so where that run has not been made yet. Bench runs
 are named by their plusargs (for example ``test=shapes``), model cases by their folder under
 ``tests/cases``; a case made of parts (such as ``geometry``, whose parts are ``small_region``,

@@ -38,13 +38,15 @@ grid, the clock structure and the modes. A tester tells them apart by the versio
        cells
      - 0x34B43001 (version 3)
    * - 2.1
-     - ECO 2, not yet released
-     - ECO 2 on the routed 2.0 database, in metal alone: ``STATUS[4]`` (``queue_high``) and
-       ``STATUS[5]`` (reads 1). It uses 19 spare cells of four islands and changes Via1 to Via3 and
-       Metal2 to Metal4; every base layer and the upper metals are those of 2.0.
+     - signed off, not released
+     - a new layout of every layer on the 2.0 die, with the same islands and decaps: ``STATUS[4]``
+       (``queue_high``), ``STATUS[5]`` (reads 1), the trace-time bound, a front end that keeps up
+       with lines of two pixels, ``STATUS[0]`` kept through pixel-domain resets, and ``scan_en``
+       timed in capture
      - 0x44B43001 (version 4)
 
-These notes describe revision 2.0. Revision 1.1 meets the same timing in every mode as 1.0 (ECO 1
+These notes describe revision 2.0, and revision 2.1 where a section says so; the README gives 2.1's
+sign-off figures. Revision 1.1 meets the same timing in every mode as 1.0 (ECO 1
 run record), and the figures of 1.0 that changed in 2.0 are compared in the revision 2.0 run record,
 section 1.0 against 2.0. The hand-off views of 1.1 are built in ``build/handoff_eco1/`` at its
 release commit.
@@ -283,7 +285,7 @@ and the constraints of each mode hold them at every sign-off corner.
      - the 25 MHz tester clock
      - change no earlier than the edge and settle no later than 16 ns after it, timed in the
        ``capture`` mode
-     - setup +16.63 ns (clock gate ``SCE``, slow corner), hold +0.33 ns (fast corner), see below
+     - setup +17.21 ns (slow corner), hold +0.31 ns (fast corner), see below
    * - tester outputs in scan (``host_data``, ``host_valid``, ``host_clk``)
      - the 25 MHz tester clock
      - 16 ns
@@ -294,13 +296,12 @@ and the constraints of each mode hold them at every sign-off corner.
      - 
 
 Only the ``capture`` mode times ``scan_en``, because every other mode holds it by case analysis. It
-reaches the ``SCE`` pin of every scan flop and clock gate (9,739 pins on the layout named below).
-The timing run of the sign-off on the layout built from commit 30f8f5d (parasitics, slack,
-constrained, exceptions and sdc) passes ``capture`` at every corner. Read from that run's
-parasitics, the worst ``scan_en`` setup slack is +16.63 ns at the slow corner, into the ``SCE`` pin
-of a linker clock gate, and the worst hold slack is +0.33 ns at the fast corner and +1.00 ns at the
-slow corner. ``test_mode`` is held in every mode, so the tester sets it before the first shift and
-keeps it steady.
+reaches the ``SCE`` pin of every scan flop and clock gate (9,755 pins in the 2.1 layout).
+The 2.1 sign-off (files of commit cb39b74) passes ``capture`` at every corner.
+Read from its parasitics in an OpenROAD session of our own, the worst ``scan_en`` setup slack is
++17.21 ns at the slow corner, into the ``SCE`` pin of a pixel FIFO flop, and the worst hold slack is
++0.31 ns at the fast corner and +0.80 ns at the slow corner, both into a spare flop. ``test_mode``
+is held in every mode, so the tester sets it before the first shift and keeps it steady.
 
 The budgets include no board skew. At the fast corner the host outputs change only 0.658 ns after
 ``host_clk`` at the pins, and that margin must cover the host's own hold time and any skew between
@@ -720,47 +721,10 @@ exactly the released base layers.
 Revision 2.1
 ------------
 
-ECO 2 uses the spare cells below and leaves every other island as 2.0 has it. The list is written by
-the ECO stage (``build/eco2/final/spares_used.txt``), and the floorplan check of the ECO layout holds
-the used cells to having their outputs wired and every other spare cell to its 2.0 state.
-
-.. list-table:: Spare cells used by ECO 2
-   :header-rows: 1
-   :widths: 10 46 44
-
-   * - Island
-     - Used
-     - Left
-   * - 7
-     - ``inv_0``, ``nor2_0``, ``buf_0``
-     - 1 inv, 2 nand2, 1 nor2, a21oi, o21ai, mux2, xor2, 2 flops
-   * - 14
-     - ``inv_0``, ``inv_1``, ``nor2_0``, ``o21ai_0``, ``mux2_0``
-     - 2 nand2, 1 nor2, a21oi, xor2, buf_4, 2 flops
-   * - 17
-     - ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``mux2_0``
-     - 2 nor2, a21oi, o21ai, xor2, buf_4, 2 flops
-   * - 32
-     - ``inv_0``, ``nand2_0``, ``nand2_1``, ``a21oi_0``, ``mux2_0``, ``dff_0``
-     - 1 inv, 2 nor2, o21ai, xor2, buf_4, ``dff_1``
-   * - the other 41
-     - none
-     - all 11 gates and both flops
-
-In all, 746 of the 765 spare cells are left, 89 of the 90 spare flops among them. The output of
-``spare_31_mux2_0`` lies under a clock net's Metal2 and cannot be reached without moving that net,
-so a later ECO should count that mux as lost.
-
-For the mask shop, 2.1 changes six masks against 2.0: Via1, Metal2, Via2, Metal3, Via3 and Metal4,
-with their fill. The own GDS comparison of the two layouts finds every other layer and datatype equal
-(57 compared), Metal1, Metal5, the top metals and every base layer included, so the 2.0 base masks,
-Metal1 and the masks from Via4 up are reused.
-
-A further ECO starts from the 2.1 database as make rebuilds it: the 2.0 layout, then the ECO 2
-stage, whose result is fixed by the committed files. Its configuration keeps the 2.0 base-layer
-digest, which the 2.1 layout still matches, and its spare choice must leave out the cells that 2.1
-uses. Its used-spare list then holds those of 2.1 as well as its own, so that the floorplan check
-holds both as used.
+The 2.1 layout has the same 45 islands as 2.0, and every spare cell in them is unused: 765 cells,
+90 flops among them. Its base-layer digest is committed as ``signoff/base_layers_2_1.digest``, which
+the ``rebuilt`` check now holds, so a metal-only ECO on 2.1 starts from the layout that make rebuilds
+from the committed files and must leave that digest as it is.
 
 Hand-off views
 ==============

@@ -264,7 +264,7 @@ as usual, and the trailer counts them and has the overflow flag set. The objects
 record, and their cells can start new tracks in the next frame. Such a frame still keeps to the frame
 budget, so no later frame is dropped for it.
 
-Frame numbers count every frame start after reset, from 0, including dropped frames and frames
+Frame numbers count every frame start after a reset or a BIST, from 0, including dropped frames and frames
 ignored while ``enable`` is 0. Frames sent while ``camera_reset`` is set are not numbered. The first
 frame processed after a reset or a BIST only loads the background, so its only record is its trailer
 with no objects.

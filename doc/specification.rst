@@ -891,17 +891,8 @@ Revision 2.1
 ============
 
 Revision 2.1 adds the queue-high flag (``STATUS[4]``), a revision bit that reads 1 (``STATUS[5]``) and
-IDCODE version 4 (interface specification, Queue-high flag). It is a metal-only change of the routed
-2.0 chip: the 2.0 base layers are reused, and only Metal1 to Metal4 and Via1 to Via3 change. The RTL
-in ``rtl/`` stays that of 2.0, and the 2.1 RTL and bench are a patch (``eco/eco2.patch``) that the
-build applies to a copy.
-
-The new logic is 18 spare gates and one spare flop of the islands, joined by wiring alone. The flag is
-a spare ``sdfrbpq_1`` that is already on a ``core_clk`` leaf and in a scan chain. Its set term is the
-NOR of ``free_words[9:5]``, made from a net that the event queue already has (``free_words[9:6]``
-zero) and bit 5, in an island beside the queue, and a spare ``buf_4`` drives it to the island beside
-the SPI registers. There the write decode of ``STATUS`` comes from three nets of the
-``fifo_overflow`` clear, and the read-back bits 4 and 5 take the read load and the ``STATUS`` select
-of the read shift register's own cone. The IDCODE change alters the capture of ``data_shift`` bits 28
-to 30 in an island beside the TAP. The taps, gates, islands and loads are listed in the ECO 2 run
-record, and the sign-off's equivalence check proves the result against the patched RTL.
+IDCODE version 4 (interface specification, Queue-high flag). It also bounds each frame's trace time
+(Frame budget), closes a line's partial group in the front end without a wait (Front end), keeps
+``STATUS[0]`` through the resets of the pixel domain (Resets) and times ``scan_en`` in the capture
+mode (Modes). It is a new layout of every layer on the die of 2.0, with the same pads, floorplan,
+spare-cell islands and decoupling cells, built by the same flow from the RTL in ``rtl/``.
