@@ -7,19 +7,16 @@ previous frame's tracks, and sends one record per cell over a 16-bit host bus. I
 IHP SG13G2 at a 120 MHz core clock, with about 33,000 logic cells, ten SRAM macros and a ring of 72
 pads, implemented flat as one level, `kirkconnel`.
 
-This is revision 2.0: a new layout of every layer on the die of 1.0 and 1.1, with 45 islands of
-spare cells for metal-only ECOs, decoupling cells in every free site of the core rows, and 1.1's
-function in the RTL (a write clears `DROP_COUNT` and `MAX_FRAME_CYCLES`; IDCODE 0x34B43001).
-
-Revision 2.1, a metal-only ECO on the routed 2.0 chip, is built and reads SIGNOFF PASS in the working
-folder at commit 58d25cf's files, but is not released yet: no run from a clean checkout has been made
-(section Revision 2.1 below). It adds `STATUS[4]` (`queue_high`), `STATUS[5]`
-(reads 1) and IDCODE version 4 (0x44B43001) from 19 of the 2.0 spare cells, changing Via1 to Via3
-and Metal2 to Metal4 alone.
+This is revision 2.1: a new layout of every layer on the die of 2.0, with the same pads, floorplan,
+45 islands of spare cells and decoupling cells. It adds `STATUS[4]` (`queue_high`), `STATUS[5]`
+(reads 1) and IDCODE version 4 (0x44B43001), and mends four defects of the first 2.1 RTL: a trace-time
+bound keeps every frame within its budget however much debris it holds, the front end keeps up with
+lines of two pixels, `STATUS[0]` is no longer set by a BIST, and `scan_en` is timed against its 16 ns
+tester budget (run record: revision 2.1).
 
 ![Routed chip](runs/kirkconnel_routed.png)
 
-The picture shows the routed 2.0 chip: the background memories `bg0` to `bg3` and the deque along
+The picture shows the routed 2.1 chip: the background memories `bg0` to `bg3` and the deque along
 the north edge, the mask, contour and event memories along the south edge, the logic band between
 them, the camera and host pads on the south edge, and the core ring with its straps to the supply
 pads. The map below marks the spare islands (red) over the logic and the macros.
@@ -28,114 +25,100 @@ pads. The map below marks the spare islands (red) over the logic and the macros.
 
 ## Status
 
-Revision 2.0 is **signed off** at commit 9d907df. From a clean checkout of that commit with an empty
-`build/`, `make signoff` rebuilt the layout and read SIGNOFF PASS in the `func`, `bist`, `shift` and
-`capture` modes at every corner (30 checks passed), with every own check passing; the rebuilt
-layout's base-layer digest equals the committed one. The release run on the same files read SIGNOFF
-PASS too (31 checks passed, record 23 of 23), and so did the whole sign-off with the kit's extra DRC
-rules on the same GDS. The hand-off views pass their check. `signoff/pending` is empty. The figures below come from that clean run unless the row names another run (run records:
-revision 2.0, release 2.0); the run record of revision 2.0 compares them with 1.0's. Releases 1.0
-and 1.1 are signed off at their own commits (section below).
+Revision 2.1 is **signed off** on the files of commit cb39b74 (the later commits change documents and
+run records only). `make gds` built its layout in the
+working folder, and `signoff run signoff/kirkconnel.toml --record` read SIGNOFF PASS in the `func`,
+`bist`, `shift` and `capture` modes at every corner (31 checks passed), with every own check of
+the routed chip passing (`make` targets of `OWN_SIGNOFF_CHECKS`, run beside it). The layout's
+base-layer digest is committed as `signoff/base_layers_2_1.digest`. The figures below come from those
+runs unless the row names another. Not run yet for 2.1: `make signoff` from a clean checkout, the
+release configuration run, the hand-off views and their check, and the whole sign-off with the kit's
+extra DRC rules. `signoff/pending` is empty.
 
-After the release, review draws of the sign-off's mutants showed gaps in the testbench, and eight
-bench commits (77155b0 to f5bff5f) added checks; the design and layout did not change (run record:
-mutants in review draws). On a replaced machine, from an empty `build/`, `make signoff` at commit
-401db2b rebuilt the same layout (`rebuilt` passed against the committed digest) and read SIGNOFF PASS
-(32 checks passed) with every own check passing. At commit 1fab7b4, with the new bench, it read
-SIGNOFF PASS again on that layout, with the same figures and every own check passing. The bench's last two
-commits, up to f5bff5f, were judged by the sign-off's function checks alone (bench, coverage,
-mutants, `gatesim`: see the run record), and CI passed on a clean clone of f5bff5f.
-
-The thirteen survivors that no check answered then got seven new checks and six written arguments,
-every review draw was rerun, and the bench was cut to 903,742 core cycles (10.4% fewer) without
-dropping a check (commits d094d7c to 99c8801; run records: mutants in review draws, bench run time).
-The sign-off's function checks and `gatesim` (16 of 16 on the 2.0 netlists) pass with the new bench,
-and CI passed on a clean clone of f8db379 (10 of 10, 9 min 57 s). Its figures move the bench's BIST
-window, so the 2.0 level was signed off again with `--record` on the files of commit 58d25cf in the
-working folder: SIGNOFF PASS, 31 passed, with the 2.0 layout rebuilt to its digest.
-
-| Target | Limit | 2.0 | Run |
+| Target | Limit | 2.1 | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output, as in 1.0) | sign-off `slack` |
-| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.085 ns | `make fill-timing-check` |
-| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.085 ns (1.0: +0.108 ns; a scan hop between two clock-gate branches) | sign-off `slack` |
-| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | 0.285 ns at most | sign-off `clocks` |
-| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.206 to 1.291 ns | clock report |
-| Cells | about 33,000 (size check: at most 66,000) | 33,188 logic cells; 44,815 standard cells placed, spares included | sign-off `size` and `placement` |
-| Spare cells | islands along the band and outside it, every logic cell within 250 um | 45 islands, 765 cells (11,921 um2); farthest logic cell 235.1 um | floorplan check of the routed chip |
-| Decoupling cells | every free site of the core rows | 96,494 decap_8 and 8,492 decap_4 (1.287 mm2), about 3.58 nF (estimate) | floorplan check; specification, section Decoupling |
-| Die area | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um), as 1.0 | sign-off `goals` |
-| Core utilization | 52% at RTL freeze | 53.3% routed (52.9% without spares) | floorplan check |
-| Base layers | rebuilt exactly | the rebuild's digest equals `signoff/base_layers_2_0.digest` | sign-off `rebuilt` |
-| Frame processing, worst frame the specification allows | 21,808 cycles | 17,808 cycles (11 contours of 512 moves and 60 specks) | sign-off bench |
+| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output) | sign-off `slack` |
+| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.085 ns | sign-off `slack` |
+| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.084 ns | `make fill-timing-check` |
+| `scan_en` against its 16 ns tester budget, `capture` mode | slack >= 0 | setup +17.21 ns (slow corner), hold +0.31 ns (fast corner) | sign-off `slack`; paths read from its parasitics (integration notes, Board budgets) |
+| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | camera 0.024 ns, host 0.038 ns, TAP 0.334 ns | sign-off `clocks` |
+| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.151 to 1.217 ns | `make clock-report` |
+| Cells | about 33,000 (size check: at most 66,000) | 33,084 logic cells; 44,827 standard cells placed, spares included | sign-off `size`; floorplan check |
+| Spare cells | islands along the band and outside it, every logic cell within 250 um | 45 islands, 765 cells (11,921 um2), all unused; farthest logic cell 235.8 um | `make floorplan-check-final` |
+| Decoupling cells | every free site of the core rows | 104,115 decap cells (1.275 mm2) | `make floorplan-check-final` |
+| Die area | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um), as 2.0 | sign-off `goals` |
+| Core utilization | 52% at RTL freeze | 53.5% routed (53.2% without spares) | `make floorplan-check-final` |
+| Base layers | rebuilt exactly | `signoff/base_layers_2_1.digest` taken from this build; no rebuild from a clean checkout yet | sign-off `rebuilt` |
+| Frame processing, every legal frame | 21,808 cycles | 19,354 cycles measured (debris over two large hulls, cut by the trace-time bound); 20,676 by derivation (specification, Frame budget) | sign-off bench `test=workload` |
 | Dropped frames in the workload | 0 | 0 | sign-off bench |
-| BIST length | 40,000 cycles | 36,925 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
-| Bench run time, all runs | 40 s | 25.7 s in CI on a clean clone of f8db379, beside a whole sign-off (the 2.1 bench: 21.1 s); the release bench took 40.0 s in CI at f5bff5f | sign-off bench; CI |
-| Coverage of lines and branches | 90% | 99.24% and 99.15% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 1, 3, 4, 5 and 8 pass, draws 2, 6 and 7 miss the bar at 25 of 30 (bench of 6347400) | sign-off `mutants`; review draws: run record mutants in review draws |
-| Scan chains | 8, balanced within 2% | 8 of 1,193 to 1,194 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and shift simulation |
-| Static IR drop | 1.6% at the workload's power | 0.479% over the BIST (101.4 mW); 0.234% over the dense frames (42.4 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
-| DRC | no violation | none with the main, density and extra rules (the extra rules in a whole sign-off of their own, SIGNOFF PASS, 11,569 s) | sign-off `drc`; extra rules: whole sign-off with `signoff/kirkconnel_extra_rules.toml` |
+| BIST length | 40,000 cycles | 36,929 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
+| Bench run time, all runs | 40 s | **missed**: 43 s in the sign-off, 44 s in CI on a clean clone of 85e8bde | sign-off bench; CI |
+| Coverage of lines and branches | 90% | 99.33% and 99.25% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw | sign-off `mutants` |
+| Scan chains | 8, balanced within 2% | 8 of 1,195 to 1,196 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and `make scan-sim-final` |
+| Static IR drop | 1.6% at the workload's power | 0.475% over the BIST (101.4 mW) | sign-off `power` and `ir` |
+| DRC | no violation | none with the main and density rules; the extra rules not run for 2.1 | sign-off `drc` |
 | LVS | clean | 26 of 26 items pass | sign-off `lvs` |
-| Signal routing layers | Metal1 to Metal5 | 1,664,496 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
-| BIST read through the TAP on the final netlist | passes on every macro | passes: status 0xFFD (done, ten pass bits), from four start states | bench `test=bist` in sign-off `gatesim` |
+| Signal routing layers | Metal1 to Metal5 | 1,654,403 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
+| BIST read through the TAP on the final netlist | passes on every macro | passes (`gatesim` 18 of 18) | bench `test=bist` in sign-off `gatesim` |
 | Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final` |
-| Equivalence with the RTL | proved | placed netlist with the spare cells proved | `make equivalence` (CI) and sign-off `equiv` |
+| Equivalence with the RTL | proved | proved (`equiv` 6 of 6); the RTL-to-netlist check rests 29 of 30,846 points on random cycles | sign-off `equiv` and `rtl`; `make equivalence` (CI) |
+
+CI (`.ci/run`) passed 9 of 9 on a clean clone of 85e8bde with an empty `HOME` in 11 min 39 s, beside
+the end of the sign-off.
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's own
 routing-layer check, since the sign-off's top-layer bar would also count the bond pads' ports on
 TopMetal2. Each own check of the routed chip has been seen to fail on a bad input made for it (run
 records: own checks on bad inputs, revision 2.0); five of them are faults in every whole sign-off,
-and so is a moved cell against the base-layer digest.
+and so is a moved cell against the base-layer digest. The density fill is added to the GDS after
+extraction, so the sign-off's own timing does not see it; `make fill-timing-check` times a copy of
+the layout that holds the fill as grounded metal (an upper bound on its coupling).
 
-The density fill is added to the GDS after extraction, so the sign-off's own timing does not see
-it; `make fill-timing-check` times a copy of the layout that holds the fill as grounded metal (an
-upper bound on its coupling).
+Open: the bench's runs take 43 to 44 s against the 40 s target, because the workload run now sends
+sixteen debris frames of 256 x 64 at 4,000 frames per second; they need cutting without losing a
+check. Not run for 2.1: `make signoff` from a clean checkout, the release configuration run, the
+hand-off views and their check, and the extra DRC rules.
 
-Known weaknesses: a `host_clk` pulse that begins and ends between two `core_clk` edges would pass
-the bench's host check unseen (run record: bench run time). The default mutant draw passes, but
-review draws 2, 6 and 7 miss the bar of 26 of 30 at 25; each of their survivors is argued equivalent
-(reasoning, not a proof), changes only scan data or needs a failing memory, and one (draw 6 number
-22, an object's start one cycle later) is answered only weakly (run record: mutants in review
-draws). Review draw 5 puts a mutant on the clear of `DROP_COUNT`, and the bench catches it. Some
-bench cuts weaken stimulus without removing a check: the ragged and linking frames run at
-`MIN_AREA` 1, and the shape runs blank the camera less. The sign-off counts spare cells as logic; their islands
-and reach are checked only by the project's floorplan check. The decap capacitance is an estimate,
-and the IR drop is static, so the decaps' effect on dynamic drop is not analysed. No scan ATPG
-patterns exist yet.
+Known weaknesses: the trace-time bound's derivation uses constants (moment unit tail, record
+hand-over, trailer path) measured in an instrumented copy, not proved, and no frame reaches the exact
+cycle in which a walk ends as the bound falls. The frame that cuts a window fill hits it within about
+one cycle of timing. Lines of two pixels leave the front end no margin: they rely on `core_clk` being
+exactly twice `cam_clk`, and a faster camera clock drains between frames. The mutant review draws 1
+to 8 have not been rerun on this bench; on the bench of 6347400 draws 2, 6 and 7 missed the bar at 25
+of 30 with each survivor argued (run record: mutants in review draws). A `host_clk` pulse that begins
+and ends between two `core_clk` edges would pass the bench's host check unseen. Some bench cuts
+weaken stimulus without removing a check: the ragged and linking frames run at `MIN_AREA` 1, and the
+shape runs blank the camera less. The sign-off counts spare cells as logic; their islands and reach
+are checked only by the project's floorplan check. The decap capacitance is an estimate, and the IR
+drop is static. No scan ATPG patterns exist yet.
 
-## Revision 2.1
+## Revision 2.0 and ECO 2
 
-Revision 2.1 is ECO 2 on the routed 2.0 database (run record: ECO 2). `eco/eco2.patch` holds its RTL
-and bench, which make applies to a copy in `build/eco2/src`, so `rtl/` and `tb/` stay those of 2.0.
-`scripts/eco2_logic.py` finds the nets it needs by walking register fan-in cones on the 2.0
-netlist and builds the logic from 18 spare gates and one spare flop in islands 7, 14, 17 and 32. The
-ECO stage (`flow/eco2/`) joins them and routes the 49 changed nets on Metal2 to Metal4 with every
-other net's wiring held, and stops unless the 2.0 rebuild matches `signoff/base_layers_2_0.digest`.
-Its sign-off configuration is `signoff/kirkconnel_eco2.toml` (level `kirkconnel_eco2`).
+Release 2.0 is commit 9d907df (run record: release 2.0): from a clean checkout `make signoff` read
+SIGNOFF PASS in every mode and corner with every own check passing, and so did the release run and
+the whole sign-off with the kit's extra DRC rules. Its figures are in the run records (revision 2.0,
+release 2.0), and the integration notes give them where they name 2.0. Later bench work (commits
+77155b0 to 99c8801) added checks for mutants, and the 2.0 level was signed off again on the files of
+58d25cf. To rebuild 2.0, clone the repository, check out 9d907df, make `build/` an empty folder and
+run `make signoff`.
 
-| Item | State | Run |
-|---|---|---|
-| Sign-off of the ECO layout | SIGNOFF PASS, 32 passed, its row written to `runs/signoff.csv` | whole sign-off with `--record` on the files of commit 58d25cf, working folder (not a clean checkout); a first run on e8ddb2f passed all but `record` |
-| Setup and hold, every mode and corner | +0.213 ns and +0.085 ns, as 2.0; paths through the changed nets +2.549 ns setup, +0.227 ns hold | sign-off `slack`; `make eco2-touched-timing` |
-| Frozen | no cell added, removed, resized or moved; base layers, pins, outline, clock tree and Via4 up unchanged; 50 nets rerouted (49 nets and the metal fill) against the goal of 50 | sign-off `frozen` and `goals` |
-| Base layers | digest equal to 2.0's | sign-off `rebuilt` |
-| Masks changed | Via1, Metal2, Via2, Metal3, Via3, Metal4; every other layer equal | `make eco2-gds-compare` |
-| Equivalence with the patched RTL | proved | sign-off `equiv`; `make eco2-equivalence` |
-| The 2.1 bench | passes on the RTL and on both netlists; faults caught | sign-off `bench`, `gatesim`, `faults`; `make bench-queue-probe` |
-| Own checks of the ECO layout | floorplan with the used spares, scan shift, reset, routing layers, clock report pass | `make eco2-*` |
-
-Still open for 2.1: `make signoff` from a clean checkout at both levels, the release configuration
-run, the 2.1 hand-off views and their check on that run (they were built once from the first trial
-run and passed 16 of 16), and the timing with the fill as grounded metal on the ECO layout.
+ECO 2 was the first build of revision 2.1: a metal-only change on the routed 2.0 chip from 19 spare
+cells, signed off in the working folder on the files of 58d25cf (run record: ECO 2) and never
+released. The new layout replaced it, because the four mends need logic that the spare cells cannot
+give. Its patch (`eco/eco2.patch`), scripts (`flow/eco2.mk`, `flow/eco2/`, `scripts/eco2_logic.py`)
+and sign-off configuration (`signoff/kirkconnel_eco2.toml`) stay in the tree, outside the build and
+CI; they run at commit 024e7cb, where `make signoff` builds and signs off both 2.0 and the ECO.
 
 ## RTL freeze
 
-The RTL of revision 2.0 is frozen at commit 8dbc8f0, which folded ECO 1 into `rtl/` and `tb/`. Its
+The RTL of revision 2.1 is that of commit f2ad94d, which holds ECO 2's RTL and bench (folded in at
+4cf23ac) and the four mends. Changes to it need a reason from a report, a review or a failing test.
+
+The RTL of revision 2.0 was frozen at commit 8dbc8f0, which folded ECO 1 into `rtl/` and `tb/`. Its
 reasons are the 1.1 request (a write clears `DROP_COUNT` and `MAX_FRAME_CYCLES`) and the new IDCODE,
 version 3 (0x34B43001); the SPI `ID` stays 0x4B43. The bench is the 1.1 bench with the new IDCODE,
-and its runs, mutants and coverage pass on the 2.0 RTL. Later RTL changes need a reason from a
-report, a review or a failing test.
+and its runs, mutants and coverage passed on the 2.0 RTL.
 
 The RTL of 1.0 was frozen at commit 6f04132. Its figures, which set the die:
 
@@ -183,8 +166,8 @@ database, and its own sign-off configuration with a frozen table. Both read SIGN
 clean checkout, in the release run too. To rebuild either, clone the repository, check out its
 commit, make `build/` an empty folder and run `make signoff`; at dcf0017 this builds and signs off
 the 1.0 layout and the ECO's, and `make views` builds both hand-off sets. The ECO stage's scripts
-(`flow/eco/`, `scripts/eco_*.py`) stay in the tree for the next ECO, which will be a metal-only ECO
-on 2.0's spare cells.
+(`flow/eco/`, `scripts/eco_*.py`) stay in the tree; a later metal-only ECO on 2.1 would follow
+ECO 2's way on the spare cells.
 
 ## Layout of the repository
 
@@ -197,7 +180,8 @@ on 2.0's spare cells.
 | `constraints/` | one SDC per mode (`func`, `bist`, `shift`, `capture`) built from shared parts |
 | `flow/` | floorplan, pad ring, macro placement, power grid, scan, clock tree, routing and finishing scripts |
 | `scripts/` | the project's own checks (floorplan and scan, shift and reset simulation, routing layers, clock report), the density fill, the pad table and the hand-off views' generators and check |
-| `signoff/` | the sign-off configuration, the specification's limits, the pending list |
+| `signoff/` | the sign-off configuration, the specification's limits, the pending list, the base-layer digests |
+| `eco/` | the patch of ECO 2, which runs at commit 024e7cb |
 | `doc/` | specification, interface specification, design review, integration notes and the pad table |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -213,9 +197,8 @@ and equivalence tools described in `tools/README.rst`, OpenROAD and OpenROAD-flo
 make ci          # the test command: what .ci/run runs
 make place       # synthesis, floorplan, spare islands, scan and global placement into build/kirkconnel
 make gds         # on through clock trees, routing, decaps and fill, and seal ring to the GDS
-make signoff     # the whole sign-off and the own checks of the routed chip, then of the ECO 2 layout
-make eco2-bench  # the 2.1 bench on the patched copy
-make bench-queue-probe  # the 2.1 bench with the event queue probe, on the patched copy
+make signoff     # the whole sign-off and the own checks of the routed chip
+make bench-queue-probe  # the bench with the event queue probe
 make cases       # regenerate tests/cases from the model
 make signoff-extra-rules  # the whole sign-off with the kit's extra DRC rules (about three hours)
 make views       # the hand-off views in build/handoff
@@ -224,7 +207,8 @@ make pad-table   # regenerate doc/pads.rst from the routed layout
 ```
 
 `make ci` runs the model tests, the sign-off function checks (lock, design rules, the testbench,
-its mutants and its coverage), the 2.1 bench and its queue probe runs on the patched copy, the flow through global placement, the equivalence of the placed
+its mutants and its coverage), the bench's queue probe runs, the flow through global placement,
+the equivalence of the placed
 netlist with the RTL, the scan shift simulation, the early sign-off of the constraints on the placed
 design and the floorplan check.
 
@@ -232,12 +216,8 @@ design and the floorplan check.
 then the project's own checks of the routed layout: the floorplan, scan chain balance, utilization
 and spare-cell check, the shift simulation through every chain of the final netlist, the four-state
 reset simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
-report, and the timing with the density fill as grounded metal. It then builds the ECO 2 layout
-from the 2.0 one, runs `signoff run signoff/kirkconnel_eco2.toml` in full, and the ECO's own checks:
-the queue probe runs, the floorplan check with the used spares, the GDS layer comparison with 2.0,
-the shift and reset simulations of the ECO netlist, the routing layers, the clock report, the
-fill-as-ground timing and the equivalence with the patched RTL. `make signoff SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv` for both levels. The BIST read back through the TAP on the final netlist is the bench's
+report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`. The BIST read back through the TAP on the final netlist is the bench's
 `test=bist` run, which the sign-off's `gatesim` check runs on the final netlist.
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
