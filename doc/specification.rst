@@ -373,7 +373,8 @@ The worst of them has 382 one-pixel specks in the top tile row and two ellipses 
 (``L`` = 270 and 226, 112 polygon points, 36 and 32 hull vertices), so that the second ellipse is
 measured as the bound falls and both hull passes follow it. The run prints ``FRAME_CYCLES`` for
 every frame, and its largest value is the sign-off's figure ``bench_trace_cycles``. These are the
-figures of the sign-off's bench at commit b4c0a66:
+figures of the sign-off's bench at commit b4c0a66, and the 2.1 sign-off on the files of cb39b74
+read the same largest value, 19,354:
 
 .. list-table::
    :header-rows: 1
