@@ -114,7 +114,10 @@ Before the mends, a trial sign-off of the folded 2.1 RTL (commit 32de2ec, layout
 threads) passed every check but ``rebuilt`` (the 2.0 digest), its fault and ``record``, which is what
 a new layout must give.
 
+On a clean clone of 363d7ea (the same flow inputs) with an empty build folder, ``make gds
+base-digest`` at eight threads took 12 min 49 s and gave exactly the committed digest.
+
 What is open: the bench's runs take 43 to 44 s against the 40 s target, most of it the debris frames
-of the workload run at 4,000 frames per second. ``make signoff`` from a clean checkout, the release
+of the workload run at 4,000 frames per second. ``make signoff`` from a clean checkout (only the layout was rebuilt there), the release
 configuration run, the hand-off views and the whole sign-off with the kit's extra DRC rules have not
 been run for 2.1.

@@ -25,15 +25,15 @@ pads. The map below marks the spare islands (red) over the logic and the macros.
 
 ## Status
 
-Revision 2.1 is **signed off** on the files of commit cb39b74 (the later commits change documents and
-run records only). `make gds` built its layout in the
-working folder, and `signoff run signoff/kirkconnel.toml --record` read SIGNOFF PASS in the `func`,
-`bist`, `shift` and `capture` modes at every corner (31 checks passed), with every own check of
-the routed chip passing (`make` targets of `OWN_SIGNOFF_CHECKS`, run beside it). The layout's
-base-layer digest is committed as `signoff/base_layers_2_1.digest`. The figures below come from those
-runs unless the row names another. Not run yet for 2.1: `make signoff` from a clean checkout, the
-release configuration run, the hand-off views and their check, and the whole sign-off with the kit's
-extra DRC rules. `signoff/pending` is empty.
+Revision 2.1 is **signed off** on the files of commit cb39b74 (the later commits change documents
+and run records only). `make gds` built its layout in the working folder, and `signoff run
+signoff/kirkconnel.toml --record` read SIGNOFF PASS in the `func`, `bist`, `shift` and `capture`
+modes at every corner (31 checks passed), with every own check of the routed chip passing (the
+`make` targets of `OWN_SIGNOFF_CHECKS`, run beside it). The layout's base-layer digest is committed
+as `signoff/base_layers_2_1.digest`, and a clean clone of 363d7ea rebuilt the layout to the same
+digest. The figures below come from those runs unless the row names another. Not run for 2.1:
+`make signoff` from a clean checkout, the release configuration run, the hand-off views and their
+check, and the whole sign-off with the kit's extra DRC rules. `signoff/pending` is empty.
 
 | Target | Limit | 2.1 | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ extra DRC rules. `signoff/pending` is empty.
 | Decoupling cells | every free site of the core rows | 104,115 decap cells (1.275 mm2) | `make floorplan-check-final` |
 | Die area | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um), as 2.0 | sign-off `goals` |
 | Core utilization | 52% at RTL freeze | 53.5% routed (53.2% without spares) | `make floorplan-check-final` |
-| Base layers | rebuilt exactly | `signoff/base_layers_2_1.digest` taken from this build; no rebuild from a clean checkout yet | sign-off `rebuilt` |
+| Base layers | rebuilt exactly | `signoff/base_layers_2_1.digest` taken from this build; `make gds base-digest` on a clean clone of 363d7ea, empty `build/`, gave the same digest (12 min 49 s) | sign-off `rebuilt`; clean rebuild |
 | Frame processing, every legal frame | 21,808 cycles | 19,354 cycles measured (debris over two large hulls, cut by the trace-time bound); 20,676 by derivation (specification, Frame budget) | sign-off bench `test=workload` |
 | Dropped frames in the workload | 0 | 0 | sign-off bench |
 | BIST length | 40,000 cycles | 36,929 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
@@ -77,8 +77,7 @@ the layout that holds the fill as grounded metal (an upper bound on its coupling
 
 Open: the bench's runs take 43 to 44 s against the 40 s target, because the workload run now sends
 sixteen debris frames of 256 x 64 at 4,000 frames per second; they need cutting without losing a
-check. Not run for 2.1: `make signoff` from a clean checkout, the release configuration run, the
-hand-off views and their check, and the extra DRC rules.
+check, and the sign-off then repeated.
 
 Known weaknesses: the trace-time bound's derivation uses constants (moment unit tail, record
 hand-over, trailer path) measured in an instrumented copy, not proved, and no frame reaches the exact
