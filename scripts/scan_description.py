@@ -156,9 +156,14 @@ def main():
     budget_out = sdc_values(f"{constraints}/scan.sdc", r"set_output_delay -clock (\w+) -(max|min) ([\d.]+) \$tester_outputs")
     if "core_clk" not in periods or periods.get("cam_clk") != periods["core_clk"]:
         problems.append("test_clocks.sdc: core_clk and cam_clk with one period not found")
+    # capture leaves scan_en free, so that its change from shift is timed; the tester drives it low
+    timed_in_capture = "scan_en" not in cases["capture"]
+    cases["capture"].setdefault("scan_en", 0)
     for mode, values in cases.items():
         if set(values) != {"test_mode", "scan_en"}:
             problems.append(f"{mode}.sdc: case values for test_mode and scan_en not found")
+    if cases["shift"].get("scan_en") != 1 or cases["capture"]["scan_en"] != 0:
+        problems.append("scan_en is not 1 in shift and 0 or free in capture")
 
     # Pins the bench holds through shift and capture, and its clock
     with open(args.bench) as stream:
@@ -182,6 +187,7 @@ def main():
         "frequency_mhz": round(1000.0 / period, 3),
         "clocks": [{"port": port, "period_ns": periods[port]} for port in ("core_clk", "cam_clk")],
         "modes": {mode: cases[mode] for mode in ("shift", "capture")},
+        "scan_en_timed_in_capture": timed_in_capture,
         "held_pins": held,
         "rst_n": 1,
         "tester_inputs": [{"clock": clock, "edge": side, "delay_ns": float(delay)} for clock, side, delay in budget_in],
@@ -268,6 +274,7 @@ Test pins
 In test mode every internal reset follows the ``rst_n`` pin, which must be held high through shift
 and capture. The scan testbench also holds {held}. The {description["clock_gates_on_scan_en"]} clock
 gates take ``scan_en`` as their test enable, so every gated clock runs in shift.
+{"The capture constraints leave ``scan_en`` free, so that its change between shift and capture is timed against the tester budget below, and the tester drives it low for the capture cycle." if description["scan_en_timed_in_capture"] else ""}
 
 Clocking
 --------
