@@ -117,7 +117,13 @@ a new layout must give.
 On a clean clone of 363d7ea (the same flow inputs) with an empty build folder, ``make gds
 base-digest`` at eight threads took 12 min 49 s and gave exactly the committed digest.
 
+``make views views-check`` at eight threads built the hand-off views from this sign-off's layout and
+parasitics and passed 16 of 16 in 32 min 53 s. Its power run over the dense frames of the workload
+read 42.68 mW and 0.241% of static drop on VDD. The scan description first stopped on the capture
+constraints, which no longer hold ``scan_en``; its generator was changed at ec53aab to take
+``scan_en`` as driven low in capture and to say that it is timed there.
+
 What is open: the bench's runs take 43 to 44 s against the 40 s target, most of it the debris frames
 of the workload run at 4,000 frames per second. ``make signoff`` from a clean checkout (only the layout was rebuilt there), the release
-configuration run, the hand-off views and the whole sign-off with the kit's extra DRC rules have not
+configuration run and the whole sign-off with the kit's extra DRC rules have not
 been run for 2.1.

@@ -31,9 +31,11 @@ signoff/kirkconnel.toml --record` read SIGNOFF PASS in the `func`, `bist`, `shif
 modes at every corner (31 checks passed), with every own check of the routed chip passing (the
 `make` targets of `OWN_SIGNOFF_CHECKS`, run beside it). The layout's base-layer digest is committed
 as `signoff/base_layers_2_1.digest`, and a clean clone of 363d7ea rebuilt the layout to the same
-digest. The figures below come from those runs unless the row names another. Not run for 2.1:
-`make signoff` from a clean checkout, the release configuration run, the hand-off views and their
-check, and the whole sign-off with the kit's extra DRC rules. `signoff/pending` is empty.
+digest. `make views` then built the hand-off views in `build/handoff/` from the layout and
+parasitics that this sign-off judged, and `make views-check` passed 16 of 16 (32 min 53 s for both).
+The figures below come from those runs unless the row names another. Not run for 2.1: `make signoff`
+from a clean checkout, the release configuration run, and the whole sign-off with the kit's extra DRC
+rules. `signoff/pending` is empty.
 
 | Target | Limit | 2.1 | Run |
 |---|---|---|---|
@@ -56,7 +58,7 @@ check, and the whole sign-off with the kit's extra DRC rules. `signoff/pending` 
 | Coverage of lines and branches | 90% | 99.33% and 99.25% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw | sign-off `mutants` |
 | Scan chains | 8, balanced within 2% | 8 of 1,195 to 1,196 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and `make scan-sim-final` |
-| Static IR drop | 1.6% at the workload's power | 0.475% over the BIST (101.4 mW) | sign-off `power` and `ir` |
+| Static IR drop | 1.6% at the workload's power | 0.475% over the BIST (101.4 mW); 0.241% over the dense frames (42.7 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
 | DRC | no violation | none with the main and density rules; the extra rules not run for 2.1 | sign-off `drc` |
 | LVS | clean | 26 of 26 items pass | sign-off `lvs` |
 | Signal routing layers | Metal1 to Metal5 | 1,654,403 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
