@@ -368,8 +368,10 @@ The budget's worst case without the bound is ``MAX_OBJECTS`` (11) objects whose 
 for such walks in thin shapes, so the workload run of the testbench (``+test=workload``) uses combs
 of 31 lines, each a spine two pixels wide with 16 teeth of 15 pixels (``L`` = 512, 62 polygon points),
 alone and then below 60 specks of 10 x 10 pixels, which ``MIN_AREA`` = 120 discards. The same run
-then takes the debris cases from reset, on flat frames of pixels 100 with foreground pixels of 200.
-The worst of them has 382 one-pixel specks in the top tile row and two ellipses of 56 rows below them
+then takes the debris case from reset, on flat frames of pixels 100 with foreground pixels of 200.
+Its first five frames come at 4,000 frames per second. After them each frame ends 21,808 cycles after
+the one before, so the tracer takes it only after the frame before has sent its trailer, and the run
+stays short. The worst of them has 382 one-pixel specks in the top tile row and two ellipses of 56 rows below them
 (``L`` = 270 and 226, 112 polygon points, 36 and 32 hull vertices), so that the second ellipse is
 measured as the bound falls and both hull passes follow it. The run prints ``FRAME_CYCLES`` for
 every frame, and its largest value is the sign-off's figure ``bench_trace_cycles``. These are the
@@ -403,9 +405,6 @@ read the same largest value, 19,354:
    * - 4,096 one-pixel specks, cut by the bound
      - 2
      - 17,022
-   * - 1,785 squares of 2 x 2 on a 3-pixel grid, cut by the bound
-     - 16
-     - 17,036
    * - two ellipses below 382 specks, cut by the bound
      - 2
      - 19,354
@@ -418,6 +417,9 @@ read the same largest value, 19,354:
    * - a line of 8 pixels before 3,840 specks, cut in a window fill
      - 2
      - 17,008
+   * - 1,785 squares of 2 x 2 on a 3-pixel grid, cut by the bound
+     - 16
+     - 17,036
 
 After the scan and the first walk each comb takes about 1,000 cycles, which is the hull pass of 512
 moves and 62 polygon points. Discarded specks cost their own walk, moments and clearing once and never

@@ -156,8 +156,19 @@ class Case:
         self.min_area = min_area
         self.link_distance = link_distance
         self.frames = []
+        self.min_area_from = {}
         self.check_tracks = False
         self.new_tracks = set()
+
+    def set_min_area(self, value):
+        """MIN_AREA from the next frame added on, written after the trailer of the frame before it."""
+        self.min_area_from[len(self.frames)] = value
+
+    def frame_min_areas(self):
+        values = []
+        for number in range(len(self.frames)):
+            values.append(self.min_area_from.get(number, values[-1] if values else self.min_area))
+        return values
 
     def add_frame(self, cells=(), size=FULL, gap=0, objects=None, overflow=False, lengths=None, draw=None,
                   same_mask=False):
@@ -188,7 +199,9 @@ class Case:
         images = []
         words = []
         previous_mask = None
+        min_areas = self.frame_min_areas()
         for number, (width, lines, cells, gap, objects, overflow, lengths, draw) in enumerate(self.frames):
+            chip.min_area = min_areas[number]
             if draw is not None:
                 image = draw(chip.frontend.background)
             elif lengths is None:
@@ -228,6 +241,7 @@ class Case:
 
         settings = [self.threshold, self.min_area, self.link_distance, len(images)]
         settings += [gap for _, _, _, gap, _ in images]
+        settings += self.frame_min_areas()
         (folder / "settings.hex").write_text(HEADER + "\n" + "".join(f"{value:04x}\n" for value in settings))
 
         text = [HEADER]
@@ -263,6 +277,8 @@ def chain(name, summary, *parts):
     least 4,096 core cycles.
     """
     first = parts[0]
+    if any(part.min_area_from for part in parts):
+        raise ValueError(f"{name}: a part changes MIN_AREA between its frames")
     settings = (first.threshold, first.min_area, first.link_distance)
     case = Case(name, summary, seed=0, threshold=first.threshold, min_area=first.min_area,
                 link_distance=first.link_distance)
@@ -888,8 +904,9 @@ def speck_grid(rows, pitch=2, size=1, first=None):
     return pixels
 
 
-def add_flat(case, pixels, objects, size=FULL):
-    case.add_frame([(pixels, BRIGHT)] if pixels else [], size=size, draw=flat_frame(pixels, size), objects=objects)
+def add_flat(case, pixels, objects, size=FULL, gap=0):
+    case.add_frame([(pixels, BRIGHT)] if pixels else [], size=size, gap=gap, draw=flat_frame(pixels, size),
+                   objects=objects)
 
 
 def four_squares(shift, size):
@@ -901,44 +918,40 @@ def debris(max_objects):
     # Two large hulls below 382 specks: the first is taken by the hull unit and the second is measured
     # just as the trace-time bound falls, so both hull passes run after it. The specks in the bottom
     # right corner keep the scan busy until the bound.
-    case = Case("debris", "Debris that reaches the tracer's trace-time bound, at MIN_AREA 2 with pixels of 100 and 200: "
+    case = Case("debris", "Debris that reaches the tracer's trace-time bound on pixels of 100 and 200, at MIN_AREA 2: "
                 "1,024 one-pixel specks in rows 0 to 14, three frames of four squares, all 4,096 even positions, "
-                "four squares, two large ellipses below 382 specks that give the most hull work after the bound, "
-                "four squares, then frames where the bound falls in a walk, in a wait for the hull and in a "
-                "window fill, and four squares again.", seed=29, min_area=2)
+                "two large ellipses below 382 specks that give the most hull work after the bound, then frames "
+                "where the bound falls in a walk, in a wait for the hull and in a window fill. Then at MIN_AREA "
+                "16, squares of 2 x 2 pixels on a 3-pixel grid over the whole region (1,785 objects) and a frame "
+                "of four squares of 5 x 5. The frames up to the three of four squares come at 4,000 frames per second, "
+                "and from the 4,096 specks on each frame ends 21,808 cycles after the one before.", seed=29, min_area=2)
     add_flat(case, set(), 0)
-    add_flat(case, speck_grid(range(0, 15)), 0)
+    # the first speck frame follows the background frame's trailer and the MIN_AREA write
+    add_flat(case, speck_grid(range(0, 15)), 0, gap=256)
     for shift in range(3):
         add_flat(case, four_squares(2 * shift, 4), 4)
-    add_flat(case, speck_grid(range(64)), 0)
-    add_flat(case, four_squares(0, 4), 4)
+    # From here on each frame ends a frame budget (21,808 cycles) after the one before, so that it is taken
+    # after the trailer before it: 4,400 cycles of gap and 17,408 of frame at the run's line blanking
+    budget = 4400 // 16
+    add_flat(case, speck_grid(range(64)), 0, gap=budget)
     large = ellipse(64, 35.5, 62, 27.9) | ellipse(186, 35.5, 50, 27.9)
     corner = speck_grid(range(56, 64)) - rectangle(0, 56, 245, 63)
-    add_flat(case, speck_grid(range(8), first=382) | large | corner, 2)
-    add_flat(case, four_squares(0, 4), 4)
+    add_flat(case, speck_grid(range(8), first=382) | large | corner, 2, gap=budget)
 
     # The bound falls in the walk of a long comb, while the tracer waits for the hull with the ellipses
     # and specks beside them, and in the window fill of a speck after a line of 8 pixels. Each frame's
     # objects lie clear of those of the frame before.
-    add_flat(case, speck_grid(range(8), first=330) | side_comb(0, 8, 55, 1, 60), 1)
+    add_flat(case, speck_grid(range(8), first=330) | side_comb(0, 8, 55, 1, 60), 1, gap=budget)
     beside = speck_grid(range(8, 15)) - rectangle(0, 8, 239, 15)
-    add_flat(case, speck_grid(range(8), first=370) | large | beside, 2)
-    add_flat(case, rectangle(0, 3, 7, 3) | (speck_grid(range(64)) - rectangle(0, 0, 15, 63)), 1)
-    add_flat(case, four_squares(0, 4), 4)
+    add_flat(case, speck_grid(range(8), first=370) | large | beside, 2, gap=budget)
+    add_flat(case, rectangle(0, 3, 7, 3) | (speck_grid(range(64)) - rectangle(0, 0, 15, 63)), 1, gap=budget)
+    case.set_min_area(16)
+    add_flat(case, speck_grid(range(64), pitch=3, size=2), 0, gap=budget)
+    add_flat(case, four_squares(0, 5), 4, gap=budget)
     return case
 
 
-def debris_grid(max_objects):
-    case = Case("debris_grid", "Squares of 2 x 2 pixels on a 3-pixel grid over the whole region (1,785 objects "
-                "below MIN_AREA 16), which reach the trace-time bound, then a frame of four squares of 5 x 5.",
-                seed=31)
-    add_flat(case, set(), 0)
-    add_flat(case, speck_grid(range(64), pitch=3, size=2), 0)
-    add_flat(case, four_squares(0, 5), 4)
-    return case
-
-
-BUILDERS = (workload, geometry, specks_long, ragged_blobs, small_frames, stall, narrow_lines, debris, debris_grid)
+BUILDERS = (workload, geometry, specks_long, ragged_blobs, small_frames, stall, narrow_lines, debris)
 
 
 def main():
@@ -977,9 +990,11 @@ def main():
         "Each case folder holds three files of hexadecimal words, one per line, after a comment line:",
         "",
         "- settings.hex: threshold, min_area, link_distance, the number of frames, then one inter-frame gap per",
-        "  frame in units of 16 core cycles (0 means 4,000 fps timing). Bit 15 of a gap marks a frame whose mask",
-        "  is that of the frame before it. Bits 14:0 then count from the start of the frame before, and the",
-        "  testbench adds one core cycle for each earlier repeat of the same mask.",
+        "  frame in units of 16 core cycles from the end of the frame before (0 means 4,000 fps timing). Bit 15",
+        "  of a gap marks a frame whose mask is that of the frame before it. Bits 14:0 then count from the start",
+        "  of the frame before, and the testbench adds one core cycle for each earlier repeat of the same mask.",
+        "  Then one MIN_AREA per frame: the value that the tracer applies to that frame. Where it changes, the",
+        "  debris run writes it after the trailer of the frame before.",
         "- frames.hex: per frame a header {1'b0, lines[6:0], width_pairs[7:0]}, then lines x width_pairs pixel",
         "  pairs, row-major, with the right pixel in [15:8] and the left pixel in [7:0]. A frame whose lines",
         "  differ in length has bit 15 of its header set and width_pairs taken from its first line. The header is",

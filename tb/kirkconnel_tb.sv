@@ -200,7 +200,7 @@ module kirkconnel_tb;
   endfunction
 
   // Case files
-  logic [15:0] settings_memory [0:MAX_FRAMES + 3];
+  logic [15:0] settings_memory [0:2 * MAX_FRAMES + 3];
   logic [15:0] frame_memory [0:FRAME_MEMORY_WORDS - 1];
   logic [63:0] expected_memory [0:EXPECTED_MEMORY_WORDS - 1];
   int          frame_offset [0:MAX_FRAMES - 1];
@@ -223,7 +223,9 @@ module kirkconnel_tb;
     folder = {"tests/cases/", name, "/"};
 
     // A file that cannot be read leaves its sentinel in place, which no valid file holds
-    settings_memory[3] = 16'hFFFF;
+    foreach (settings_memory[i]) begin
+      settings_memory[i] = 16'hFFFF;
+    end
     frame_memory[0] = 16'hFFFF;
     expected_memory[0] = '1;
 
@@ -232,7 +234,7 @@ module kirkconnel_tb;
     case_min_area = int'(settings_memory[1]);
     case_link_distance = int'(settings_memory[2]);
     case_frames = int'(settings_memory[3]);
-    if (case_frames < 1 || case_frames > MAX_FRAMES) begin
+    if (case_frames < 1 || case_frames > MAX_FRAMES || settings_memory[3 + 2 * case_frames] === 16'hFFFF) begin
       report_error($sformatf("case %s: settings.hex missing or bad (frame count %0d)", name, case_frames));
       finish_run();
     end
@@ -314,6 +316,11 @@ module kirkconnel_tb;
 
   function automatic bit same_mask(input int k);
     return k > 0 && k < case_frames && settings_memory[4 + k][15];
+  endfunction
+
+  // MIN_AREA that the tracer applies to frame k
+  function automatic int frame_min_area(input int k);
+    return int'(settings_memory[4 + case_frames + k]);
   endfunction
 
   function automatic longint frame_start_after(input int k, input longint previous_start, input longint previous_end);
@@ -1120,6 +1127,12 @@ module kirkconnel_tb;
   bit late_link_distance;
 
   task automatic write_case_settings();
+    for (int k = 0; k < case_frames; k++) begin
+      if (frame_min_area(k) != case_min_area) begin
+        report_error($sformatf("case frame %0d: MIN_AREA %0d, which only the debris run writes between frames", k,
+                               frame_min_area(k)));
+      end
+    end
     spi_write(REG_THRESHOLD, 16'(case_threshold));
     spi_write(REG_MIN_AREA, 16'(case_min_area));
     spi_write(REG_LINK_DISTANCE, late_link_distance ? 16'h0000 : 16'(case_link_distance));
@@ -1712,8 +1725,8 @@ module kirkconnel_tb;
   task automatic run_debris(inout logic [15:0] worst_cycles, inout logic [15:0] drops);
     debris_worst_cycles = '0;
     debris_drops = 0;
-    run_debris_case("debris", 16'b0000_1110_1010_0010);
-    run_debris_case("debris_grid", 16'b0000_0000_0000_0010);
+    host_window_frame = -1;
+    run_debris_case("debris", 16'b0000_0111_1110_0010);
     if (debris_worst_cycles > worst_cycles) begin
       worst_cycles = debris_worst_cycles;
     end
@@ -1725,13 +1738,14 @@ module kirkconnel_tb;
   // the overflow flag, and the records it does send must be the model's first ones. The frames after it must
   // give the model's records, with new tracks numbered on from the objects that the cut frame reported; the
   // cases draw those frames' objects clear of the cut frame's, so that every one of them starts a track.
-  // MIN_AREA is written after the background frame's trailer, and THRESHOLD and LINK_DISTANCE keep their
-  // reset values.
+  // A change of MIN_AREA is written after the trailer of the frame before, and THRESHOLD and LINK_DISTANCE
+  // keep their reset values.
   task automatic run_debris_case(input string name, input logic [15:0] bounded);
     logic [15:0] cycles;
     logic [15:0] case_worst;
     logic [15:0] value;
     int          track_shift;
+    int          min_area;
     bit          lost;
     string       note;
 
@@ -1747,6 +1761,7 @@ module kirkconnel_tb;
     clear_host_counts();
     case_worst = '0;
     track_shift = 0;
+    min_area = 16;
     lost = 1'b0;
 
     fork
@@ -1763,8 +1778,9 @@ module kirkconnel_tb;
         if (cycles > case_worst) begin
           case_worst = cycles;
         end
-        if (k == 0) begin
-          spi_write(REG_MIN_AREA, 16'(case_min_area));
+        if (k + 1 < case_frames && frame_min_area(k + 1) != min_area) begin
+          min_area = frame_min_area(k + 1);
+          spi_write(REG_MIN_AREA, 16'(min_area));
         end
       end
     join
@@ -1930,6 +1946,10 @@ module kirkconnel_tb;
         if (flags[4] !== 1'b1) begin
           report_error($sformatf("queue_high not set with frame %0d waiting for room in the queue", fill_frame));
         end
+        // an overflow that leaves the FIFO's toggle at 1 for the BIST hold to clear; STATUS[0] is cleared
+        // before the start and must read 0 after the BIST
+        send_overflow_frame(OVERFLOW_PAIRS_HELD);
+        camera_style(1, 2, 6, 0);
         send_frame(k);
         camera_style(1, 2, 6, 0);
         send_frame(k + 1 < case_frames ? k + 1 : 0);
@@ -1940,6 +1960,8 @@ module kirkconnel_tb;
         tap_move(1'b1);
         tap_move(1'b0);
         tap_move(1'b0);
+        wait (camera_frame == k);
+        clear_overflow("the BIST");
         wait_mid_frame(k);
         set_host_ready(1'b1);
         wait_host_transfers(2, 2000);
@@ -2014,16 +2036,18 @@ module kirkconnel_tb;
   // FIFO overflow flag through the resets of the pixel domain
 
   // One line of pairs with the camera at three times its rated clock, faster than the front end's one
-  // word a core cycle, so the FIFO overflows whatever the front end's line handling. The pair count makes
-  // the number of dropped words odd on this front end, which leaves the overflow toggle at 1. The camera
-  // is back at its rated clock before cam_fval falls, so the end-of-frame word gets in.
-  localparam int OVERFLOW_PAIRS = 128;
+  // word a core cycle, so the FIFO overflows whatever the front end's line handling. The pair counts make
+  // the number of dropped words odd on this front end, which leaves the overflow toggle at 1: 128 pairs
+  // with the data path idle, 129 with the tracer held by a full queue before the BIST. The camera is back
+  // at its rated clock before cam_fval falls, so the end-of-frame word gets in.
+  localparam int OVERFLOW_PAIRS_IDLE = 128;
+  localparam int OVERFLOW_PAIRS_HELD = 129;
 
-  task automatic send_overflow_frame();
+  task automatic send_overflow_frame(input int pairs);
     camera_frame = MAX_FRAMES;
     camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
     camera_period_ns = CAM_PERIOD_NS / 3.0;
-    for (int pair = 0; pair < OVERFLOW_PAIRS; pair++) begin
+    for (int pair = 0; pair < pairs; pair++) begin
       camera_cycle(1'b1, 1'b1, 1'b1, 16'(next_random()));
     end
     camera_cycle(1'b1, 1'b0, 1'b0, 16'h0000);
@@ -2035,9 +2059,8 @@ module kirkconnel_tb;
     camera_frame = -1;
   endtask
 
-  task automatic overflow_then_clear(input string what);
+  task automatic clear_overflow(input string what);
     logic [15:0] status;
-    send_overflow_frame();
     repeat (200) @(posedge core_clk);
     spi_read(REG_STATUS, status);
     if (status[0] !== 1'b1) begin
@@ -2050,17 +2073,16 @@ module kirkconnel_tb;
     end
   endtask
 
-  // Both resets clear the pixel domain and keep the registers, so bit 0 must stay clear through them
+  // camera_reset clears the pixel domain and keeps the registers, so bit 0 must stay clear through it, as
+  // through the BIST hold after the overflow frame sent before the BIST
   task automatic check_overflow_holds();
     logic [15:0] status;
-    logic [11:0] bist_status;
-    realtime     done_capture;
-    realtime     previous_capture;
 
     set_watchdog(80000.0);
     host_compare_on = 1'b0;
 
-    overflow_then_clear("camera_reset");
+    send_overflow_frame(OVERFLOW_PAIRS_IDLE);
+    clear_overflow("camera_reset");
     spi_write(REG_CTRL, 16'h0003);
     repeat (40) @(posedge core_clk);
     spi_write(REG_CTRL, 16'h0001);
@@ -2070,17 +2092,6 @@ module kirkconnel_tb;
     if (status[0] !== 1'b0) begin
       report_error($sformatf("STATUS 0x%04h after camera_reset: a FIFO overflow seen with the camera idle", status));
     end
-
-    overflow_then_clear("the BIST");
-    tap_ir(IR_BIST_START);
-    tap_bist_start();
-    tap_ir(IR_BIST_STATUS);
-    tap_poll_bist_done(40000.0, done_capture, previous_capture);
-    tap_bist_status(bist_status);
-    check_equal(bist_status, 12'hFFD, "BIST_STATUS at the end of a BIST after a FIFO overflow");
-    spi_read(REG_STATUS, status);
-    $display("INFO STATUS 0x%04h after an overflow, its clear and a passing BIST", status);
-    check_equal(status, STATUS_REVISION | 16'h0006, "STATUS after an overflow, its clear and a passing BIST");
   endtask
 
   // ---------------------------------------------------------------------------------------------
