@@ -375,8 +375,9 @@ stays short. The worst of them has 382 one-pixel specks in the top tile row and 
 (``L`` = 270 and 226, 112 polygon points, 36 and 32 hull vertices), so that the second ellipse is
 measured as the bound falls and both hull passes follow it. The run prints ``FRAME_CYCLES`` for
 every frame, and its largest value is the sign-off's figure ``bench_trace_cycles``. These are the
-figures of the sign-off's bench at commit b4c0a66, and the 2.1 sign-off on the files of cb39b74
-read the same largest value, 19,354:
+figures of the sign-off's bench at commit b4c0a66. The 2.1 sign-offs on the files of cb39b74 and
+from a clean checkout of 008de4d, with the debris frames as listed here, read the same largest value,
+19,354:
 
 .. list-table::
    :header-rows: 1

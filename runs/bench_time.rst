@@ -266,3 +266,56 @@ hours):
 
 The front-end, well, density and six extra rule sets gave no marker; the back-end set gave only the
 886 Pad.fR markers inside the kit's black boxes, as in every run.
+
+Third cut, for the debris frames
+================================
+
+Revision 2.1's trace-time bound brought sixteen debris frames into the workload run, in two cases
+from reset, all at 4,000 frames per second, and ``test=bist`` ran a second BIST for its check of
+``STATUS[0]``. The runs then took 43 s in the 2.1 sign-off and 44 s in CI. Commit 008de4d cut them
+without dropping a check:
+
+- ``debris`` and ``debris_grid`` are one case of 12 frames. Its first five frames are the defect's
+  input as it was: the background frame, ``MIN_AREA`` 2, 1,024 specks and three frames of four
+  squares, 250 us apart. The speck frame follows the background frame's trailer and the ``MIN_AREA``
+  write after 4,096 cycles instead of a whole frame slot.
+- From the 4,096-speck frame on, each frame ends 21,808 cycles (one frame budget) after the one
+  before, so the tracer still takes it only after the trailer before it. The squares after the
+  4,096 specks and after the worst frame are gone, and the cut frames that now follow check the same
+  records.
+- The 2 x 2 grid at ``MIN_AREA`` 16 and its squares close the same case. A case now gives one
+  ``MIN_AREA`` per frame, which the model applies and the debris run writes after the trailer before
+  a change. Every other run fails a case that changes it, and both checks were seen to fail on a
+  corrupted ``settings.hex``.
+- ``test=bist`` sends its overflow frame just before the frame in which the first BIST starts, and
+  that BIST's exact ``STATUS`` reads judge it. On the RTL without the overflow-toggle mend
+  (8d97488 reverted) the run fails: ``STATUS`` reads 0x0031 while the BIST runs and 0x0037 after it.
+  With 126 to 128 pairs instead of 129 it passed there, so the pair count is chosen, as the idle
+  check's 128 is, to drop an odd number of words on this front end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles before
+     - Core cycles after
+   * - ``test=workload``
+     - 665,379
+     - 489,804
+   * - ``test=bist``
+     - 133,509
+     - 95,067
+   * - all nine runs
+     - 1,505,605
+     - 1,291,588
+
+Every debris frame reads the same ``FRAME_CYCLES`` as before (worst 19,354) and no frame is dropped.
+The BIST reads 36,935 cycles, six more than before, because the TAP is polled at other times.
+
+The time that the sign-off reports is the sum of the runs' wall times at eight runs in parallel, and
+it is noisy on this machine: one shape run of the same binary took 4.4 to 6.9 s, alone. The nine runs
+took 38 s one after another, and 41 and 44 s in two parallel runs of the sign-off's bench. In the
+sign-off from a clean checkout of 008de4d (run record: revision 2.1) they took 39.6 s, with no note,
+the slowest being the workload run (15.5 s) and ``ragged_blobs`` (6.1 s), and in CI on a clean clone
+of 008de4d after that sign-off they took 35.8 s. The target is met in both by a margin that this noise
+can take away.

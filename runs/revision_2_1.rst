@@ -123,7 +123,62 @@ read 42.68 mW and 0.241% of static drop on VDD. The scan description first stopp
 constraints, which no longer hold ``scan_en``; its generator was changed at ec53aab to take
 ``scan_en`` as driven low in capture and to say that it is timed there.
 
-What is open: the bench's runs take 43 to 44 s against the 40 s target, most of it the debris frames
-of the workload run at 4,000 frames per second. ``make signoff`` from a clean checkout (only the layout was rebuilt there), the release
-configuration run and the whole sign-off with the kit's extra DRC rules have not
-been run for 2.1.
+That sign-off left the bench's runs at 43 s (44 s in CI), over the 40 s target, and ran in the
+working folder.
+
+Sign-off from a clean checkout
+==============================
+
+Commit 008de4d shortened the bench without dropping a check (run record: bench run time, third cut):
+the debris frames are one case, the frames after the defect's input follow each other one frame
+budget apart, and ``test=bist`` judges the overflow through its first BIST. The RTL, constraints
+and flow did not change.
+
+On a clean clone of 008de4d with an empty build folder, ``make signoff SIGNOFF_FLAGS=--record
+NUM_CORES=8`` rebuilt the layout, ran the whole sign-off and then every own check, in 89 min 27 s:
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 611 s
+    PASS  slack        78 of 78 items passed, 476 s
+    PASS  mutants      2 of 2 items passed, 2981 s
+    PASS  drc          3 of 3 items passed, 4036 s
+    PASS  faults       10 of 10 items passed, 175 s
+    figures: bench_trace_cycles=19354 bench_dropped_frames=0 ... bench_bist_cycles=36933
+    ... setup_slack_ns=0.212806 hold_slack_ns=0.084647 power_mw=101.42 ir_drop_pct=0.47467
+    SIGNOFF PASS kirkconnel: 30 passed; not applicable: lock, frozen, levels, record
+
+``lock`` found no locked limits to compare beside the clone, and ``signoff lock`` in the working
+folder read LOCK PASS on the same files. The bench's runs took 39.6 s (``rtl_simulation_s``),
+so the sign-off printed no note on their time. Coverage read 99.33% of lines and 99.25% of branches,
+and the mutants 29 of 30 and 17 of 20, as before. The rebuilt layout matched the committed base-layer
+digest, and every own check passed: the floorplan checks after placement and routing (farthest logic
+cell 235.8 um from a spare island), the shift simulation through all eight chains, the four-state
+reset simulation, the routing layers, the clock report (memory lead 1.151 to 1.217 ns) and the timing
+with the fill as grounded metal (setup +0.208 ns, hold +0.084 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - working folder, cb39b74
+     - clean checkout, 008de4d
+   * - setup / hold slack
+     - +0.213 / +0.085 ns
+     - +0.213 / +0.085 ns
+   * - worst ``FRAME_CYCLES``, dropped frames
+     - 19,354, 0
+     - 19,354, 0
+   * - BIST length through the TAP
+     - 36,929 cycles
+     - 36,933 cycles
+   * - power over the BIST
+     - 101.44 mW
+     - 101.42 mW
+   * - bench runs, all together
+     - 43 s
+     - 39.6 s
+
+The release configuration run and the whole sign-off with the kit's extra DRC rules have not been
+run for 2.1, and neither have the mutant review draws.

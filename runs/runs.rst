@@ -202,3 +202,12 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 948,871
      - cb39b74
+   * - `revision 2.1 <revision_2_1.rst>`_ and `bench run time <bench_time.rst>`_, shorter bench, clean checkout
+     - ``make signoff`` with ``--record``: SIGNOFF PASS, 30 passed (``lock`` not applicable there); own checks pass
+     - +0.213
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 948,871
+     - 008de4d

@@ -1,7 +1,7 @@
 name,figure,value
-kirkconnel,bench_bist_cycles,36929
-kirkconnel,bench_bist_end_ns,597635
-kirkconnel,bench_bist_start_ns,289916
+kirkconnel,bench_bist_cycles,36933
+kirkconnel,bench_bist_end_ns,598607
+kirkconnel,bench_bist_start_ns,290850
 kirkconnel,bench_dense_end_ns,1.70723e+06
 kirkconnel,bench_dense_start_ns,145800
 kirkconnel,bench_dropped_frames,0
@@ -15,7 +15,7 @@ kirkconnel,hold_slack_ns,0.084647
 kirkconnel,max_delays_ns,84.333
 kirkconnel,multicycles,3
 kirkconnel,period_ns,8.333
-kirkconnel,power_mw,101.436
+kirkconnel,power_mw,101.425
 kirkconnel,setup_slack_ns,0.212806
 kirkconnel,synth_cells,34864
 kirkconnel,timed_endpoints,131625
