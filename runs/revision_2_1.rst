@@ -180,5 +180,16 @@ with the fill as grounded metal (setup +0.208 ns, hold +0.084 ns).
      - 43 s
      - 39.6 s
 
-The release configuration run and the whole sign-off with the kit's extra DRC rules have not been
-run for 2.1, and neither have the mutant review draws.
+``signoff run signoff/kirkconnel.toml -j 8 --release`` then ran on the same clone and layout, from
+02:43 to 03:59, and read:
+
+::
+
+    PASS  bench        14 of 14 items passed, 671 s
+    PASS  drc          3 of 3 items passed, 4363 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kirkconnel: 31 passed; not applicable: lock, frozen, levels
+
+Its bench's runs took 36.3 s. The whole sign-off with the kit's extra DRC rules and the mutant review
+draws have not been run for 2.1.

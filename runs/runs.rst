@@ -211,3 +211,12 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 948,871
      - 008de4d
+   * - `revision 2.1 <revision_2_1.rst>`_, release configuration run on the same clone and layout
+     - GDS, ``--release``: SIGNOFF PASS, 31 passed, ``record`` 23 of 23
+     - +0.213
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 948,871
+     - 008de4d

@@ -33,8 +33,10 @@ applicable in the clone; `signoff lock` in the working folder passes), and then 
 check of the routed chip (the `make` targets of `OWN_SIGNOFF_CHECKS`), in 89 min 27 s. The figures
 below come from that run unless the row names another. The hand-off views were built and checked on
 the same layout, from the sign-off of cb39b74 in the working folder: `make views views-check` passed
-16 of 16. Not run for 2.1: the release configuration run, the whole sign-off with the kit's extra DRC
-rules, and the mutant review draws. `signoff/pending` is empty.
+16 of 16. The sign-off's release run (`--release`) on the same clone and layout then read SIGNOFF
+PASS as well (31 passed, `record` 23 of 23 against this run's `runs/signoff.csv`, `lock` not
+applicable), in 76 min. Not run for 2.1: the whole sign-off with the kit's extra DRC rules and the
+mutant review draws. `signoff/pending` is empty.
 
 | Target | Limit | 2.1 | Run |
 |---|---|---|---|
