@@ -410,3 +410,50 @@ These were not run on the new bench: ``gatesim`` (so the new checks, among them 
 ``test_mode`` with its SPI reads in capture mode and the register checks during the BIST, have not been
 seen to pass on the synthesised and final netlists), a CI run on a clean clone, and the power of the
 BIST window and of the workload's dense window, which now also hold SPI and TAP traffic.
+
+Draws on the revision 2.1 bench
+===============================
+
+Every draw ran again on the bench and RTL of commit 008de4d (``signoff run
+signoff/kirkconnel.toml --only mutants --seed N``, at three to five threads, on the clean clone of
+the 2.1 sign-off), each in 11 to 13 minutes. The default draw is that sign-off's.
+
+.. list-table:: Mutants caught on the bench of 008de4d (bars 26 of 30 and 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - all
+     - control
+   * - default
+     - 29
+     - 17
+   * - 1
+     - 29
+     - 19
+   * - 2
+     - 25, fails
+     - 19
+   * - 3
+     - 27
+     - 19
+   * - 4
+     - 26
+     - 15
+   * - 5
+     - 26
+     - 20
+   * - 6
+     - 25, fails
+     - 19
+   * - 7
+     - 25, fails
+     - 18
+   * - 8
+     - 27
+     - 18
+
+Draws 2, 6 and 7 miss the bar of all modules at 25 of 30, as on the bench of 6347400, and with the
+same survivors: 5, 13, 21, 26 and 29 in draw 2, 9, 15, 16, 22 and 29 in draw 6, and 1, 5, 15, 18 and
+30 in draw 7. The arguments above still hold for them, since the RTL that they mutate did not change
+in revision 2.1, and draw 6 number 22 stays weakly answered. They stay in as listed misses. Every
+other draw passes both bars.

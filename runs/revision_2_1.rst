@@ -191,5 +191,19 @@ with the fill as grounded metal (setup +0.208 ns, hold +0.084 ns).
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS kirkconnel: 31 passed; not applicable: lock, frozen, levels
 
-Its bench's runs took 36.3 s. The whole sign-off with the kit's extra DRC rules and the mutant review
-draws have not been run for 2.1.
+Its bench's runs took 36.3 s.
+
+Beside it, on the same clone and GDS, ``signoff run signoff/kirkconnel_extra_rules.toml --only drc
+-j 4`` ran the sign-off's DRC with the kit's extra rules (863 rules and density) in 8,406 s:
+
+::
+
+    PASS  drc          3 of 3 items passed, 8406 s
+            note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+As for 2.0, the only markers are the 886 ``Pad.fR`` markers inside the kit's black boxes. The whole
+sign-off with that configuration (``make signoff-extra-rules``) was not run, only its ``drc`` check.
+
+The mutant review draws 1 to 8 then ran on the same clone (run record: mutants in review draws,
+section Draws on the revision 2.1 bench). Draws 2, 6 and 7 miss the bar of all modules at 25 of 30
+with the survivors that the record argues, and the others pass.

@@ -220,3 +220,21 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - 948,871
      - 008de4d
+   * - `revision 2.1 <revision_2_1.rst>`_, DRC with the kit's extra rules on the same GDS
+     - ``drc`` alone with ``extra_rules``: 863 rules and density, no marker outside the kit's black boxes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 008de4d
+   * - `mutants in review draws <mutant_draws.rst>`_, draws 1 to 8 on the 2.1 bench
+     - ``mutants`` alone: draws 2, 6 and 7 at 25 of 30, the others pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 008de4d

@@ -35,8 +35,9 @@ below come from that run unless the row names another. The hand-off views were b
 the same layout, from the sign-off of cb39b74 in the working folder: `make views views-check` passed
 16 of 16. The sign-off's release run (`--release`) on the same clone and layout then read SIGNOFF
 PASS as well (31 passed, `record` 23 of 23 against this run's `runs/signoff.csv`, `lock` not
-applicable), in 76 min. Not run for 2.1: the whole sign-off with the kit's extra DRC rules and the
-mutant review draws. `signoff/pending` is empty.
+applicable), in 76 min, and the sign-off's DRC with the kit's extra rules passed on the same GDS.
+The whole sign-off with the extra rules (`make signoff-extra-rules`) was not run, only its `drc`
+check. `signoff/pending` is empty.
 
 | Target | Limit | 2.1 | Run |
 |---|---|---|---|
@@ -57,10 +58,10 @@ mutant review draws. `signoff/pending` is empty.
 | BIST length | 40,000 cycles | 36,933 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
 | Bench run time, all runs | 40 s | 39.6 s; 35.8 s in CI on a clean clone of 008de4d, and 41 to 44 s in two other runs on this machine (run record: bench run time) | sign-off bench; CI |
 | Coverage of lines and branches | 90% | 99.33% and 99.25% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 2, 6 and 7 at 25 of 30 (run record: mutants in review draws) | sign-off `mutants`; `--only mutants --seed N` |
 | Scan chains | 8, balanced within 2% | 8 of 1,195 to 1,196 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and `make scan-sim-final` |
 | Static IR drop | 1.6% at the workload's power | 0.475% over the BIST (101.4 mW); 0.241% over the dense frames (42.7 mW, from the views of cb39b74) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
-| DRC | no violation | none with the main and density rules; the extra rules not run for 2.1 | sign-off `drc` |
+| DRC | no violation | none with the main and density rules; none with the kit's extra rules either (863 rules), outside the 886 bond-pad markers inside the kit's black boxes | sign-off `drc`; `drc` with `kirkconnel_extra_rules.toml` |
 | LVS | clean | 26 of 26 items pass | sign-off `lvs` |
 | Signal routing layers | Metal1 to Metal5 | 1,654,403 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
 | BIST read through the TAP on the final netlist | passes on every macro | passes (`gatesim` 18 of 18) | bench `test=bist` in sign-off `gatesim` |
@@ -84,9 +85,10 @@ cycle in which a walk ends as the bound falls. The frame that cuts a window fill
 one cycle of timing. The bench's run time meets its target by little, and the sum varies by several
 seconds from run to run on this machine. The overflow frames that judge `STATUS[0]` through a reset of
 the pixel domain rely on pair counts chosen to drop an odd number of words on this front end. Lines of two pixels leave the front end no margin: they rely on `core_clk` being
-exactly twice `cam_clk`, and a faster camera clock drains between frames. The mutant review draws 1
-to 8 have not been rerun on this bench; on the bench of 6347400 draws 2, 6 and 7 missed the bar at 25
-of 30 with each survivor argued (run record: mutants in review draws). A `host_clk` pulse that begins
+exactly twice `cam_clk`, and a faster camera clock drains between frames. Of the mutant review draws 1
+to 8, rerun on the bench of 008de4d, draws 2, 6 and 7 miss the bar at 25 of 30 with the same
+survivors as on the bench of 6347400, each argued and not proved, one of them weakly (run record:
+mutants in review draws). A `host_clk` pulse that begins
 and ends between two `core_clk` edges would pass the bench's host check unseen. Some bench cuts
 weaken stimulus without removing a check: the ragged and linking frames run at `MIN_AREA` 1, and the
 shape runs blank the camera less. The sign-off counts spare cells as logic; their islands and reach
