@@ -258,7 +258,9 @@ Freeman directions with ``y`` growing downwards: 0 east, 1 north-east, 2 north, 
 
 A frame ends early in two cases: when ``MAX_OBJECTS`` (11) objects have been accepted and the tracer
 finds another one, and when the tracer has worked on the frame for its trace-time bound (design
-specification, Frame budget). Only a mask crowded with debris reaches the bound, such as several
+specification, Frame budget). Cycles in which the tracer waits because the host holds the event queue
+full do not count towards the bound, so a host stall never ends a frame early. Only a mask crowded
+with debris reaches the bound, such as several
 hundred specks below ``MIN_AREA``. In both cases the records of the objects accepted so far are sent
 as usual, and the trailer counts them and has the overflow flag set. The objects left untraced get no
 record, and their cells can start new tracks in the next frame. Such a frame still keeps to the frame

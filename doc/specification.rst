@@ -279,6 +279,8 @@ later against the frame before, and requires the same ``FRAME_CYCLES`` from all 
 
 If the host stalls until the queue is full, the queue grants no new record, the hull and tracer stop,
 and the front end drops frames until space returns. Dropped frames are counted, never lost silently.
+The tracer's trace-time bound does not count this wait (see Trace-time bound), so the frame that waits
+keeps every object.
 
 Frame budget
 ============
@@ -322,10 +324,21 @@ Trace-time bound
 Discarded objects cost tracer time but no hull time, and nothing else bounds their number. A speck
 of one pixel takes about 45 cycles from its start pixel to the resumed scan, so the 4,096 specks that
 a 256 x 64 region holds at every even position would take about 180,000 cycles. The tracer therefore
-stops work on a frame ``TRACE_BOUND`` = 17,000 cycles after it claims the mask buffer. It then ends the
-frame as one with more than ``MAX_OBJECTS`` objects, with the overflow flag in the trailer and the
-records of the objects accepted before the bound. A walk in progress is dropped and no object is
-started, while a measurement already under way finishes and its object is taken as usual.
+stops work on a frame once it has worked on it for ``TRACE_BOUND`` = 17,000 cycles, counted from its
+claim of the mask buffer. It then ends the frame as one with more than ``MAX_OBJECTS`` objects, with
+the overflow flag in the trailer and the records of the objects accepted before the bound. A walk in
+progress is dropped and no object is started, while a measurement already under way finishes and its
+object is taken as usual.
+
+The count leaves out the cycles in which the host holds the pipeline back: those in which the tracer
+waits to start an object for the hull engine and the contour buffer, while the event queue waits for
+room for the record or trailer in front of it (a sized open that does not fit, or a trailer with no
+free word). Only the host's reads free that room, and this is the only wait in the tracer's work on
+a frame that the host can lengthen. Waits for the hull engine with the queue not short of room count
+as work. A host that holds the
+queue full therefore never cuts a frame, however long it stalls: the frame waits, later frames are
+dropped and counted, and no record is lost. The worst frame below has a queue with room, so every
+cycle from its claim counts.
 
 After the bound, at most two accepted objects still need the hull engine, because the tracer walks
 an object only once the hull has taken the one before it: object B in the hull and object C in the

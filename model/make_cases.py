@@ -590,26 +590,38 @@ def stall(max_objects):
         return [(ellipse(40 + 3 * shift, 8, 6, 4), DARK), (ellipse(150 + 2 * shift, 15, 7, 5), DARK),
                 (ellipse(220 - shift, 10, 5, 5), BRIGHT)]
 
-    # A line of n pixels has a walk of 2 * (n - 1) moves. Frames of lines follow each other until their
-    # records overflow the queue by more than the words that its output stage can take, and every frame
-    # before the last of them fits the queue with room to spare; a frame that would end between the two is
-    # cut short.
-    case.add_frame(size=size, gap=GAP)
-    case.add_frame(light(0), size=size, gap=GAP)
-    held = 0
-    while held <= QUEUE_WORDS + 16:
+    # A line of n pixels has a walk of 2 * (n - 1) moves. Three frames of lines follow: the first with
+    # MAX_OBJECTS lines, the second with as many as keep the two within 96 words of the queue's size, and
+    # the third, the held frame, with MAX_OBJECTS lines again. The held frame meets the full queue at one
+    # of its first five records, so that the tracer waits for the host with five or more objects still to
+    # trace, and every frame before it fits the queue with room to spare. The held frame starts 1,024
+    # cycles after the frame before it, once the tracer has released the frame before that one (whose
+    # 11 lines take about 6,000 cycles), so that it fills the buffer that frame used.
+    def lines(count):
         cells = []
         words = []
-        for i in range(max_objects):
+        for i in range(count):
             length = rng.randint(200, 250)
             left = rng.randint(2, 253 - length)
             cells.append((rectangle(left, 1 + 2 * i, left + length - 1, 1 + 2 * i), DARK))
             words.append(3 + -(-2 * (length - 1) // model.CODES_PER_WORD))
-        while QUEUE_WORDS - 32 < held + sum(words) <= QUEUE_WORDS + 16:
-            cells.pop()
-            words.pop()
-        held += sum(words)
-        case.add_frame(cells, size=size, gap=GAP)
+        return cells, words
+
+    case.add_frame(size=size, gap=GAP)
+    case.add_frame(light(0), size=size, gap=GAP)
+    cells, words = lines(max_objects)
+    held = sum(words)
+    case.add_frame(cells, size=size, gap=GAP)
+    cells, words = lines(max_objects)
+    while held + sum(words) > QUEUE_WORDS - 96:
+        cells.pop()
+        words.pop()
+    held += sum(words)
+    case.add_frame(cells, size=size, gap=GAP)
+    cells, words = lines(max_objects)
+    if held + sum(words) <= QUEUE_WORDS + 16 or held + sum(words[:5]) <= QUEUE_WORDS:
+        raise AssertionError("stall: the held frame does not meet the full queue by its fifth record")
+    case.add_frame(cells, size=size, gap=64)
     for shift in (1, 2):
         case.add_frame(light(shift), size=size, gap=GAP)
     return case

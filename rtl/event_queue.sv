@@ -29,7 +29,8 @@ module event_queue
   input  logic        word_ready,
   output logic [63:0] word,
   output logic        trailer_committed,
-  output logic        queue_room_low
+  output logic        queue_room_low,
+  output logic        room_wait
 );
 
   localparam int CODES_PER_WORD = 21;
@@ -307,6 +308,11 @@ module event_queue
 
   // fewer than 32 free words, less room than one largest record
   assign queue_room_low = (free_words[9:5] == 5'd0);
+
+  // The host holds the pipeline back: a sized open or a trailer waits for room that only the host's reads
+  // can free. The tracer leaves these cycles out of its trace-time bound.
+  assign room_wait = (open_valid && (need_age == 2'd2) && (10'(need) > free_words))
+                     || (linked_valid && token.trailer && (free_words == 10'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

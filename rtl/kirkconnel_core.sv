@@ -245,6 +245,7 @@ module kirkconnel_core
   logic        obj_valid;
   logic        obj_ready;
   object_t     obj;
+  logic        room_wait;
 
   tracer u_tracer (
     .clk           (core_clk),
@@ -272,7 +273,8 @@ module kirkconnel_core
     .tw_handoff    (tw_handoff),
     .obj_valid     (obj_valid),
     .obj_ready     (obj_ready),
-    .obj           (obj)
+    .obj           (obj),
+    .room_wait     (room_wait)
   );
 
   logic        hr_buffer;
@@ -402,7 +404,8 @@ module kirkconnel_core
     .word_ready        (word_ready),
     .word              (word),
     .trailer_committed (trailer_committed),
-    .queue_room_low    (queue_room_low)
+    .queue_room_low    (queue_room_low),
+    .room_wait         (room_wait)
   );
 
   frame_timer u_frame_timer (

@@ -35,7 +35,8 @@ module tracer
 
   output logic        obj_valid,
   input  logic        obj_ready,
-  output object_t     obj
+  output object_t     obj,
+  input  logic        room_wait
 );
 
   typedef enum logic [3:0] {
@@ -883,11 +884,16 @@ module tracer
   assign tr_claim   = claim_pulse;
   assign tr_release = release_pulse;
 
-  // Trace-time bound. TRACE_BOUND cycles after the claim the frame ends as one with too many objects,
-  // and no object is started. A walk in progress is dropped: tracing falls with the bound, so no last
-  // point reaches the moment unit, which stays idle until the next start clears it. A measurement
-  // already under way runs to its end and its object is taken as usual, because its clearing writes
-  // must not reach a released buffer.
+  // Trace-time bound. After TRACE_BOUND cycles of work on a frame, counted from the claim, the frame ends
+  // as one with too many objects, and no object is started. A walk in progress is dropped: tracing falls
+  // with the bound, so no last point reaches the moment unit, which stays idle until the next start
+  // clears it. A measurement already under way runs to its end and its object is taken as usual, because
+  // its clearing writes must not reach a released buffer. A wait for the contour buffer while the event
+  // queue waits for room is the host's stall, not trace work, and is not counted.
+  logic host_held;
+
+  assign host_held = (state == STATE_START) && !contour_ready && room_wait;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_time <= '0;
@@ -895,7 +901,7 @@ module tracer
     end else if (state == STATE_IDLE) begin
       trace_time <= '0;
       expired    <= 1'b0;
-    end else if (!expired) begin
+    end else if (!expired && !host_held) begin
       trace_time <= trace_time + 15'd1;
       expired    <= (trace_time == 15'(TRACE_BOUND - 1));
     end

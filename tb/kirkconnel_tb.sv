@@ -2927,13 +2927,15 @@ module kirkconnel_tb;
 
   // The host toggles host_ready at random for two frames, then holds it low. Frames from 2 on fill the event
   // queue until one of them (held_frame) cannot queue its records: it keeps the tracer and one mask buffer,
-  // the next frame takes the other buffer, and the burst of tiny frames after it is dropped. Both held frames
-  // wait over 65,535 core cycles for their trailers, so FRAME_CYCLES saturates. No record may be cut or lost.
-  // The burst is long enough that the frame after it is numbered above 511, which takes bit 9 of the frame
-  // number through the mask buffers.
+  // the next frame takes the other buffer, and the burst of tiny frames after it is dropped. The held frame
+  // meets the full queue with five or more objects still to trace, and the tracer's trace-time bound must
+  // not count its wait for the host, so that none of them is lost. Both held frames wait over 65,535 core
+  // cycles for their trailers, so FRAME_CYCLES saturates. No record may be cut or lost. The burst is long
+  // enough that the frame after it is numbered above 511, which takes bit 9 of the frame number through the
+  // mask buffers.
   //
-  // Frame 2 follows frame 1 at once, so that it takes mask buffer 1 and the held frame buffer 0. After the
-  // stall the host drains only until the held frame's last record but one has room, and stops again until
+  // Frame 2 waits for frame 1's trailer, so that frames 2 and 4, the held frame, take mask buffer 0. After
+  // the stall the host drains only until the held frame's last record but one has room, and stops again until
   // the next frame is in. The hull then waits with the last object, the tracer has freed buffer 0 and waits
   // on the second held frame in buffer 1 before its first object, and the next frame fills buffer 0 while
   // the two held frames still wait for their trailers. The objects of the second held frame are cleared only
@@ -2947,6 +2949,7 @@ module kirkconnel_tb;
     int          words_held;
     int          last_record;
     int          freeze_words;
+    int          held_moves;
     int          second_stop_words;
     longint      release_cycle;
     logic [15:0] frame_cycles;
@@ -2984,6 +2987,12 @@ module kirkconnel_tb;
       end
     end
     freeze_words = last_record - 1 - QUEUE_WORDS + (frame_last_word[held_frame] - last_record) / 2;
+    held_moves = 0;
+    for (int i = frame_first_word(held_frame); i < frame_last_word[held_frame]; i++) begin
+      if (expected_memory[i][63]) begin
+        held_moves = held_moves + int'(expected_memory[i][31:20]);
+      end
+    end
     second_stop_words = (frame_last_word[held_frame + 1] + frame_last_word[held_frame + 2]) / 2 - QUEUE_WORDS;
 
     program_case_settings();
@@ -2995,6 +3004,8 @@ module kirkconnel_tb;
     set_host_ready(1'b0);
     fork
       begin
+        // frame 1's trailer is queued by then, so that frame 2 takes mask buffer 0
+        repeat (1200) @(posedge core_clk);
         send_frame(2);
         send_case_frames(3, held_frame + 1);
       end
@@ -3046,10 +3057,11 @@ module kirkconnel_tb;
     host_ready_random = 1'b0;
     set_host_ready(1'b0);
     $display("INFO host stopped again after %0d words", words_received);
-    // the next frame starts 768 cycles on, once the hull has taken the held frame's last object
+    // The next frame starts once the tracer has walked the held frame's objects that waited for room and
+    // the hull has taken the last of them: 768 cycles and one a move of the held frame's walks on
     expect_words(frame_first_word(held_frame + 2), case_expected_count, SATURATION_FRAMES, 255);
     last_frame_start_cycle = core_cycle - frame_period;
-    last_frame_end_cycle = core_cycle - 16 * longint'(frame_gap(held_frame + 2)) + 768;
+    last_frame_end_cycle = core_cycle - 16 * longint'(frame_gap(held_frame + 2)) + 768 + held_moves;
     send_case_frames(held_frame + 2, case_frames - 1);
     repeat (50) @(posedge core_clk);
 
