@@ -40,9 +40,9 @@ grid, the clock structure and the modes. A tester tells them apart by the versio
    * - 2.1
      - signed off, not released
      - a new layout of every layer on the 2.0 die, with the same islands and decaps: ``STATUS[4]``
-       (``queue_high``), ``STATUS[5]`` (reads 1), the trace-time bound, a front end that keeps up
-       with lines of two pixels, ``STATUS[0]`` kept through pixel-domain resets, and ``scan_en``
-       timed in capture
+       (``queue_high``), ``STATUS[5]`` (reads 1), the trace-time bound (which leaves out waits for a
+       stalled host), a front end that keeps up with lines of two pixels, ``STATUS[0]`` kept through
+       pixel-domain resets, and ``scan_en`` timed in capture
      - 0x44B43001 (version 4)
 
 These notes describe revision 2.0, and revision 2.1 where a section says so; the README gives 2.1's
@@ -285,7 +285,7 @@ and the constraints of each mode hold them at every sign-off corner.
      - the 25 MHz tester clock
      - change no earlier than the edge and settle no later than 16 ns after it, timed in the
        ``capture`` mode
-     - setup +17.21 ns (slow corner), hold +0.31 ns (fast corner), see below
+     - setup +11.77 ns (slow corner), hold +0.26 ns (fast corner), see below
    * - tester outputs in scan (``host_data``, ``host_valid``, ``host_clk``)
      - the 25 MHz tester clock
      - 16 ns
@@ -297,10 +297,11 @@ and the constraints of each mode hold them at every sign-off corner.
 
 Only the ``capture`` mode times ``scan_en``, because every other mode holds it by case analysis. It
 reaches the ``SCE`` pin of every scan flop and clock gate (9,755 pins in the 2.1 layout).
-The 2.1 sign-off (files of commit cb39b74) passes ``capture`` at every corner.
-Read from its parasitics in an OpenROAD session of our own, the worst ``scan_en`` setup slack is
-+17.21 ns at the slow corner, into the ``SCE`` pin of a pixel FIFO flop, and the worst hold slack is
-+0.31 ns at the fast corner and +0.80 ns at the slow corner, both into a spare flop. ``test_mode``
+The 2.1 sign-off from a clean checkout of 5ff34f1 passes ``capture`` at every corner.
+Read from its layout and parasitics in an OpenROAD session of our own, with the capture constraints
+and propagated clocks, the worst ``scan_en`` setup slack is +11.77 ns at the slow corner, into the
+``SCE`` pin of a hull register (+12.90 ns into the pixel FIFO), and the worst hold slack is +0.26 ns
+at the fast corner and +0.75 ns at the slow corner, both into a spare flop. ``test_mode``
 is held in every mode, so the tester sets it before the first shift and keeps it steady.
 
 The budgets include no board skew. At the fast corner the host outputs change only 0.658 ns after
@@ -787,9 +788,10 @@ Known limits
    * - Mutants
      - The sign-off's default draw passes with four survivors, each argued to change no port but
        none proved. Review draws with other seeds found gaps that new bench checks closed: on the
-       final bench draws 2, 6 and 7 still miss the bar at 25 of 30, and every survivor of them is
-       argued equivalent, changes only scan data or needs a failing memory (run record: mutants in
-       review draws).
+       bench of e456e90 draws 6 and 7 still miss the bar at 25 of 30 and draw 2 at 24 of 30. Every
+       survivor of them is argued equivalent, changes only scan data or needs a failing memory, but
+       for draw 2's mutant of the host-stall rule, which is argued to move the trace-time bound by a
+       cycle or two at most (run record: mutants in review draws).
    * - Spare cells in 1.0 and 1.1
      - The 1.0 layout holds no spare cells. Every ECO on it, revision 1.1's among them, therefore
        adds cells to the base layers, and no change can be made in metal alone.
@@ -803,9 +805,11 @@ Known limits
        its placement figures count the spare cells as logic. A metal-only ECO can use only what the
        islands within reach of its logic hold.
    * - Revision 2.1
-     - The ECO layout passed a whole sign-off in the working folder, but no release run from a clean
-       checkout has been made, and the fill-as-ground timing has not been run on it. The exact
-       32-word point and the set winning over a clear in the same cycle are checked only in the queue
-       probe runs, not at the pins.
+     - The layout of 5ff34f1 passed the whole sign-off from a clean checkout with every own check,
+       the fill-as-ground timing among them, but no release has been declared. The exact 32-word
+       point and the set winning over a clear in the same cycle are checked only in the queue probe
+       runs, not at the pins. The bench never reaches the state that needs the trailer part of the
+       trace-time bound's rule for a stalled host (the queue full exactly at a trailer, an empty
+       frame next, an object waiting in the tracer), so that part is untested.
    * - Package and silicon
      - No package, bonding diagram or package model has been chosen, and there is no silicon.

@@ -389,8 +389,8 @@ stays short. The worst of them has 382 one-pixel specks in the top tile row and 
 measured as the bound falls and both hull passes follow it. The run prints ``FRAME_CYCLES`` for
 every frame, and its largest value is the sign-off's figure ``bench_trace_cycles``. These are the
 figures of the sign-off's bench at commit b4c0a66. The 2.1 sign-offs on the files of cb39b74 and
-from a clean checkout of 008de4d, with the debris frames as listed here, read the same largest value,
-19,354:
+from clean checkouts of 008de4d and 5ff34f1, with the debris frames as listed here, read the same
+largest value, 19,354:
 
 .. list-table::
    :header-rows: 1
@@ -908,8 +908,8 @@ Revision 2.1
 ============
 
 Revision 2.1 adds the queue-high flag (``STATUS[4]``), a revision bit that reads 1 (``STATUS[5]``) and
-IDCODE version 4 (interface specification, Queue-high flag). It also bounds each frame's trace time
-(Frame budget), closes a line's partial group in the front end without a wait (Front end), keeps
+IDCODE version 4 (interface specification, Queue-high flag). It also bounds each frame's trace time,
+leaving out the waits for a stalled host (Frame budget), closes a line's partial group in the front end without a wait (Front end), keeps
 ``STATUS[0]`` through the resets of the pixel domain (Resets) and times ``scan_en`` in the capture
 mode (Modes). It is a new layout of every layer on the die of 2.0, with the same pads, floorplan,
 spare-cell islands and decoupling cells, built by the same flow from the RTL in ``rtl/``.

@@ -319,3 +319,13 @@ sign-off from a clean checkout of 008de4d (run record: revision 2.1) they took 3
 the slowest being the workload run (15.5 s) and ``ragged_blobs`` (6.1 s), and in CI on a clean clone
 of 008de4d after that sign-off they took 35.8 s. The target is met in both by a margin that this noise
 can take away.
+
+After the host-stall mend
+=========================
+
+The mend of the trace-time bound for a stalled host (commit e456e90) gave the stall case a third frame
+of lines, so that its held frame meets the full queue with six objects still to trace, and made the
+frame after the first drain wait for the held frame's walks. ``test=host_stall`` grew from 118,674 to
+133,208 core cycles and ``test=bist``, whose fill before the BIST uses the same case, from 95,067 to
+98,774; the other runs are unchanged. The nine runs now take 1,309,835 core cycles, 1.4% more. In the
+sign-off from a clean checkout of 5ff34f1 they took 39.3 s, under the target by as little as before.

@@ -457,3 +457,66 @@ same survivors: 5, 13, 21, 26 and 29 in draw 2, 9, 15, 16, 22 and 29 in draw 6, 
 30 in draw 7. The arguments above still hold for them, since the RTL that they mutate did not change
 in revision 2.1, and draw 6 number 22 stays weakly answered. They stay in as listed misses. Every
 other draw passes both bars.
+
+Draws after the host-stall mend
+===============================
+
+The mend of the trace-time bound (commit e456e90) changed the RTL of the tracer and the event queue
+and the bench's stall case, so every draw ran again on the RTL and bench of e456e90 (``signoff run
+signoff/kirkconnel.toml --only mutants --seed N -j 4 --out build/signoff/draw31_N``, in the working
+folder, each in 8 to 11 minutes). The default draw is the sign-off's on the clean clone of 5ff34f1.
+
+.. list-table:: Mutants caught on the bench of e456e90 (bars 26 of 30 and 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - all
+     - control
+   * - default
+     - 29
+     - 17
+   * - 1
+     - 29
+     - 19
+   * - 2
+     - 24, fails
+     - 19
+   * - 3
+     - 27
+     - 19
+   * - 4
+     - 26
+     - 15
+   * - 5
+     - 26
+     - 20
+   * - 6
+     - 25, fails
+     - 19
+   * - 7
+     - 25, fails
+     - 18
+   * - 8
+     - 27
+     - 18
+
+Every draw has the survivors that it had on the bench of 008de4d, and draws 6 and 7 miss the bar at
+25 of 30 as before. Draw 2 has one survivor more and reads 24 of 30: its number 7 makes
+``free_words == 10'd0`` constant 1 in the new ``room_wait`` of ``rtl/event_queue.sv``, so that a
+trailer waiting in the linker stops the tracer's bound counter even when the queue has room for it.
+
+Number 7 differs from the design only in cycles in which the tracer waits in ``STATE_START`` while
+the linker holds a trailer that the queue can take. The tracer hands a trailer to the hull before it
+starts the next frame, and its next object reaches the output register only after a walk and a
+measurement of at least some 30 cycles, while a trailer with room leaves the linker within a few
+cycles of the object before it. The overlap is therefore at most a cycle or two at the start of a
+frame, and it moves the bound by as much, which no record and no check of the bench can see unless a
+frame's last object ends within those cycles of the bound. This is reasoning, not a proof, and no
+check was added for it.
+
+The reasoning also shows a gap in the bench: the trailer term of ``room_wait`` is needed only when
+the queue is exactly full at a trailer, the next frame is empty, so that its trailer waits in the
+hull behind the linker, and the frame after it has an object waiting in the tracer. No run of the
+bench reaches that state, so a mutant that removed the whole trailer term would survive as well.
+Reaching it needs the queue filled to the word with the host stalled from the start, a check of
+its own; it is listed as a weakness and was not written this time.

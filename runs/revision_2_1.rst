@@ -7,7 +7,10 @@ Revision 2.1 was first built as ECO 2, a metal-only change on the routed 2.0 chi
 the frame budget under dense debris, the pixel FIFO overflowing on lines of two pixels, ``STATUS[0]``
 set by a BIST, and ``scan_en`` left untimed. We mended all four on the 2.1 RTL, folded ECO 2's patch
 into ``rtl/`` and ``tb/``, and laid the chip out anew with the 2.0 flow, floorplan and islands. ECO 2
-was never released; its scripts and patch stay in the tree and run at commit 024e7cb.
+was never released; its scripts and patch stay in the tree and run at commit 024e7cb. A fifth defect,
+found after the sign-off from a clean checkout, made the trace-time bound cut frames while the host
+stalled; its mend needed another layout (sections Host stalls and the trace-time bound, and Sign-off
+after the host-stall mend).
 
 Dense debris
 ============
@@ -207,3 +210,124 @@ sign-off with that configuration (``make signoff-extra-rules``) was not run, onl
 The mutant review draws 1 to 8 then ran on the same clone (run record: mutants in review draws,
 section Draws on the revision 2.1 bench). Draws 2, 6 and 7 miss the bar of all modules at 25 of 30
 with the survivors that the record argues, and the others pass.
+
+Host stalls and the trace-time bound
+====================================
+
+The bound counted every cycle from the tracer's claim of the mask buffer. That included the cycles in
+which the tracer waits in ``STATE_START`` to start an object while the hull engine holds its object
+and the contour buffer, because the event queue has no room for the record. With the host stalled
+that wait lasts until the host drains the queue, so the bound fell and the frame ended as an
+overflow: its remaining objects got no record. The interface specification (Requests that meet) says
+that a stalled host cuts or loses no record.
+
+The mend (commit e456e90): the event queue gives ``room_wait`` when a sized open does not fit or a
+trailer finds no free word, which only the host's reads can change, and the tracer's bound counter
+holds while the tracer waits in ``STATE_START`` for the contour buffer and ``room_wait`` is high.
+Waits for the hull with room in the queue still count, so the derivation of the frame budget is
+unchanged: every frame of the workload run, the debris frames cut by the bound among them, read the
+same ``FRAME_CYCLES`` as before (worst 19,354).
+
+The bench's stall case held its frame at the queue with at most two objects still to trace, where the
+bound made no difference. It now has three frames of lines before the two light frames: 11 lines,
+then 5 lines (the two at 396 words), then the held frame of 11 lines, which meets the full queue at
+its fourth record. ``test=host_stall`` waits 66,000 cycles there and checks every record.
+``test=host_stall`` on the RTL of 4cca29a with this bench, in the sign-off's own bench (``signoff run
+signoff/kirkconnel.toml --only bench -j 4``), failed:
+
+::
+
+    FAIL  bench        13 of 14 items passed, 50 s
+            fail run/test=host_stall,case=stall: BENCH FAIL (10 errors) ...
+    ERROR at 1044126.5 ns: host word 544: got c001160000000000 (trailer frame 4 count 5 overflow 1
+    drops 0), expected 800114361e001e20 (object frame 4 index 5 track 13 new 1 long 0 length 480 ...)
+
+The held frame's trailer counts 5 objects with the overflow flag set, and its last 6 records are
+missing. With the mend all nine runs pass, with and without the queue probe. Two details of the run
+changed with the case: frame 2 now waits 1,200 cycles for frame 1's trailer and the held frame
+starts 1,024 cycles after the frame before, so that the held frames take mask buffers 0 and 1 as
+before (seen in a copy of the bench that printed the tracer's claims); and after the first drain the
+next frame waits 768 cycles plus one a move of the held frame's walks, because the tracer still has
+the held frame's objects to walk when the host stops again (it needed 1,863 cycles there, against
+5,912 allowed).
+
+The input on which the defect was found, combs in frames of 256 x 64 with a stall of 20,000 cycles,
+was not run as such in the bench; the stall case reaches the same wait in ``STATE_START`` with more
+objects left, in frames of 256 x 22.
+
+The bench grew by 18,247 core cycles (1.4%) to 1,309,835: ``test=host_stall`` from 118,674 to
+133,208 and ``test=bist``, whose fill before the BIST uses the same case, from 95,067 to 98,774.
+
+Sign-off after the host-stall mend
+==================================
+
+``make gds NUM_CORES=8`` laid the chip out anew from the RTL of e456e90 in 10 min 42 s, with the
+same flow, floorplan, islands and decaps: 170,966 components, no router violation. Its digest
+replaced the committed one at 5ff34f1.
+
+On a clean clone of 5ff34f1 with an empty build folder, ``make signoff SIGNOFF_FLAGS=--record
+NUM_CORES=8`` rebuilt the layout to exactly that digest, ran the whole sign-off and then every own
+check, in 100 min 56 s:
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 338 s
+    PASS  slack        78 of 78 items passed, 1304 s
+    PASS  gatesim      18 of 18 items passed, 2870 s
+    PASS  mutants      2 of 2 items passed, 3147 s
+    PASS  drc          3 of 3 items passed, 4749 s
+    PASS  faults       10 of 10 items passed, 198 s
+    figures: bench_trace_cycles=19354 bench_dropped_frames=0 ... bench_bist_cycles=36917
+    synth_cells=34922 ... cell_area_um2=9.525e+05 ... power_mw=102.01 period_ns=8.333
+    setup_slack_ns=0.20026 hold_slack_ns=0.094864 ...
+    SIGNOFF PASS kirkconnel: 30 passed; not applicable: lock, frozen, levels, record
+
+``lock`` found no locked limits beside the clone; ``signoff lock`` in the working folder reads LOCK
+PASS on the same files. The bench's runs took 39.3 s (``rtl_simulation_s``), with no note on their
+time. Coverage read 99.33% of lines and 99.25% of branches, the mutants 29 of 30 and 17 of 20 with
+the default draw's survivors as before (13; 94, 101 and 104), and the RTL-to-netlist check rests 30
+of 30,846 points on random cycles. Every own check passed: the floorplan checks after placement
+and routing (farthest logic cell 236.0 um from a spare island), the shift simulation through all
+eight chains, the four-state reset simulation, the routing layers (1,668,855 signal segments and
+vias), the clock report (memory lead 1.137 to 1.246 ns) and the timing with the fill as grounded
+metal (setup +0.194 ns, hold +0.095 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean checkout, 008de4d
+     - clean checkout, 5ff34f1
+   * - setup / hold slack
+     - +0.213 / +0.085 ns
+     - +0.200 / +0.095 ns
+   * - with the fill as grounded metal
+     - +0.208 / +0.084 ns
+     - +0.194 / +0.095 ns
+   * - worst ``FRAME_CYCLES``, dropped frames
+     - 19,354, 0
+     - 19,354, 0
+   * - BIST length through the TAP
+     - 36,933 cycles
+     - 36,917 cycles
+   * - logic cells (sign-off ``size``)
+     - 33,084
+     - 33,355
+   * - standard-cell area
+     - 948,871 um2
+     - 952,500 um2
+   * - power over the BIST, static drop
+     - 101.42 mW, 0.475%
+     - 102.01 mW, 0.485%
+   * - bench runs, all together
+     - 39.6 s
+     - 39.3 s
+
+The BIST reads 16 cycles fewer: the figure is the first TAP poll that sees the BIST done, and after
+the longer fill before it the polls fall at other times. ``scan_en`` in ``capture``, read from this sign-off's layout and
+parasitics in an OpenROAD session of our own with the capture constraints and propagated clocks,
+has its worst setup slack of +11.77 ns at the slow corner, into the ``SCE`` pin of a hull register
+(+12.90 ns into the pixel FIFO, the path that the sign-off's own setup report lists), and its worst
+hold slack of +0.26 ns at the fast corner (+0.75 ns at the slow corner), into a spare flop. It
+reaches 9,755 ``SCE`` pins.

@@ -238,3 +238,30 @@ command's ``--record`` option; later runs are compared with it.
      - n/a
      - n/a
      - 008de4d
+   * - `revision 2.1 <revision_2_1.rst>`_, the stall case with the held frame cut short, on the RTL before the host-stall mend
+     - ``bench`` alone: FAIL, ``test=host_stall`` misses 6 records of the held frame
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4cca29a with the bench of e456e90
+   * - `revision 2.1 <revision_2_1.rst>`_, host-stall mend, new layout from a clean checkout
+     - ``make signoff`` with ``--record``: SIGNOFF PASS, 30 passed (``lock`` not applicable there); own checks pass
+     - +0.200
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 952,500
+     - 5ff34f1
+   * - `mutants in review draws <mutant_draws.rst>`_, draws 1 to 8 on the bench of e456e90
+     - ``mutants`` alone: draw 2 at 24, draws 6 and 7 at 25 of 30, the others pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - e456e90

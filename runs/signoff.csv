@@ -1,25 +1,25 @@
 name,figure,value
-kirkconnel,bench_bist_cycles,36933
-kirkconnel,bench_bist_end_ns,598607
-kirkconnel,bench_bist_start_ns,290850
+kirkconnel,bench_bist_cycles,36917
+kirkconnel,bench_bist_end_ns,630289
+kirkconnel,bench_bist_start_ns,322669
 kirkconnel,bench_dense_end_ns,1.70723e+06
 kirkconnel,bench_dense_start_ns,145800
 kirkconnel,bench_dropped_frames,0
 kirkconnel,bench_trace_cycles,19354
-kirkconnel,cell_area_um2,948871
+kirkconnel,cell_area_um2,952500
 kirkconnel,core_area_um2,3.77741e+06
 kirkconnel,die_area_um2,7.77395e+06
-kirkconnel,excepted_endpoints,39040
+kirkconnel,excepted_endpoints,39048
 kirkconnel,exceptions,27
-kirkconnel,hold_slack_ns,0.084647
+kirkconnel,hold_slack_ns,0.094864
 kirkconnel,max_delays_ns,84.333
 kirkconnel,multicycles,3
 kirkconnel,period_ns,8.333
-kirkconnel,power_mw,101.425
-kirkconnel,setup_slack_ns,0.212806
-kirkconnel,synth_cells,34864
-kirkconnel,timed_endpoints,131625
-kirkconnel,wire_length_um,3.61677e+06
+kirkconnel,power_mw,102.01
+kirkconnel,setup_slack_ns,0.200261
+kirkconnel,synth_cells,34922
+kirkconnel,timed_endpoints,131629
+kirkconnel,wire_length_um,3.64262e+06
 kirkconnel_eco2,bench_bist_cycles,36929
 kirkconnel_eco2,bench_bist_end_ns,597635
 kirkconnel_eco2,bench_bist_start_ns,289916
