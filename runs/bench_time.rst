@@ -328,4 +328,7 @@ of lines, so that its held frame meets the full queue with six objects still to 
 frame after the first drain wait for the held frame's walks. ``test=host_stall`` grew from 118,674 to
 133,208 core cycles and ``test=bist``, whose fill before the BIST uses the same case, from 95,067 to
 98,774; the other runs are unchanged. The nine runs now take 1,309,835 core cycles, 1.4% more. In the
-sign-off from a clean checkout of 5ff34f1 they took 39.3 s, under the target by as little as before.
+sign-off from a clean checkout of 5ff34f1 they took 39.3 s, under the target by as little as before,
+and 45 s in the release run on the same clone and 41.3 s in CI on a clean clone of 23d41f6, both of
+which ran beside the DRC with the kit's extra rules at four threads and printed a note that the runs
+were over 40 s. The target is met only on a machine that runs the bench alone with the sign-off.

@@ -331,3 +331,39 @@ has its worst setup slack of +11.77 ns at the slow corner, into the ``SCE`` pin 
 (+12.90 ns into the pixel FIFO, the path that the sign-off's own setup report lists), and its worst
 hold slack of +0.26 ns at the fast corner (+0.75 ns at the slow corner), into a spare flop. It
 reaches 9,755 ``SCE`` pins.
+
+``make views views-check NUM_CORES=8`` on the same clone then built the hand-off views from this
+sign-off's layout and parasitics and passed 16 of 16 in 26 min 20 s. Its power run over the dense
+frames of the workload read 43.35 mW and 0.235% of static drop on VDD.
+
+``signoff run signoff/kirkconnel.toml -j 8 --release --out build/signoff/release`` then ran on the
+same clone and layout, with the run records of 23d41f6 (the renewed ``runs/signoff.csv``), in 84 min
+28 s, and read:
+
+::
+
+    PASS  bench        14 of 14 items passed, 411 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+    PASS  drc          3 of 3 items passed, 4849 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kirkconnel: 31 passed; not applicable: lock, frozen, levels
+
+Its bench ran beside the DRC with the kit's extra rules below, and took 45 s. A first start of the
+release run without its own ``--out`` was stopped at once, after it had emptied the sign-off's
+report folder; the figures above had been read from it before, and the views built from it.
+
+CI (``.ci/run`` with an empty ``HOME``) passed 9 of 9 on a clean clone of 23d41f6 in 10 min 11 s,
+beside the same DRC; its bench's runs took 41.3 s.
+
+Beside the release run, on the same clone and GDS, ``signoff run
+signoff/kirkconnel_extra_rules.toml --only drc -j 4 --out build/signoff/extra_rules_drc`` ran the
+sign-off's DRC with the kit's extra rules (863 rules and density) in 8,973 s:
+
+::
+
+    PASS  drc          3 of 3 items passed, 8973 s
+            note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+As before, the only markers are the 886 ``Pad.fR`` markers inside the kit's black boxes. The whole
+sign-off with that configuration was not run, only its ``drc`` check.

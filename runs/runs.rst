@@ -265,3 +265,21 @@ command's ``--record`` option; later runs are compared with it.
      - n/a
      - n/a
      - e456e90
+   * - `revision 2.1 <revision_2_1.rst>`_, release configuration run on the clone of the host-stall sign-off
+     - GDS, ``--release``: SIGNOFF PASS, 31 passed, ``record`` 23 of 23
+     - +0.200
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 952,500
+     - 5ff34f1
+   * - `revision 2.1 <revision_2_1.rst>`_, DRC with the kit's extra rules on the same GDS
+     - ``drc`` alone with ``extra_rules``: 863 rules and density, no marker outside the kit's black boxes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 5ff34f1

@@ -9,10 +9,11 @@ pads, implemented flat as one level, `kirkconnel`.
 
 This is revision 2.1: a new layout of every layer on the die of 2.0, with the same pads, floorplan,
 45 islands of spare cells and decoupling cells. It adds `STATUS[4]` (`queue_high`), `STATUS[5]`
-(reads 1) and IDCODE version 4 (0x44B43001), and mends four defects of the first 2.1 RTL: a trace-time
-bound keeps every frame within its budget however much debris it holds, the front end keeps up with
-lines of two pixels, `STATUS[0]` is no longer set by a BIST, and `scan_en` is timed against its 16 ns
-tester budget (run record: revision 2.1).
+(reads 1) and IDCODE version 4 (0x44B43001), and mends five defects of the first 2.1 RTL: a trace-time
+bound keeps every frame within its budget however much debris it holds, and leaves out the waits for
+a stalled host, so that a host stall cuts no frame; the front end keeps up with lines of two pixels,
+`STATUS[0]` is no longer set by a BIST, and `scan_en` is timed against its 16 ns tester budget (run
+record: revision 2.1).
 
 ![Routed chip](runs/kirkconnel_routed.png)
 
@@ -25,51 +26,53 @@ pads. The map below marks the spare islands (red) over the logic and the macros.
 
 ## Status
 
-Revision 2.1 is **signed off** on commit 008de4d (the later commits change documents and run
-records only). On a clean clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record` rebuilt
-the layout to the committed base-layer digest (`signoff/base_layers_2_1.digest`), read SIGNOFF PASS
-in the `func`, `bist`, `shift` and `capture` modes at every corner (30 checks passed, `lock` not
-applicable in the clone; `signoff lock` in the working folder passes), and then passed every own
-check of the routed chip (the `make` targets of `OWN_SIGNOFF_CHECKS`), in 89 min 27 s. The figures
-below come from that run unless the row names another. The hand-off views were built and checked on
-the same layout, from the sign-off of cb39b74 in the working folder: `make views views-check` passed
-16 of 16. The sign-off's release run (`--release`) on the same clone and layout then read SIGNOFF
-PASS as well (31 passed, `record` 23 of 23 against this run's `runs/signoff.csv`, `lock` not
-applicable), in 76 min, and the sign-off's DRC with the kit's extra rules passed on the same GDS.
-The whole sign-off with the extra rules (`make signoff-extra-rules`) was not run, only its `drc`
-check. `signoff/pending` is empty.
+Revision 2.1 is **signed off** on commit 5ff34f1, the new layout for the mend of the trace-time bound
+under a stalled host (the later commits change documents and run records only). On a clean clone
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8` rebuilt the layout to the
+committed base-layer digest (`signoff/base_layers_2_1.digest`), read SIGNOFF PASS in the `func`,
+`bist`, `shift` and `capture` modes at every corner (30 checks passed, `lock` not applicable in the
+clone; `signoff lock` in the working folder passes), and then passed every own check of the routed
+chip (the `make` targets of `OWN_SIGNOFF_CHECKS`), in 100 min 56 s. The figures below come from that
+run unless the row names another. `make views views-check` then built the hand-off views from that
+sign-off's layout and parasitics on the same clone and passed 16 of 16 (26 min 20 s).
+The sign-off's release run (`--release`) on the same clone and layout then read SIGNOFF PASS as
+well (31 passed, `record` 23 of 23 against this run's `runs/signoff.csv`, `lock` not applicable), in
+84 min 28 s. The sign-off's DRC with the kit's extra rules passed on the same GDS; the whole
+sign-off with the extra rules (`make signoff-extra-rules`) was not run, only its `drc` check.
+`signoff/pending` is empty.
 
 | Target | Limit | 2.1 | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.213 ns (`tap_tdo` output) | sign-off `slack` |
-| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.085 ns | sign-off `slack` |
-| The same with the density fill as grounded metal | slack >= 0 | setup +0.208 ns, hold +0.084 ns | `make fill-timing-check` |
-| `scan_en` against its 16 ns tester budget, `capture` mode | slack >= 0 | setup +17.21 ns (slow corner), hold +0.31 ns (fast corner) | sign-off `slack`; paths read from its parasitics (integration notes, Board budgets) |
-| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | camera 0.024 ns, host 0.038 ns, TAP 0.334 ns | sign-off `clocks` |
-| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.151 to 1.217 ns | `make clock-report` |
-| Cells | about 33,000 (size check: at most 66,000) | 33,084 logic cells; 44,827 standard cells placed, spares included | sign-off `size`; floorplan check |
-| Spare cells | islands along the band and outside it, every logic cell within 250 um | 45 islands, 765 cells (11,921 um2), all unused; farthest logic cell 235.8 um | `make floorplan-check-final` |
-| Decoupling cells | every free site of the core rows | 104,115 decap cells (1.275 mm2) | `make floorplan-check-final` |
+| Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.200 ns (`tap_tdo` output) | sign-off `slack` |
+| Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.095 ns | sign-off `slack` |
+| The same with the density fill as grounded metal | slack >= 0 | setup +0.194 ns, hold +0.095 ns | `make fill-timing-check` |
+| `scan_en` against its 16 ns tester budget, `capture` mode | slack >= 0 | setup +11.77 ns (slow corner), hold +0.26 ns (fast corner) | sign-off `slack`; paths read from its parasitics (integration notes, Board budgets) |
+| Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | camera 0.022 ns, host 0.056 ns, TAP 0.072 ns | sign-off `clocks` |
+| Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.137 to 1.246 ns | `make clock-report` |
+| Cells | about 33,000 (size check: at most 66,000) | 33,355 logic cells; 45,210 standard cells placed, spares included | sign-off `size`; floorplan check |
+| Spare cells | islands along the band and outside it, every logic cell within 250 um | 45 islands, 765 cells (11,921 um2), all unused; farthest logic cell 236.0 um | `make floorplan-check-final` |
+| Decoupling cells | every free site of the core rows | 103,823 decap cells (1.270 mm2) | `make floorplan-check-final` |
 | Die area | 7,774,000 um2 at most | 7,773,948 um2 (4,520 x 1,719.90 um), as 2.0 | sign-off `goals` |
-| Core utilization | 52% at RTL freeze | 53.5% routed (53.2% without spares) | `make floorplan-check-final` |
-| Base layers | rebuilt exactly | the clean checkout's layout matches `signoff/base_layers_2_1.digest`, taken from the first 2.1 build | sign-off `rebuilt` |
+| Core utilization | 52% at RTL freeze | 53.6% routed (53.3% without spares) | `make floorplan-check-final` |
+| Base layers | rebuilt exactly | the clean checkout's layout matches `signoff/base_layers_2_1.digest`, taken from the first build of this RTL | sign-off `rebuilt` |
 | Frame processing, every legal frame | 21,808 cycles | 19,354 cycles measured (debris over two large hulls, cut by the trace-time bound); 20,676 by derivation (specification, Frame budget) | sign-off bench `test=workload` |
 | Dropped frames in the workload | 0 | 0 | sign-off bench |
-| BIST length | 40,000 cycles | 36,933 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
-| Bench run time, all runs | 40 s | 39.6 s; 35.8 s in CI on a clean clone of 008de4d, and 41 to 44 s in two other runs on this machine (run record: bench run time) | sign-off bench; CI |
+| BIST length | 40,000 cycles | 36,917 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
+| Bench run time, all runs | 40 s | 39.3 s; not met in two runs that shared the machine with the DRC of the kit's extra rules: 41.3 s in CI on a clean clone of 23d41f6 and 45 s in the release run (run record: bench run time) | sign-off bench; CI |
 | Coverage of lines and branches | 90% | 99.33% and 99.25% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 2, 6 and 7 at 25 of 30 (run record: mutants in review draws) | sign-off `mutants`; `--only mutants --seed N` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 6 and 7 at 25 of 30 and draw 2 at 24 of 30 (run record: mutants in review draws) | sign-off `mutants`; `--only mutants --seed N` |
 | Scan chains | 8, balanced within 2% | 8 of 1,195 to 1,196 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and `make scan-sim-final` |
-| Static IR drop | 1.6% at the workload's power | 0.475% over the BIST (101.4 mW); 0.241% over the dense frames (42.7 mW, from the views of cb39b74) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
+| Static IR drop | 1.6% at the workload's power | 0.485% over the BIST (102.0 mW); 0.235% over the dense frames (43.3 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
 | DRC | no violation | none with the main and density rules; none with the kit's extra rules either (863 rules), outside the 886 bond-pad markers inside the kit's black boxes | sign-off `drc`; `drc` with `kirkconnel_extra_rules.toml` |
 | LVS | clean | 26 of 26 items pass | sign-off `lvs` |
-| Signal routing layers | Metal1 to Metal5 | 1,654,403 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
+| Signal routing layers | Metal1 to Metal5 | 1,668,855 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
 | BIST read through the TAP on the final netlist | passes on every macro | passes (`gatesim` 18 of 18) | bench `test=bist` in sign-off `gatesim` |
 | Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final` |
-| Equivalence with the RTL | proved | proved (`equiv` 6 of 6); the RTL-to-netlist check rests 29 of 30,846 points on random cycles | sign-off `equiv` and `rtl`; `make equivalence` (CI) |
+| Equivalence with the RTL | proved | proved (`equiv` 6 of 6); the RTL-to-netlist check rests 30 of 30,846 points on random cycles | sign-off `equiv` and `rtl`; `make equivalence` (CI) |
 
-CI (`.ci/run`) passed 9 of 9 on a clean clone of 008de4d with an empty `HOME` in 9 min 51 s, after
-the sign-off; its bench's runs took 35.8 s.
+CI (`.ci/run`) passed 9 of 9 on a clean clone of 23d41f6 (the files of 5ff34f1 with the run records)
+with an empty `HOME` in 10 min 11 s, beside the DRC with the kit's extra rules; its bench's runs took
+41.3 s.
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's own
 routing-layer check, since the sign-off's top-layer bar would also count the bond pads' ports on
@@ -82,13 +85,19 @@ the layout that holds the fill as grounded metal (an upper bound on its coupling
 Known weaknesses: the trace-time bound's derivation uses constants (moment unit tail, record
 hand-over, trailer path) measured in an instrumented copy, not proved, and no frame reaches the exact
 cycle in which a walk ends as the bound falls. The frame that cuts a window fill hits it within about
-one cycle of timing. The bench's run time meets its target by little, and the sum varies by several
-seconds from run to run on this machine. The overflow frames that judge `STATUS[0]` through a reset of
-the pixel domain rely on pair counts chosen to drop an odd number of words on this front end. Lines of two pixels leave the front end no margin: they rely on `core_clk` being
+one cycle of timing. The bench's run time meets its target by little in the sign-off (39.3 s), and the
+sum follows the machine's load: CI and the release run, beside the DRC with the kit's extra rules,
+took 41.3 s and 45 s. The overflow frames that judge `STATUS[0]` through a reset of
+the pixel domain rely on pair counts chosen to drop an odd number of words on this front end. Lines of
+two pixels leave the front end no margin: they rely on `core_clk` being
 exactly twice `cam_clk`, and a faster camera clock drains between frames. Of the mutant review draws 1
-to 8, rerun on the bench of 008de4d, draws 2, 6 and 7 miss the bar at 25 of 30 with the same
-survivors as on the bench of 6347400, each argued and not proved, one of them weakly (run record:
-mutants in review draws). A `host_clk` pulse that begins
+to 8, rerun on the RTL and bench of e456e90, draws 6 and 7 miss the bar at 25 of 30 with the same
+survivors as on the bench of 6347400, each argued and not proved, one of them weakly, and draw 2 at 24
+of 30 with those survivors and one more: a mutant that lets a trailer waiting in the linker stop the
+trace-time count even when the queue has room, argued to move the bound by a cycle or two at most
+(run record: mutants in review draws). The bench never reaches the one state that needs the trailer
+part of the host-stall rule (the queue full exactly at a trailer, an empty frame next, and an object
+waiting in the tracer), so that part is untested. A `host_clk` pulse that begins
 and ends between two `core_clk` edges would pass the bench's host check unseen. Some bench cuts
 weaken stimulus without removing a check: the ragged and linking frames run at `MIN_AREA` 1, and the
 shape runs blank the camera less. The sign-off counts spare cells as logic; their islands and reach
@@ -114,8 +123,9 @@ CI; they run at commit 024e7cb, where `make signoff` builds and signs off both 2
 
 ## RTL freeze
 
-The RTL of revision 2.1 is that of commit f2ad94d, which holds ECO 2's RTL and bench (folded in at
-4cf23ac) and the four mends. Changes to it need a reason from a report, a review or a failing test.
+The RTL of revision 2.1 is that of commit e456e90: the RTL of f2ad94d, which holds ECO 2's RTL and
+bench (folded in at 4cf23ac) and the first four mends, with the trace-time bound's rule for a stalled
+host. Changes to it need a reason from a report, a review or a failing test.
 
 The RTL of revision 2.0 was frozen at commit 8dbc8f0, which folded ECO 1 into `rtl/` and `tb/`. Its
 reasons are the 1.1 request (a write clears `DROP_COUNT` and `MAX_FRAME_CYCLES`) and the new IDCODE,
