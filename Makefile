@@ -15,7 +15,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all cases model-test bench signoff-early floorplan-check floorplan-check-final equivalence ci signoff signoff-extra-rules scan-sim-final \
-	routing-layers-check fill-timing-check
+	routing-layers-check top-metal-space-check fill-timing-check
 
 all: place picture
 
@@ -56,6 +56,12 @@ scan-sim-final: $(KIRKCONNEL)/final/kirkconnel.gds
 routing-layers-check: $(KIRKCONNEL)/final/kirkconnel.gds
 	python3 scripts/check_routing_layers.py $(KIRKCONNEL)/final/kirkconnel.def
 
+# The kit's recommended TopMetal2 space beside lines wider than 5 um (TM2.bR), on the final GDS. The
+# sign-off's DRC runs the kit's form of the rule, which measures from TopMetal2 to its own wide parts
+# and lets their coincident edges shield every pair, so it reports none.
+top-metal-space-check: $(KIRKCONNEL)/final/kirkconnel.gds
+	$(PYTHON_EXE) scripts/check_top_metal_space.py $<
+
 # The density fill is added to the GDS after extraction: this times the routed chip with the fill as
 # grounded metal, an upper bound on its coupling, by the sign-off's own parasitics and slack checks
 FILL_GROUND_DEF = $(KIRKCONNEL)/final/kirkconnel_fill_ground.def
@@ -69,7 +75,7 @@ runs/kirkconnel_routed.png: $(KIRKCONNEL)/final/kirkconnel.png
 runs/kirkconnel_placed.png: $(KIRKCONNEL)/place/kirkconnel.png
 	cp $(KIRKCONNEL)/place/kirkconnel_small.png $@
 
-OWN_SIGNOFF_CHECKS = floorplan-check floorplan-check-final scan-sim-final reset-x-final routing-layers-check clock-report fill-timing-check
+OWN_SIGNOFF_CHECKS = floorplan-check floorplan-check-final scan-sim-final reset-x-final routing-layers-check top-metal-space-check clock-report fill-timing-check
 
 # Whole sign-off: the chip from the RTL to the GDS, then the own checks of the layout. Every step runs
 # even when an earlier one fails, and the exit status reports them all.

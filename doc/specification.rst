@@ -803,7 +803,10 @@ accessed every cycle) draws about 80 mW against about 30 mW for a dense frame, g
 Liberty, so the sign-off power and IR run uses the BIST run in the ``bist`` mode. Both workloads are
 taken through the power analysis so that the choice rests on measured figures.
 
-The north and south supply pads join the core ring through straps drawn as strips of at most 26 um,
+The core ring's two bands are 8 um wide, 4.5 um outside the core, and 5 um apart on both
+TopMetal1 and TopMetal2, because the kit's recommended rule TM2.bR wants 5 um of space beside a
+TopMetal2 line wider than 5 um over a parallel run of more than 50 um. The north and south supply
+pads join the core ring through straps drawn as strips of at most 26 um,
 because the kit wants a slit in any top-metal shape wider than 30 um. The GDS gets the seal ring and
 a density fill as its last steps: Activ and GatPoly fill outside every cell outline, and Metal1 to
 Metal4 fill at the kit's spacings, since the flow's own fill leaves the die under the kit's global

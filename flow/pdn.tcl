@@ -11,9 +11,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The ring's own pad connection reaches only the east and west pads through the pad
-# ring's rails; pad_straps.tcl joins the north and south supply pads.
+# ring's rails; pad_straps.tcl joins the north and south supply pads. The ring's bands are 8 um wide
+# and 5 um apart: the kit's recommended TopMetal2 rule wants 5 um beside a line wider than 5 um over
+# a parallel run of more than 50 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 -core_offsets 4.5 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 4.5 \
     -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 60.48 -offset 15.12 -extend_to_core_ring

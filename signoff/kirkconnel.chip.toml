@@ -164,6 +164,13 @@ command = "mkdir -p build/own_faults/fill_timing && ${PYTHON_EXE:-python3} scrip
 says = "no fill on Metal1; is this the GDS after the density fill?"
 needs = ["build/kirkconnel/final/kirkconnel.gds", "build/kirkconnel/final/kirkconnel.def", "build/kirkconnel/orfs/results/ihp-sg13g2/kirkconnel/base/6_final.gds"]
 
+[[fault]]
+name = "top_metal_close_band"
+build = "${PYTHON_EXE:-python3} tests/faults/top_metal_close_band.py build/kirkconnel/final/kirkconnel.gds build/kirkconnel/final/kirkconnel.gds"
+command = "${PYTHON_EXE:-python3} scripts/check_top_metal_space.py build/kirkconnel/final/kirkconnel.gds"
+says = "FAIL top_metal_space: 1 pair of TopMetal2 closer than 5.0 um beside a line wider than 5.0 um"
+needs = ["build/kirkconnel/final/kirkconnel.gds"]
+
 # make remakes only the digest here (-o keeps the GDS and the stages before it as built)
 [[fault]]
 name = "base_layers_cell_moved"
