@@ -149,8 +149,8 @@ Supplies
      - I/O ground
 
 The pad cells join four supply rings round the die by abutment, so every supply pad feeds its ring
-all the way round. The core ring inside the pads is strapped to the six ``VDD`` and six ``VSS`` pads
-only. Timing is signed off at ``slow_1p08V_125C`` (I/O at 3.0 V), ``typ_1p20V_25C`` (3.3 V) and
+all the way round. The core ring inside the pads, two bands of 8 um on TopMetal1 and TopMetal2,
+5 um apart, is strapped to the six ``VDD`` and six ``VSS`` pads only. Timing is signed off at ``slow_1p08V_125C`` (I/O at 3.0 V), ``typ_1p20V_25C`` (3.3 V) and
 ``fast_1p32V_m40C`` (3.6 V), which sets the voltage ranges above and a temperature range from -40 C
 to 125 C. In revisions 1.0 and 1.1 the core has no decoupling cells, and its on-chip decoupling is
 only what the cells, macros and grid hold by themselves. Revision 2.0 fills the free sites of its
@@ -297,8 +297,9 @@ and the constraints of each mode hold them at every sign-off corner.
 
 Only the ``capture`` mode times ``scan_en``, because every other mode holds it by case analysis. It
 reaches the ``SCE`` pin of every scan flop and clock gate (9,755 pins in the 2.1 layout).
-The 2.1 sign-off from a clean checkout of 5ff34f1 passes ``capture`` at every corner.
-Read from its layout and parasitics in an OpenROAD session of our own, with the capture constraints
+The 2.1 sign-off from a clean checkout of ac05b85 passes ``capture`` at every corner.
+Read from the layout and parasitics of the earlier sign-off of 5ff34f1, whose placement is the same,
+in an OpenROAD session of our own, with the capture constraints
 and propagated clocks, the worst ``scan_en`` setup slack is +11.77 ns at the slow corner, into the
 ``SCE`` pin of a hull register (+12.90 ns into the pixel FIFO), and the worst hold slack is +0.26 ns
 at the fast corner and +0.75 ns at the slow corner, both into a spare flop. ``test_mode``
@@ -759,6 +760,12 @@ Known limits
        found no marker outside the black boxes. On 1.0 they ran once, outside the whole sign-off (sign-off ``drc``
        alone on the same GDS), and gave only 886 markers inside the black boxes where a bond pad
        meets its pad cell.
+   * - TopMetal2 space beside wide lines
+     - The sign-off's DRC runs the kit's recommended rule TM2.bR (5 um of space beside a TopMetal2
+       line wider than 5 um over a parallel run of more than 50 um) but reports no pair on this
+       chip, since its form of the rule lets each wide line shield itself. The project's own check
+       ``make top-metal-space-check`` measures the rule without shielding on the final GDS and is
+       one of the own checks of every whole sign-off. The core ring's bands stand 5 um apart for it.
    * - Antenna
      - Not checked at the inputs of bondpad_70x70 and sg13g2_IOPadOut16mA, whose LEF has no gate
        area.
@@ -805,7 +812,7 @@ Known limits
        its placement figures count the spare cells as logic. A metal-only ECO can use only what the
        islands within reach of its logic hold.
    * - Revision 2.1
-     - The layout of 5ff34f1 passed the whole sign-off from a clean checkout with every own check,
+     - The layout of ac05b85 passed the whole sign-off from a clean checkout with every own check,
        the fill-as-ground timing among them, but no release has been declared. The exact 32-word
        point and the set winning over a clear in the same cycle are checked only in the queue probe
        runs, not at the pins. The bench never reaches the state that needs the trailer part of the

@@ -389,7 +389,7 @@ stays short. The worst of them has 382 one-pixel specks in the top tile row and 
 measured as the bound falls and both hull passes follow it. The run prints ``FRAME_CYCLES`` for
 every frame, and its largest value is the sign-off's figure ``bench_trace_cycles``. These are the
 figures of the sign-off's bench at commit b4c0a66. The 2.1 sign-offs on the files of cb39b74 and
-from clean checkouts of 008de4d and 5ff34f1, with the debris frames as listed here, read the same
+from clean checkouts of 008de4d, 5ff34f1 and ac05b85, with the debris frames as listed here, read the same
 largest value, 19,354:
 
 .. list-table::

@@ -143,6 +143,38 @@ one line for each memory and ``no memory lead found``. The two simulations are n
 sign-off's faults, although each takes seconds. As ``[[fault]]`` entries their commands would name
 the simulator, so they would need a make file in ``tools/``.
 
+TopMetal2 space beside wide lines
+=================================
+
+``make top-metal-space-check`` (``scripts/check_top_metal_space.py``, commit ac05b85) holds the
+final GDS to the kit's recommended rule TM2.bR: 5.0 um of TopMetal2 space beside a line wider than
+5.0 um over a parallel run of more than 50.0 um, with no shape shielding another. We ran it on
+2026-12-26 on three GDS files, each in about 3 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Line printed
+   * - the 2.1 GDS of 5ff34f1, rebuilt to its committed base-layer digest, whose core ring bands
+       stand 3 um apart
+     - ``FAIL top_metal_space: 2 pairs of TopMetal2 closer than 5.0 um beside a line wider than
+       5.0 um ...``, then ``TM2.bR space 3.00 um, shorter edge 3824.68 um, at (2259.84, 348.88)``
+       and the same at (2259.84, 1371.02)
+   * - the GDS of ac05b85, bands 5 um apart, with a TopMetal2 bar of 100 x 8 um 3 um below the outer
+       south band (``top_metal_close_band.py``, the ``[[fault]]`` entry)
+     - ``FAIL top_metal_space: 1 pair ...``, ``TM2.bR space 3.00 um, shorter edge 100.00 um, at
+       (434.50, 335.88)``
+   * - the GDS of ac05b85
+     - ``PASS top_metal_space: 202 TopMetal2 shapes of kirkconnel_chip, 157 with wide parts; no
+       space under 5.0 um ...``
+
+The kit's own TopMetal2 table, run alone through the kit's DRC driver (tables ``topmetal2``, flat,
+recommended rules on, no density) on the first of these GDS files, executed TM2.a, TM2.b and TM2.bR
+in 958 s and wrote no marker. Its TM2.bR measures from TopMetal2 to the wide parts of the same
+TopMetal2 with KLayout's default shielding; in a KLayout session on the same GDS that form gave no
+pair, and the same measure without shielding gave the two pairs above.
+
 Checks for the 2.1 ECO
 ======================
 

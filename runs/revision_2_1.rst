@@ -367,3 +367,84 @@ sign-off's DRC with the kit's extra rules (863 rules and density) in 8,973 s:
 
 As before, the only markers are the 886 ``Pad.fR`` markers inside the kit's black boxes. The whole
 sign-off with that configuration was not run, only its ``drc`` check.
+
+TopMetal2 space beside the core ring's bands
+============================================
+
+The kit's recommended rule TM2.bR wants 5.0 um of TopMetal2 space beside a line wider than 5.0 um
+where the parallel run exceeds 50.0 um. The core ring's two TopMetal2 bands are 8 um wide and run
+along the whole south and north edges of the core. The power grid (commit ac05b85) sets the ring's
+spacing to 5 um on both top metals; the outer band stands 2 um further towards the pads, and the
+inner band, the straps and the placement stay where they were. The rule is held by the project's own
+check ``make top-metal-space-check``, one of the own checks of ``make signoff``, because the
+sign-off's DRC does not report it on this chip (run record: own checks on bad inputs, TopMetal2
+space beside wide lines). On the GDS of 5ff34f1 the check found the bands 3.00 um apart at
+(2259.84, 348.88) and (2259.84, 1371.02); on the GDS of ac05b85 it passes.
+
+``make gds NUM_CORES=8`` in the working folder laid the chip out again with the new ring in 8 min
+52 s, from the floorplan on: the base-layer digest came out identical to
+``signoff/base_layers_2_1.digest`` (170,966 components), and the pictures in ``runs/`` are
+unchanged at their size. The GDS differs from the one that the clean clone below built only in the
+time stamps of its library and cell records (15,429,872 records compared).
+
+On a clean clone of ac05b85 with an empty build folder, ``make signoff SIGNOFF_FLAGS=--record
+NUM_CORES=8`` rebuilt the layout to the same digest, ran the whole sign-off and then every own
+check, in 67 min 41 s:
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 419 s
+    PASS  lvs          26 of 26 items passed, 1556 s
+    PASS  drc          3 of 3 items passed, 3018 s
+    PASS  faults       11 of 11 items passed, 150 s
+    figures: ... bench_trace_cycles=19354 bench_dropped_frames=0 ... bench_bist_cycles=36917
+    synth_cells=34922 ... cell_area_um2=9.525e+05 ... power_mw=102.01 period_ns=8.333
+    setup_slack_ns=0.20027 hold_slack_ns=0.094863 ...
+    SIGNOFF PASS kirkconnel: 30 passed; not applicable: lock, frozen, levels, record
+
+``lock`` found no locked limits beside the clone; ``signoff lock`` in the working folder reads LOCK
+PASS on the same files. ``faults`` now holds the planted fault ``top_metal_close_band`` too. The
+figures match the sign-off of 5ff34f1 but for the last digits of the slacks (setup +0.200268 ns
+against +0.200261 ns, hold +0.094863 ns against +0.094864 ns): worst setup at the ``tap_tdo``
+output, worst hold into a background memory's mask pin, power 102.01 mW over the BIST, static drop
+0.485%, coverage 99.33% of lines and 99.25% of branches, mutants 29 of 30 and 17 of 20, port skew
+0.022, 0.056 and 0.072 ns, and the RTL-to-netlist check resting 30 of 30,846 points on random
+cycles. The bench's runs took 30.1 s (``rtl_simulation_s``). Every own check passed: the floorplan
+checks (farthest logic cell 236.0 um from a spare island), the shift simulation, the four-state
+reset simulation, the routing layers (1,668,855 signal segments and vias), the TopMetal2 space
+(202 shapes, 157 with wide parts), the clock report (memory lead 1.137 to 1.246 ns) and the timing
+with the fill as grounded metal (setup +0.193 ns, hold +0.095 ns). ``scan_en`` in ``capture`` was
+not read again from this layout; its figures stay those of 5ff34f1.
+
+``make views views-check NUM_CORES=3`` on the same clone then built the hand-off views from this
+sign-off's layout and parasitics and passed 16 of 16 in 22 min 10 s. Its power run over the dense
+frames of the workload read 43.35 mW and 0.236% of static drop on VDD.
+
+Beside it, in the working folder, ``signoff run signoff/kirkconnel_extra_rules.toml --only drc -j 4
+--out build/signoff/extra_drc_34`` ran the sign-off's DRC with the kit's extra rules on the working
+folder's GDS of ac05b85 (the same records as the clone's, time stamps aside) in 5,883 s:
+
+::
+
+    PASS  drc          3 of 3 items passed, 5883 s
+            note: not counted: 886 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+As before, the only markers are the 886 ``Pad.fR`` markers inside the kit's black boxes. The whole
+sign-off with that configuration was not run, only its ``drc`` check.
+
+``signoff run signoff/kirkconnel.toml -j 8 --release --out build/signoff/release`` then ran on the
+same clone and layout, with the clone's renewed ``runs/signoff.csv``, in 44 min 9 s, beside the
+views and the DRC above, and read:
+
+::
+
+    PASS  bench        14 of 14 items passed, 261 s
+    PASS  drc          3 of 3 items passed, 2515 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  faults       11 of 11 items passed, 125 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kirkconnel: 31 passed; not applicable: lock, frozen, levels
+
+Its bench's runs took 26.6 s. The renewed ``runs/signoff.csv`` differs from the one of 5ff34f1 only in
+the last digits of the two slacks.

@@ -283,3 +283,39 @@ command's ``--record`` option; later runs are compared with it.
      - 0
      - n/a
      - 5ff34f1
+   * - `own checks on bad inputs <own_check_faults.rst>`_, TopMetal2 space beside wide lines
+     - the own check on the GDS of 5ff34f1 (2 pairs at 3.00 um), on a planted bar (1 pair) and on the GDS of ac05b85 (pass); the kit's TopMetal2 table alone on the GDS of 5ff34f1: no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ac05b85
+   * - `revision 2.1 <revision_2_1.rst>`_, core ring bands 5 um apart, from a clean checkout
+     - ``make signoff`` with ``--record``: SIGNOFF PASS, 30 passed (``lock`` not applicable there); own checks pass, the TopMetal2 space among them
+     - +0.200
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 952,500
+     - ac05b85
+   * - `revision 2.1 <revision_2_1.rst>`_, release configuration run on the same clone
+     - GDS, ``--release``: SIGNOFF PASS, 31 passed, ``record`` 23 of 23
+     - +0.200
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 952,500
+     - ac05b85
+   * - `revision 2.1 <revision_2_1.rst>`_, DRC with the kit's extra rules on the GDS of ac05b85
+     - ``drc`` alone with ``extra_rules``: no marker outside the kit's black boxes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ac05b85

@@ -11,12 +11,12 @@ kirkconnel,core_area_um2,3.77741e+06
 kirkconnel,die_area_um2,7.77395e+06
 kirkconnel,excepted_endpoints,39048
 kirkconnel,exceptions,27
-kirkconnel,hold_slack_ns,0.094864
+kirkconnel,hold_slack_ns,0.094863
 kirkconnel,max_delays_ns,84.333
 kirkconnel,multicycles,3
 kirkconnel,period_ns,8.333
 kirkconnel,power_mw,102.01
-kirkconnel,setup_slack_ns,0.200261
+kirkconnel,setup_slack_ns,0.200268
 kirkconnel,synth_cells,34922
 kirkconnel,timed_endpoints,131629
 kirkconnel,wire_length_um,3.64262e+06

@@ -26,27 +26,28 @@ pads. The map below marks the spare islands (red) over the logic and the macros.
 
 ## Status
 
-Revision 2.1 is **signed off** on commit 5ff34f1, the new layout for the mend of the trace-time bound
-under a stalled host (the later commits change documents and run records only). On a clean clone
-with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8` rebuilt the layout to the
-committed base-layer digest (`signoff/base_layers_2_1.digest`), read SIGNOFF PASS in the `func`,
-`bist`, `shift` and `capture` modes at every corner (30 checks passed, `lock` not applicable in the
-clone; `signoff lock` in the working folder passes), and then passed every own check of the routed
-chip (the `make` targets of `OWN_SIGNOFF_CHECKS`), in 100 min 56 s. The figures below come from that
-run unless the row names another. `make views views-check` then built the hand-off views from that
-sign-off's layout and parasitics on the same clone and passed 16 of 16 (26 min 20 s).
-The sign-off's release run (`--release`) on the same clone and layout then read SIGNOFF PASS as
-well (31 passed, `record` 23 of 23 against this run's `runs/signoff.csv`, `lock` not applicable), in
-84 min 28 s. The sign-off's DRC with the kit's extra rules passed on the same GDS; the whole
-sign-off with the extra rules (`make signoff-extra-rules`) was not run, only its `drc` check.
+Revision 2.1 is **signed off** on commit ac05b85, the layout with the core ring's bands 5 um apart
+for the kit's recommended TopMetal2 rule TM2.bR (the later commits change documents and run records
+only). On a clean clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`
+rebuilt the layout to the committed base-layer digest (`signoff/base_layers_2_1.digest`), read
+SIGNOFF PASS in the `func`, `bist`, `shift` and `capture` modes at every corner (30 checks passed,
+`lock` not applicable in the clone; `signoff lock` in the working folder passes), and then passed
+every own check of the routed chip (the `make` targets of `OWN_SIGNOFF_CHECKS`), in 67 min 41 s.
+The figures below come from that run unless the row names another. `make views views-check` then
+built the hand-off views from that sign-off's layout and parasitics on the same clone and passed
+16 of 16 (22 min 10 s). The sign-off's release run (`--release`) on the same clone and layout read
+SIGNOFF PASS as well (31 passed, `record` 23 of 23 against this run's `runs/signoff.csv`, `lock`
+not applicable), in 44 min 9 s. The sign-off's DRC with the kit's extra rules passed on the same
+GDS, built in the working folder; the whole sign-off with the extra rules
+(`make signoff-extra-rules`) was not run, only its `drc` check (run record: revision 2.1).
 `signoff/pending` is empty.
 
 | Target | Limit | 2.1 | Run |
 |---|---|---|---|
 | Core clock, setup at `slow_1p08V_125C`, every mode | 8.333 ns, slack >= 0 | +0.200 ns (`tap_tdo` output) | sign-off `slack` |
 | Hold at `fast_1p32V_m40C`, every mode | slack >= 0 | +0.095 ns | sign-off `slack` |
-| The same with the density fill as grounded metal | slack >= 0 | setup +0.194 ns, hold +0.095 ns | `make fill-timing-check` |
-| `scan_en` against its 16 ns tester budget, `capture` mode | slack >= 0 | setup +11.77 ns (slow corner), hold +0.26 ns (fast corner) | sign-off `slack`; paths read from its parasitics (integration notes, Board budgets) |
+| The same with the density fill as grounded metal | slack >= 0 | setup +0.193 ns, hold +0.095 ns | `make fill-timing-check` |
+| `scan_en` against its 16 ns tester budget, `capture` mode | slack >= 0 | setup +11.77 ns (slow corner), hold +0.26 ns (fast corner), read on the layout of 5ff34f1 | sign-off `slack`; paths read from the parasitics of the sign-off of 5ff34f1 (integration notes, Board budgets) |
 | Clock skew at the port registers, slow corner | 0.5 ns camera and host, 1.5 ns TAP | camera 0.022 ns, host 0.056 ns, TAP 0.072 ns | sign-off `clocks` |
 | Memory clock lead over the wrapper registers, slow corner | about 1.2 ns (clock report bar 1.0 to 1.4 ns) | 1.137 to 1.246 ns | `make clock-report` |
 | Cells | about 33,000 (size check: at most 66,000) | 33,355 logic cells; 45,210 standard cells placed, spares included | sign-off `size`; floorplan check |
@@ -58,12 +59,13 @@ sign-off with the extra rules (`make signoff-extra-rules`) was not run, only its
 | Frame processing, every legal frame | 21,808 cycles | 19,354 cycles measured (debris over two large hulls, cut by the trace-time bound); 20,676 by derivation (specification, Frame budget) | sign-off bench `test=workload` |
 | Dropped frames in the workload | 0 | 0 | sign-off bench |
 | BIST length | 40,000 cycles | 36,917 cycles (through the TAP, started in the middle of a frame) | sign-off bench |
-| Bench run time, all runs | 40 s | 39.3 s; not met in two runs that shared the machine with the DRC of the kit's extra rules: 41.3 s in CI on a clean clone of 23d41f6 and 45 s in the release run (run record: bench run time) | sign-off bench; CI |
+| Bench run time, all runs | 40 s | 30.1 s (26.6 s in the release run); 39.3 s in the sign-off of 5ff34f1, and not met in two runs that shared the machine with the DRC of the kit's extra rules: 41.3 s in CI on a clean clone of 23d41f6 and 45 s in the release run of 5ff34f1 (run record: bench run time) | sign-off bench; CI |
 | Coverage of lines and branches | 90% | 99.33% and 99.25% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in the default draw; review draws 6 and 7 at 25 of 30 and draw 2 at 24 of 30 (run record: mutants in review draws) | sign-off `mutants`; `--only mutants --seed N` |
 | Scan chains | 8, balanced within 2% | 8 of 1,195 to 1,196 flops (0.08%), 90 spare flops among them, 8 lockup latches; shift simulation passes on the final netlist | floorplan check and `make scan-sim-final` |
-| Static IR drop | 1.6% at the workload's power | 0.485% over the BIST (102.0 mW); 0.235% over the dense frames (43.3 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
+| Static IR drop | 1.6% at the workload's power | 0.485% over the BIST (102.0 mW); 0.236% over the dense frames (43.3 mW) | sign-off `power` and `ir`; dense frames: the run that `make views` makes |
 | DRC | no violation | none with the main and density rules; none with the kit's extra rules either (863 rules), outside the 886 bond-pad markers inside the kit's black boxes | sign-off `drc`; `drc` with `kirkconnel_extra_rules.toml` |
+| TopMetal2 space beside lines wider than 5 um over runs of more than 50 um (the kit's recommended TM2.bR) | 5.0 um | no pair under 5.0 um among 202 TopMetal2 shapes; the core ring's bands stand 5 um apart | `make top-metal-space-check` (the sign-off's `drc` does not report this rule here) |
 | LVS | clean | 26 of 26 items pass | sign-off `lvs` |
 | Signal routing layers | Metal1 to Metal5 | 1,668,855 signal segments and vias, all on Metal1 to Metal5 | `make routing-layers-check` |
 | BIST read through the TAP on the final netlist | passes on every macro | passes (`gatesim` 18 of 18) | bench `test=bist` in sign-off `gatesim` |
@@ -76,8 +78,12 @@ with an empty `HOME` in 10 min 11 s, beside the DRC with the kit's extra rules; 
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's own
 routing-layer check, since the sign-off's top-layer bar would also count the bond pads' ports on
-TopMetal2. Each own check of the routed chip has been seen to fail on a bad input made for it (run
-records: own checks on bad inputs, revision 2.0); five of them are faults in every whole sign-off,
+TopMetal2. The kit's recommended rule TM2.bR (5 um of TopMetal2 space beside a line wider than
+5 um over a parallel run of more than 50 um) is measured by an own check as well: the sign-off's
+DRC runs the kit's form of the rule, in which the wide lines' own edges shield the pairs measured
+from them, so it reports none on this chip; `make top-metal-space-check` measures it without
+shielding on the final GDS. Each own check of the routed chip has been seen to fail on a bad input made for it (run
+records: own checks on bad inputs, revision 2.0); six of them are faults in every whole sign-off,
 and so is a moved cell against the base-layer digest. The density fill is added to the GDS after
 extraction, so the sign-off's own timing does not see it; `make fill-timing-check` times a copy of
 the layout that holds the fill as grounded metal (an upper bound on its coupling).
@@ -102,7 +108,8 @@ and ends between two `core_clk` edges would pass the bench's host check unseen. 
 weaken stimulus without removing a check: the ragged and linking frames run at `MIN_AREA` 1, and the
 shape runs blank the camera less. The sign-off counts spare cells as logic; their islands and reach
 are checked only by the project's floorplan check. The decap capacitance is an estimate, and the IR
-drop is static. No scan ATPG patterns exist yet.
+drop is static. No scan ATPG patterns exist yet. Of the kit's recommended DRC rules only TM2.bR has a
+check of our own; the others rest on the sign-off's DRC, which runs them in the kit's form.
 
 ## Revision 2.0 and ECO 2
 
@@ -191,7 +198,7 @@ ECO 2's way on the spare cells.
 | `tests/` | model tests, generated cases, scan and reset simulations, planted faults |
 | `constraints/` | one SDC per mode (`func`, `bist`, `shift`, `capture`) built from shared parts |
 | `flow/` | floorplan, pad ring, macro placement, power grid, scan, clock tree, routing and finishing scripts |
-| `scripts/` | the project's own checks (floorplan and scan, shift and reset simulation, routing layers, clock report), the density fill, the pad table and the hand-off views' generators and check |
+| `scripts/` | the project's own checks (floorplan and scan, shift and reset simulation, routing layers, TopMetal2 space, clock report), the density fill, the pad table and the hand-off views' generators and check |
 | `signoff/` | the sign-off configuration, the specification's limits, the pending list, the base-layer digests |
 | `eco/` | the patch of ECO 2, which runs at commit 024e7cb |
 | `doc/` | specification, interface specification, design review, integration notes and the pad table |
@@ -227,8 +234,8 @@ design and the floorplan check.
 `make signoff` builds the chip to the GDS, runs `signoff run signoff/kirkconnel.toml` in full, and
 then the project's own checks of the routed layout: the floorplan, scan chain balance, utilization
 and spare-cell check, the shift simulation through every chain of the final netlist, the four-state
-reset simulation of the final netlist, the routing-layer check, the clock skew and insertion-delay
-report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
+reset simulation of the final netlist, the routing-layer check, the TopMetal2 space beside wide
+lines, the clock skew and insertion-delay report, and the timing with the density fill as grounded metal. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`. The BIST read back through the TAP on the final netlist is the bench's
 `test=bist` run, which the sign-off's `gatesim` check runs on the final netlist.
 
