@@ -448,3 +448,6 @@ views and the DRC above, and read:
 
 Its bench's runs took 26.6 s. The renewed ``runs/signoff.csv`` differs from the one of 5ff34f1 only in
 the last digits of the two slacks.
+
+CI (``.ci/run`` with an empty ``HOME``) passed 9 of 9 on a clean clone of 78a4d7d (the files of
+ac05b85 with these records) in 7 min 3 s, alone on the machine; its bench's runs took 26.9 s.

@@ -72,9 +72,8 @@ GDS, built in the working folder; the whole sign-off with the extra rules
 | Four-state reset simulation of the final netlist | no control output unknown after reset | passes | `make reset-x-final` |
 | Equivalence with the RTL | proved | proved (`equiv` 6 of 6); the RTL-to-netlist check rests 30 of 30,846 points on random cycles | sign-off `equiv` and `rtl`; `make equivalence` (CI) |
 
-CI (`.ci/run`) passed 9 of 9 on a clean clone of 23d41f6 (the files of 5ff34f1 with the run records)
-with an empty `HOME` in 10 min 11 s, beside the DRC with the kit's extra rules; its bench's runs took
-41.3 s.
+CI (`.ci/run`) passed 9 of 9 on a clean clone of 78a4d7d (the files of ac05b85 with the run records)
+with an empty `HOME` in 7 min 3 s; its bench's runs took 26.9 s.
 
 The specification's rule that signals route on Metal1 to Metal5 is measured by the project's own
 routing-layer check, since the sign-off's top-layer bar would also count the bond pads' ports on
