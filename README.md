@@ -90,9 +90,9 @@ the layout that holds the fill as grounded metal (an upper bound on its coupling
 Known weaknesses: the trace-time bound's derivation uses constants (moment unit tail, record
 hand-over, trailer path) measured in an instrumented copy, not proved, and no frame reaches the exact
 cycle in which a walk ends as the bound falls. The frame that cuts a window fill hits it within about
-one cycle of timing. The bench's run time meets its target by little in the sign-off (39.3 s), and the
-sum follows the machine's load: CI and the release run, beside the DRC with the kit's extra rules,
-took 41.3 s and 45 s. The overflow frames that judge `STATUS[0]` through a reset of
+one cycle of timing. The bench's run time follows the machine's load: 26.6 s to 30.1 s in the runs of
+ac05b85, but 39.3 s in the sign-off of 5ff34f1, and 41.3 s and 45 s in its CI and release runs beside
+the DRC with the kit's extra rules, over the 40 s target. The overflow frames that judge `STATUS[0]` through a reset of
 the pixel domain rely on pair counts chosen to drop an odd number of words on this front end. Lines of
 two pixels leave the front end no margin: they rely on `core_clk` being
 exactly twice `cam_clk`, and a faster camera clock drains between frames. Of the mutant review draws 1
